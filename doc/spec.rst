@@ -1,0 +1,684 @@
+=========================
+Seward-RCA Specification
+=========================
+
+.. sectnum::
+
+Design overview
+===============
+
+Seward-RCA is one of the chip's two delegated-region consistency agents,
+one for each host link. The host delegates up to 32 aligned regions of its
+memory to the accelerator, each with an epoch. The accelerator's L2 fabric
+reports every line that it writes into a region, and the agent keeps a
+table of the dirty 2 KB blocks. It reports dirty blocks toward the host
+link as WRITEBACK records, each stamped in order with a 32-bit sequence
+tag, and it closes an epoch only when every write of that epoch has
+completed and the host has acknowledged the epoch's last tag.
+
+The agent is built in ASAP7 for 1.2 GHz at the SS corner (0.63 V, 100 C)
+and has two levels. The partition rca_slice is hardened once and placed
+eight times, as u_slice_0 to u_slice_7. Each slice serves one eighth of the
+address space through its own fabric port and holds four banks of dirty
+table. The top level rca_top holds the shared logic in its own cells: the
+region table and its broadcast, the close engine, the writeback merge with
+the sequence stage, the host-link ports and the AHB-Lite registers. The
+ports, records, registers and resets are given in the Seward-RCA Interface.
+
+The planned sizes are given below. BANKS is the sizing parameter. It is 4
+as planned and can be 2, because the bank is selected by address bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - Level
+     - Instances (estimate)
+     - SRAMs
+     - Sizing
+   * - rca_slice
+     - 35,000
+     - 8 fakeram_256x128
+     - BANKS = 4 (2 or 4)
+   * - rca_top, own logic
+     - 25,000
+     - none
+     -
+   * - Agent
+     - about 305,000
+     - 64
+     -
+
+BANKS is fixed after the first synthesis, at whichever of 4 and 2 comes
+nearer to 35,000 instances a slice. If 4 is still well under that figure,
+the estimate is corrected, and nothing is added to reach it.
+
+Addresses and tables
+====================
+
+Line address
+------------
+
+Lines are 64 bytes and blocks are 2 KB, so a block holds 32 lines. A
+notification carries a 40-bit line address, which is bits [45:6] of the
+byte address. The line address is divided as below at four banks. At two
+banks the bank field is bit 8, the set field bits [16:9] and the tag bits
+[39:17].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Use
+   * - [4:0]
+     - line
+     - Bit of the block's dirty mask
+   * - [7:5]
+     - slice
+     - Slice and fabric port
+   * - [9:8]
+     - bank
+     - Bank in the slice
+   * - [17:10]
+     - set
+     - SRAM word in the bank
+   * - [39:18]
+     - tag
+     - Block address bits above the set, held in the way
+
+The block address is line address bits [39:5] (35 bits).
+
+Tag and mask words
+------------------
+
+Each bank holds one tag SRAM and one mask SRAM, both 256 words of 128
+bits with one read-write port and no write mask. A word holds four ways,
+and way w occupies bits [32w + 31 : 32w]. The fields of a way in the tag
+word are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 10 56
+
+   * - Bits of the way
+     - Field
+     - Width
+     - Content
+   * - [31]
+     - valid
+     - 1
+     - The way holds a block
+   * - [30:29]
+     - age
+     - 2
+     - Recency, 0 for the most recent
+   * - [28]
+     - parity
+     - 1
+     - Bit 0 of the epoch whose lines the way holds
+   * - [27:23]
+     - region
+     - 5
+     - Region number
+   * - [22:0]
+     - tag
+     - 23
+     - Block address bits above the set, bit 22 zero at four banks
+
+The mask word holds each way's 32-line dirty mask in the same position,
+with bit n for line n of the block. Epoch parity is enough in a way because
+a region has at most two live epochs, the open one and the one closing, and
+these differ in bit 0.
+
+A slice tracks BANKS × 256 × 4 blocks of 2 KB, which is 8 MB at four banks.
+The agent tracks 64 MB, and 32 MB at two banks.
+
+Clocks, resets and modes
+========================
+
+Clocks and modes
+----------------
+
+The agent has the two clocks below, asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 18 38
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Logic
+   * - clk
+     - clk
+     - 833.3 ps
+     - 10 ns
+     - Slices and shared logic
+   * - hclk
+     - hclk
+     - 3.333 ns
+     - 10 ns
+     - AHB-Lite side of the slave
+
+The modes are func (scan_en 0, scan_mode 0) and shift (scan_en 1,
+scan_mode 1). Setup uncertainty is 25 ps and hold uncertainty 8 ps in both.
+Timing carries 5% OCV on cells and nets and 10% on the SRAMs. The SRAM's
+Liberty view is typical only, so every timing and power figure that
+depends on an SRAM is an estimate.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. rst_n is asynchronous. The
+rca_reset_sync wrapper asserts it at once and releases it after two clk
+edges. One register in the top takes a copy of its output. That copy resets
+every other clk flop of the top synchronously and drives the rst_n port of
+each slice, where the slice registers it once more for its own flops.
+Because every flop outside the synchronizer has a synchronous reset, all of
+them can be scan flops. Each ready and valid output toward the fabric and
+the host link comes from a flop reset by the same copy as the logic behind
+it, so it changes only at clk edges and falls in the cycle in which that
+logic enters reset.
+
+ahb_hresetn is released synchronously to hclk, as AHB-Lite requires. The
+AHB slave uses it as a synchronous reset, timed like its other inputs.
+While it is asserted the slave drives HREADYOUT high and HRESP OKAY, and it
+takes a transfer in the first cycle after the release.
+
+After rst_n is released each bank writes zeros to all 256 words of its tag
+SRAM. The mask SRAM is not cleared, because a way's mask is written whole
+when the way is allocated. The fabric and delegation ports stay not ready
+until every bank is done. What a reset of one domain alone does, and each
+reset's minimum length, are given in the Seward-RCA Interface, section 8.
+
+Scan
+----
+
+Scan is full mux-D scan on SDFH flops. Their only output is QN, so a chain
+can invert its data. There are 71 chains: eight in each slice, six clk
+chains in the top and one hclk chain. A chain stays in one clock domain,
+holds at most 2,000 flops, and never ends on a synchronizer's first stage.
+The reset synchronizer flops are not scanned. In shift mode scan_mode holds
+the synchronized reset released, and scan_en enables every clock gate
+(rca_clock_gate around an ICG cell). The scan ports are declared in the RTL
+at both levels, with the outputs tied low until the chains are stitched.
+
+Slice
+=====
+
+Notification pipeline
+---------------------
+
+A notification passes the stages below. It is recorded at E5 when nothing
+else waits for its bank, so it is written within five cycles of its port
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Stage
+     - Placed in
+     - Work
+   * - E0
+     - north strip
+     - Port register, count in the in-flight counter at the end of the
+       cycle
+   * - E1
+     - north strip
+     - Region, range, slice and epoch checks against the region shadow,
+       bank, set and line decode
+   * - E2
+     - bank channel
+     - Bank entry register, which absorbs the wire to the far bank
+   * - E3
+     - bank channel
+     - Merge buffer match and forward, or allocate, in one cycle
+   * - E4
+     - bank channel
+     - Read of the tag and mask words
+   * - E5
+     - bank channel
+     - Way compare, age update, victim choice, mask merge and write of both
+       words
+
+A completion has its own port register (C0) in the north strip and is
+applied to its counter at C1. A notification that fails a check at E1 is
+logged and goes no further.
+
+Bank read-modify-write
+----------------------
+
+A bank alternates a read cycle and a write cycle. A read at E4 is always
+followed by the write of the same set at E5, and the next read can start in
+the cycle after that write, so a bank takes one update every two cycles.
+The read data of both SRAMs passes through the way compare and the mask
+merge into the write data within one cycle. That loop is the design's
+first timing risk, and the first placement is judged on it (estimate,
+because it rests on the typical-only SRAM view).
+
+If the loop cannot meet 833 ps, the fallback registers the read data and
+pairs reads and writes on demand (read A, read B, write A, write B), with a
+forward from A's write data to B when both address one set. An idle bank
+then starts its read at E3 from E2's set, beside the merge-buffer match,
+and drops the read if the notification merges into a waiting entry, so the
+write stays at E5. The fallback is model-checked before it is built.
+
+Merge buffer
+------------
+
+Each bank has a merge buffer of four entries. An entry holds a block
+address, region, epoch parity and a 32-line mask, and entries go to the
+bank in the order in which they were allocated. At E3 a notification is
+compared with the entry in its read cycle and with every waiting entry. It
+is handled as follows:
+
+#. If it matches the entry in its read cycle, its line is forwarded into
+   that entry's write.
+#. Otherwise, if it matches a waiting entry, its line is merged into that
+   entry's mask.
+#. Otherwise it takes a free entry.
+#. With no free entry it waits at E3, and the stall reaches back to the
+   port, whose registered ready falls.
+
+A match needs the same block address, region and epoch parity. A
+notification that meets an entry in its write cycle does not match and
+takes a new entry, whose read in a later cycle sees the written word.
+
+Replacement and early eviction
+------------------------------
+
+At E5 the entry's block is looked up among the four ways of its set. A way
+hits when it is valid and its tag, region and parity equal the entry's.
+On a hit the entry's mask is ORed into the way. On a miss the entry takes
+the lowest-numbered invalid way. In a full set the victim is the
+lowest-numbered way of age 3, and its block, mask, region and parity go to
+the writeback queue as an early eviction before the new block takes the
+way.
+
+Ages rank the valid ways by recency. When way w is hit or allocated, every
+other valid way younger than w's old age increments its age, saturating at
+3, and w takes age 0. An allocated way counts as age 3 before the
+update. Ties can form only at age 3, so a full set always holds a way of
+age 3.
+
+In-flight counters
+------------------
+
+Each slice keeps 32 × 2 counters of 10 bits, one for each region and epoch
+parity. A notification is counted in the cycle after it is accepted into
+E0, wherever it then waits and whatever its checks give, and a completion
+is applied one stage after its own port register. A completion can be
+accepted at the earliest in the cycle after its notification, so it never
+reaches its counter first. The registered fab_ntf_ready falls while any
+counter is within two of 1,023, so an increment never overflows. A
+completion that finds a zero count is logged and dropped. The count query
+(cl_region, cl_parity) reads one counter for the close engine and returns
+the registered cl_zero.
+
+Walker
+------
+
+Each bank has a walker. When wk_valid arrives, the walker first lets every
+entry of the walk's region and parity, from E0 through the merge buffer,
+reach the bank. It then visits every set through the same read and write
+alternation. For each set it invalidates every way of that region and
+parity and sends those ways to the writeback queue. A valid way always
+holds at least one dirty line, since a way is only allocated by a line.
+
+The merge buffer has priority for the bank's update slots. The walker takes
+every idle slot and at least one slot in four, so the random rate holds
+during a walk and every walk ends. Notifications of the walk's epoch that
+reach E1 after the walk has begun are counted, logged and not recorded.
+
+Writeback queue
+---------------
+
+The writeback queue takes early evictions and walk writebacks from the four
+banks and sends one record a cycle from the slice's south edge on wb_*.
+Each WRITEBACK carries the full 8-bit epoch, rebuilt from the way's parity
+and the region shadow: the open epoch when the parity matches it, the
+closing epoch otherwise. When every bank has finished its walk and the
+walk's last record has entered the queue, the queue adds the marker. A bank
+whose update would produce a record waits while the queue is full.
+
+Shared logic
+============
+
+Region table and broadcast
+--------------------------
+
+The region table holds 32 entries of state, open epoch, closing epoch, base
+and size. It sits in the host-link block and changes in the cycle after a
+delegation message is accepted. Every change that the slices must see is
+sent to all eight slices over a pipelined broadcast, one update a cycle,
+with equal latency to every slice. A DELEGATE is broadcast when it is
+accepted, and a close is broadcast at its first and last steps. A
+broadcast reaches every slice's shadow within 8 cycles of the message or
+step that caused it.
+
+Close engine
+------------
+
+A CLOSE or REVOKE takes effect in the region table when it is accepted and
+puts the region in the close queue, which holds one entry for each region.
+The close engine runs one close at a time, in queue order, in the steps
+below.
+
+#. Broadcast the region's new state (open and closing epoch). Once it has
+   reached every slice, set IRQ_STATUS.drain_request and STATUS.close_region.
+#. Wait for the fabric's drain confirmation, a write of the region number
+   to DRAIN, which says that no more notifications of the closing epoch
+   will be sent. Until then both epochs are recorded. Then wait until every
+   slice reports the closing epoch's count at zero.
+#. Broadcast the walk (wk_valid, region, parity) and collect the eight
+   slices' markers at the sequence stage. The last tag stamped by the time
+   the eighth marker is taken is the epoch's last tag.
+#. Wait until the host has acknowledged that tag and every count of the
+   closing epoch is still zero.
+#. Stamp and send CLOSED (region, closing epoch), set IRQ_STATUS.closed and
+   free the closing epoch. After a REVOKE the region becomes FREE.
+
+The drain step is needed because the accelerator's writers must move to the
+new epoch before the old one can be counted out. A CLOSE, DELEGATE or
+REVOKE that does not fit the region's state is logged and dropped, so the
+delegation port never stalls behind a close and an ACK always passes. The
+count check in step 4 makes sure that a late notification of the closing
+epoch has also completed before the parity is used again.
+
+Writeback merge and sequence stage
+----------------------------------
+
+Each half of the die (slices 0 to 3 and 4 to 7) merges its four writeback
+streams by round-robin into two heads, placed in the spine below its own
+slices. A half holds at most one record of any slice in its heads, so the
+order of each slice's records is kept. The four heads meet at the sequence
+stage in the south-east corner, which takes two of them a cycle with the
+priority alternating between the halves. The egress therefore carries two
+records a cycle even when only one half has any.
+
+The stage stamps the records it takes, lane 0 first, from the registered
+count of the cycle before, so the arbiter and the 32-bit counter are not in
+one path. Markers are taken from the heads like records but are not sent
+and take no tag. Stamping stops while the next tag is 2^31 − 1 ahead of the
+last acknowledged one, so the serial-number compare of step 4 stays exact.
+
+AHB-Lite slave and crossing
+---------------------------
+
+The AHB-Lite slave sits at the west end of the spine on hclk, and the
+registers sit on the clk side beside it. An access crosses to clk through
+a four-phase request and acknowledge with two-flop synchronizers. The
+hclk side holds the address, direction and write data stable while its
+request is high, and the clk side holds the read data while its
+acknowledge is high. The slave adds wait states until the acknowledge
+returns. The clk side's ready flag (out of reset and initialized) crosses to
+hclk through its own synchronizer. While it is low, the slave answers with
+ERROR, and a request already raised is withdrawn. The interrupt is formed
+on the clk side and synchronized to hclk.
+
+Error log and event counters
+----------------------------
+
+Each slice reports errors on err_* and early evictions on ev_evict, one a
+cycle. The top keeps the first-error log and the error count, and counts
+accepted notifications, WRITEBACK records, early evictions and CLOSED
+records in 32-bit wrapping counters.
+
+Floorplan
+=========
+
+Slice outline
+-------------
+
+The slice outline is about 68 × 395 um. The four banks are stacked north to
+south, each an 84 um row. A bank's tag SRAM (16.72 × 84 um) is placed on
+the slice's west edge, mirrored so that its pins face east, its mask SRAM on
+the east edge with its pins facing west, and its logic in the 34 um channel
+between. The front end (E0 and E1, counters, region shadow) forms a strip
+along the north edge, and the writeback queue and broadcast receiver a
+strip along the south edge. The fabric pins are on the north edge, and the
+spine pins (broadcast, walk, count query, writebacks, errors, clock, reset
+and scan) on the south edge.
+
+Top die
+-------
+
+The top die is about 634 × 480 um. The slices form one row under the north
+edge with 10 um channels, behind a 10 um strip for the fabric port buffers,
+and slice i is placed above fabric port i. A 75 um spine runs along the
+south edge under them. The pin edges are given in the Seward-RCA Interface,
+section 2.6.
+
+The 80 × 50 um keep-out for the process monitor and thermal sensor sits at
+the centre of the south edge, inside the spine (x 277 to 357 um, y 0 to
+50 um, from the die's south-west corner). It is blocked for cells and for
+routing on every layer. The spine passes above it in a 25 um band that
+carries the west half's two heads, the broadcast and the register bus. The
+AHB slave and the clk side of its crossing sit at the spine's west end. The
+host-link block (delegation ingress, region table, close engine, sequence
+stage and egress registers) sits in the south-east corner, within 100 um
+of both the east edge's southern end and the south edge east of the
+keep-out.
+
+Power grid
+==========
+
+The slice's grid ends on M6. It has M1 rails, vertical M5 straps that also
+reach the SRAMs' M4 supply pins, and horizontal M6 straps that form the
+slice's supply pins. The top's grid is an M8 and M9 mesh fed from a bump
+array on M9, with via stacks through M7 to the slices' M6 pins and to the
+spine's own rails.
+
+The static drop limit of 3% a rail is shared between the levels, because
+their drops add. The slice has 1% and the top 2%. Each SRAM is counted as
+4 mW, so the SRAMs of one slice draw 32 mW and those of the agent 256 mW
+(estimate).
+
+Clock plan
+==========
+
+clk enters at the south edge, just west of the keep-out near the die's
+centre. The top's tree runs a balanced trunk east and west along the spine
+to each slice's clock pin at the centre of its south edge. Each slice's
+tree rises up the bank channels and carries the SRAM clock pins on the
+register tree. hclk enters on the west edge and serves only the AHB side of
+the slave.
+
+The top's own registers are balanced to the slices' registers, not to the
+slice pins, so the top's tree delays them by the slice's own insertion as
+the routed slice's timing view gives it. The budget is 300 ps from the clk
+pin to the slice pins and 350 ps inside the slice, which adds up to the
+specification's 650 ps insertion. The top's registers must lie within
+40 ps of the slices' mean register arrival. The limits of 650 ps insertion
+and 120 ps skew are flat figures over every register and SRAM of the agent,
+measured by the project's flat timing at SS and FF in both modes.
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+A bank has single-port SRAMs, so an update needs a read cycle and a write
+cycle, and a bank takes one update every two cycles. On random addresses a
+slice's notifications spread evenly over its banks. To keep the queues in
+the merge buffers short, a bank is loaded to at most half of its rate, a
+quarter of an update a cycle, so a slice sustains BANKS × 1/4 random
+notifications a cycle. That is one a cycle at four banks, the port's own
+rate, and half a cycle at two banks. On a stream, consecutive lines fall in
+one block, and each notification merges into a waiting entry or is
+forwarded into the write under way. One update thus absorbs at least two
+notifications, and a slice sustains one a cycle.
+
+Merge buffer and counters
+-------------------------
+
+The merge buffer has four entries a bank, sized by the random goal. At half
+load a bank's four entries are all taken only while notifications to it
+arrive faster than its rate for several updates in a row, and the random
+goal allows 2% for these stalls (section 10). The in-flight counters have 10 bits. With 1,023 writes
+of one region and parity outstanding in a slice, the completion latency
+that keeps the port at full rate is 1,020 cycles (Seward-RCA Interface,
+section 5.2). Eight-bit counters would cap a one-region stream at 0.85
+notifications a cycle at a 300-cycle latency.
+
+A walk visits 256 sets, and the walker gets at least one update slot in
+four, each of two cycles, so a walk ends within 2,048 cycles while the
+egress is ready.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's and are given in the
+Seward-RCA Interface, section 2.6. The slice's port budgets are the
+project's own and are derived here. They count, like the top's, from the
+mean clock arrival at the registers.
+
+The fabric ports pass from the top's north pins through one buffer in the
+10 um strip to the slice's north pins. That share of the top is set at 58 ps
+(one buffer and about 20 um of wire at SS). The slice's fabric inputs are
+budgeted for the ECO revision's 442 ps plus that share, 500 ps, and its
+ready outputs get the same 500 ps. The top's flow times the fabric ready
+outputs at 442 ps in both revisions, although the specification asks 375 ps
+of them, so the slice needs no change in the ECO revision. Inside the slice
+an input or ready output then has 833 − 500 − 25 = 308 ps, which covers a
+pin-to-register path in the north strip.
+
+Every spine signal begins or ends at a top register next to the slice (the
+broadcast's last stage, the half merge's inputs, the count and error
+collection). Those ports therefore get half the period on each side. The
+slice's port budgets are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+   * - fab_ntf_*, fab_cpl_* inputs
+     - func
+     - 500 ps
+     -
+   * - fab_ntf_ready, fab_cpl_ready
+     - func
+     -
+     - 500 ps
+   * - rst_n, bc_*, wk_*, cl_region, cl_parity, wb_ready
+     - func
+     - 417 ps
+     -
+   * - cl_zero, wb_*, err_*, ev_evict, init_done
+     - func
+     -
+     - 417 ps
+   * - every port
+     - shift
+     - 4 ns
+     - 4 ns
+
+Uncertainty and OCV
+-------------------
+
+The uncertainty is the specification's 25 ps for setup and 8 ps for hold, 3%
+and 1% of the period. The clock trees are propagated in timing, so the
+uncertainty covers the clock source's jitter and a margin, not skew. The
+OCV of 5% on cells and nets and 10% on the SRAMs is applied on top of it.
+
+Outline and utilization
+-----------------------
+
+The slice's width follows from one bank row: two SRAMs of 16.72 um and the
+34 um channel make 67.44 um, which rounds to 68 um. Its height is four bank
+rows of 84 um (336 um) and the north and south strips (59 um together). The
+core of 68 × 395 um is 26,860 um², of which the eight SRAMs take 11,236 um²
+(41.8%). At the specification's 62%, counted as standard-cell and macro
+area over the core, the standard cells may take 5,417 um², or 0.155 um² an
+instance at 35,000 instances. The outline's height is set from the first
+synthesis to meet 62%.
+
+The top's width is eight slices of 68 um, seven channels of 10 um and 10 um
+at each side, 634 um. Its height is the 10 um fabric strip, the 395 um
+slices and the 75 um spine, 480 um. The spine holds the top's own
+25,000 instances at low density, which leaves room for the ECO's buffers.
+The 25 um band above the keep-out carries about 400 signals, against about
+1,600 tracks on M2, M4 and M6.
+
+Footprint
+---------
+
+A slice tracks BANKS × 256 sets × 4 ways × 2 KB, which is 8 MB at four banks,
+and the agent tracks 64 MB. At two banks both halve.
+
+Throughput goals
+================
+
+The testbench prints two figures, each the accepted notifications per clk
+cycle summed over the eight ports, over a steady window after warm-up, with
+the egress always ready. The goals at four banks are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 10 30
+
+   * - Figure
+     - Workload
+     - Goal
+     - Sign-off figure
+   * - stream_ntf_per_cycle
+     - every port streams sequential lines, completions 300 cycles after
+       their notifications
+     - 7.99
+     - bench_stream_ntf_per_cycle
+   * - random_ntf_per_cycle
+     - every port at full rate on random lines within a quarter of the
+       tracked footprint
+     - 7.84
+     - bench_random_ntf_per_cycle
+
+Streaming is required at exactly one notification a cycle on every port,
+and 7.99 leaves only the rounding of the window. The random goal is 98% of
+eight, which leaves 2% for saturated random arrivals into finite merge
+buffers.
+
+ECO provisions
+==============
+
+The ECO revision moves the hl_dlg_* and hl_wb_* pins to the south edge east of
+the keep-out, raises the fabric input delay to 442 ps and the egress output
+delay to 433 ps. The clock tree is frozen, no flop moves, at most 3% of a
+level's instances may be added or moved, and the RTL is unchanged. Each ECO
+netlist is proved equivalent to the RTL.
+
+The base design is prepared for it in three ways. Every host-link port
+register is placed in the south-east corner, so both pin sides are near.
+The base flow times the fabric inputs, the fabric ready outputs and the
+egress outputs at the revision's budgets, while the sign-off constraints
+state the base budgets. Placement density stays low near the host-link
+block, so new port buffers legalize without moving registers.
+
+Verification
+============
+
+The specification and a transaction-level reference model in
+SystemVerilog come before the RTL. Two Murphi models are checked before the
+protocol RTL is written. The message model covers delegate, close, revoke,
+ack, notification, completion, writeback, marker and closed at two regions,
+two slices and two epochs, with early evictions and the line data in
+memory. The pipeline model covers one slice cycle by cycle, E0 to E5 with
+the completion port and counters, the merge buffer, the walker and the
+forward.
+
+The self-checking testbench is written from this specification by a
+different author than the RTL. Its runs and the findings that they cover
+are listed in the Seward-RCA Design Review. The stock fakeram_256x128
+simulation model ORs each write into the word, so the project's SRAM
+wrapper is simulated with its own model, which writes the word.
+
+No results are given here. Measured figures are kept in the run records,
+each under the run that made it.
