@@ -963,7 +963,7 @@ Ports of rca_slice
 rca_slice is the partition placed eight times. Its fabric ports are the top's
 port i passed straight through, and its remaining ports face the top's spine
 on the slice's south edge. Every port is synchronous to clk. The budgets of
-the slice ports are given in the Seward-RCA Specification, section 9.
+the slice ports are given in the Seward-RCA Specification, section 9.3.
 
 .. list-table::
    :header-rows: 1
