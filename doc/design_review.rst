@@ -1,0 +1,202 @@
+=======================
+Seward-RCA Design Review
+=======================
+
+.. sectnum::
+
+Findings
+========
+
+The plan of the agent was reviewed before design work, by reading only,
+against the requirements. Each finding below is a case that the plan got
+wrong, worked step by step. Its fix is now part of the Seward-RCA
+Specification and the Seward-RCA Interface. A second review of the revised
+plan found the two cases R13 and R14. Testbench runs are named by their
+plusarg, and the two Murphi models by their titles (the message model and
+the pipeline model).
+
+The findings are listed below with their severity, their fix and what
+covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Writes were counted at E1, after the port accepted them at E0. With
+       the egress held off, a notification can wait uncounted in E0 while
+       its completion meets a zero count and is dropped. The count then
+       never returns to zero, so every later close of the region hangs, or
+       the close goes ahead before the line is recorded.
+     - serious
+     - Count in the cycle after acceptance, apply a completion one stage
+       after its port register, drop the registered ready while a counter
+       is within two of its maximum, and drain from E0 before a walk.
+     - +test=r1_cpl_overtake, the counter assertion against the reference
+       model in every run, the pipeline model
+   * - R2
+     - A walk that took every other bank slot left the merge buffer
+       exactly the random load of a quarter update a cycle, so the slice
+       fell to about 0.8 notifications a cycle for the length of every
+       walk.
+     - serious
+     - The merge buffer has priority, and the walker takes idle slots and
+       at least one in four.
+     - +test=close_load (rate during the walk held to the random goal), the
+       pipeline model (every walk ends)
+   * - R3
+     - The fallback read-modify-write with registered read data recorded a
+       lone notification at E6, and a fixed read, read, write, write order
+       added up to two more cycles, past the five allowed.
+     - serious
+     - An idle bank starts its read at E3 beside the merge-buffer match and
+       drops it if the notification merges, and slots pair on demand.
+     - The RTL assertion of five cycles from E0 in every run, the pipeline
+       model
+   * - R4
+     - HREADYOUT was held low in reset, which AHB-Lite forbids, and the
+       slave left reset two edges after the bus, so a write in the first
+       cycle after the release ended OKAY and was lost.
+     - serious
+     - ahb_hresetn is a synchronous reset of the slave, with HREADYOUT high
+       and OKAY in reset, the first transfer taken and a minimum length of
+       three hclk cycles.
+     - +test=reset_ahb, the assertion that HREADYOUT is high in reset
+   * - R5
+     - Ready and valid outputs cleared by the asynchronous reset could
+       change between clock edges, inside the setup window of a fabric or
+       host link that stays out of reset, and duplicate or lose a
+       transfer.
+     - serious
+     - Every ready and valid output comes from a flop reset synchronously
+       by the registered copy of the reset that also resets the logic
+       behind it.
+     - +test=reset_clk (edge monitor, rst_n at random offsets), the timing
+       check that no output is reached from a synchronizer's clear
+   * - R6
+     - The top's clock was balanced at the slice pins. The slice adds 250
+       to 300 ps inside, so the top's registers and the slices' differed
+       by more than the 120 ps skew limit, and the ready outputs lost that
+       much of their budget.
+     - serious
+     - The top's registers are balanced to the slices' registers from the
+       routed slice's insertion, and 650 ps and 120 ps are flat limits over
+       every register and SRAM.
+     - The flat timing run on both routed levels at SS and FF in both
+       modes
+   * - R7
+     - With one fixed lane for each half of the die, a region dirtying only
+       slices 0 to 3 left lane 1 idle during its walk.
+     - minor
+     - Each half offers two heads, and the sequence stage takes two of the
+       four.
+     - +test=egress_half
+   * - R8
+     - A stream goal of 7.92 allowed one lost cycle in a hundred, where one
+       notification a cycle is required.
+     - minor
+     - The goal is 7.99, and the 2% allowance of the random goal is
+       derived in the specification.
+     - +test=stream (stream_ntf_per_cycle), +test=workload
+       (random_ntf_per_cycle)
+   * - R9
+     - Eight-bit counters capped a one-region stream at 0.85 a cycle when
+       completions took 300 cycles.
+     - minor
+     - Ten-bit counters, with the longest completion latency at full rate
+       stated (1,020 cycles).
+     - +test=stream (300-cycle completion latency)
+   * - R10
+     - Without a bound on unacknowledged tags, after 2^31 tags the
+       serial-number compare took an old ACK as covering the last tag and
+       sent CLOSED too early.
+     - minor
+     - Stamping stops while the next tag is 2^31 − 1 ahead of the last
+       acknowledged one.
+     - +test=seq_wrap, a formal property of the sequence stage and close
+       engine at a reduced tag width, the message model
+   * - R11
+     - The fabric ready outputs had no stated budget in the ECO revision.
+     - minor
+     - They keep 375 ps in both revisions and are timed at 442 ps in the
+       base flow.
+     - The report of the fabric ready outputs at 442 ps on the routed base
+       slice and top
+   * - R12
+     - BANKS = 3 had no address map.
+     - minor
+     - BANKS is 2 or 4.
+     - The parameter check in the RTL and the reference model
+   * - R13
+     - The accelerator was never told of an epoch change. Its writers
+       either went on with the closing epoch, so the count never reached
+       zero and the close hung, or moved to an epoch that the slices did
+       not know yet, so the writes were rejected and lost.
+     - serious
+     - The close sets IRQ_STATUS.drain_request with the region in STATUS,
+       the fabric moves its writers to the new open epoch and writes DRAIN
+       once no more notifications of the closing epoch will come, and both
+       epochs are recorded until then.
+     - The message model (drain step), +test=close_load, +test=errors
+       (DRAIN for the wrong region, new epoch before drain_request)
+   * - R14
+     - An early eviction can report a line whose write has not reached
+       memory yet. A host that read the line on its WRITEBACK or ACK could
+       read stale data.
+     - serious
+     - WRITEBACK and ACK cover the record only, and the host reads a line's
+       data only after that epoch's CLOSED.
+     - The message model with line data and early evictions, +test=workload
+
+Checked and found sound
+=======================
+
+The review also worked through the following parts of the plan and found no
+fault: the tag word and the 64 MB footprint, epoch parity with at most one
+close a region at a time, the order of each slice's writebacks and the
+marker rule for an epoch's last tag, the slice outline and top die against
+62% utilization, the pin counts on every edge, the tracks above the
+keep-out, the AHB port budgets, the split of the IR-drop limit, the ECO's
+buffer count against 3%, and the sign-off and CI time at these sizes.
+
+Testbench runs
+==============
+
+The testbench runs named above are listed below with what each does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Content
+   * - +test=r1_cpl_overtake
+     - Holds the egress until port 0 stalls, sends a notification for an
+       idle region with its completion one cycle later, then closes the
+       region and expects CLOSED with the line written back and no error
+   * - +test=workload
+     - Sustained random workload on all eight ports, FIGURE
+       random_ntf_per_cycle, activity for power
+   * - +test=stream
+     - Sequential lines on all eight ports with completions 300 cycles
+       late, FIGURE stream_ntf_per_cycle
+   * - +test=close_load
+     - Closes and revokes under the full random workload through the drain
+       step, with the accepted rate printed during each walk
+   * - +test=egress_half
+     - Writebacks from slices 0 to 3 only, expecting two records a cycle
+   * - +test=reset_clk
+     - rst_n alone in mid-traffic at its minimum length and at random
+       offsets, AHB accesses during it and in the first cycle after it
+   * - +test=reset_ahb
+     - ahb_hresetn alone in mid-traffic at its minimum length, a write in
+       each of the four cycles after the release, both resets together
+   * - +test=errors
+     - Every error code, the first-error log, the count and its clear
+   * - +test=seq_wrap
+     - Tags across the 32-bit wrap and into the stall of the tag window
