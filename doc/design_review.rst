@@ -1,6 +1,6 @@
-=======================
+========================
 Seward-RCA Design Review
-=======================
+========================
 
 .. sectnum::
 
