@@ -1,0 +1,139 @@
+============================
+Seward-RCA Integration Notes
+============================
+
+.. sectnum::
+
+Block
+=====
+
+Seward-RCA is delivered as one hard block, rca_top, of about 634 × 480 um
+in ASAP7, built for 1.2 GHz at SS (0.63 V, 100 C). The chip carries two
+copies, one for each host link. It contains eight copies of the hardened
+partition rca_slice and 64 SRAMs, and it is routed on M1 to M7 with its
+power mesh on M8 and M9. Two revisions are delivered, the base and the ECO
+revision, which differ only in the host-link pin side and two budgets
+(section 7). The ports, registers and reset behaviour are given in the
+Seward-RCA Interface.
+
+Hand-off views
+==============
+
+The Makefile builds the views below for both revisions from a clean
+checkout. Each comes from the routed database of its revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Content
+   * - GDS
+     - Merged layout of rca_top with the slices and SRAMs in place
+   * - LEF
+     - Abstract with pins, the keep-out blockage, routing blockages on M1
+       to M7 and the supply pins on M9
+   * - Liberty
+     - Timing model of rca_top at the slow (SS) and fast (FF) corners,
+       both modes
+   * - Netlist
+     - Routed, scan-stitched Verilog netlist of rca_top and rca_slice
+   * - SPEF
+     - Extracted parasitics of the top and of the slice at each corner
+   * - SDC
+     - Constraints of the top by mode (func and shift) with the
+       specification's budgets
+
+The slice's own timing abstract and pin placement are handed over with the
+top, so that its copies can be timed flat.
+
+Pins
+====
+
+The pins are placed by interface. The fabric ports are on the north edge,
+port i above slice i. The AHB-Lite port with hclk and ahb_hresetn is at the
+south end of the west edge. clk, rst_n and the scan ports are on the south
+edge west of the keep-out. In the base revision the delegation and egress
+ports (hl_dlg_*, hl_wb_*) are at the south end of the east edge, and in the
+ECO revision they are on the south edge east of the keep-out. Budgets and
+the port list are given in the Seward-RCA Interface, section 2.
+
+Clocks and resets
+=================
+
+clk (1.2 GHz) and hclk (300 MHz) are asynchronous to each other and must be
+timed as separate clock groups. Both run at 100 MHz in scan shift. The
+block's insertion delay on clk is at most 650 ps from its pin to every
+register and SRAM, and its skew at most 120 ps. The chip must balance its
+own registers that talk to the fabric and host-link ports to the block's
+insertion as the Liberty view gives it.
+
+rst_n is asserted asynchronously and needs no timing at the pin. clk must
+run while it is asserted. ahb_hresetn must be released synchronously to
+hclk, as AHB-Lite requires. The minimum lengths are 14 clk cycles (11.7 ns)
+for rst_n, with both clocks running, and 3 hclk cycles for ahb_hresetn,
+derived in the Seward-RCA Interface, section 8.3. After rst_n is released
+the ports stay not ready for at most 300 clk cycles while the tags are
+cleared.
+
+Scan
+====
+
+The block has 71 mux-D scan chains on scan_in[70:0] and scan_out[70:0].
+Chains 8i to 8i + 7 are in slice i, chains 64 to 69 are the top's clk
+chains and chain 70 is the top's hclk chain. Each chain stays in one clock
+domain and holds at most 2,000 flops. Shift runs at 100 MHz with scan_en
+and scan_mode high. scan_mode holds the synchronized resets released, and
+scan_en enables every clock gate. The scan flops have only an inverted
+output, so a chain can invert its data. Its order and polarity are read
+from the stitched netlist. In functional mode scan_en and scan_mode must be
+held low.
+
+Keep-out
+========
+
+An 80 × 50 um area at the centre of the south edge (x 277 to 357 um,
+y 0 to 50 um from the block's south-west corner) is left for the die's
+process monitor and thermal sensor. It holds no cells of the block, and the
+block routes nothing over it on any layer, its power mesh included. The
+chip's connections to the monitor and sensor must reach it from the south,
+outside the block.
+
+Power
+=====
+
+The block's supplies (VDD and VSS) are an M8 and M9 mesh that is fed from
+the chip's bump array on M9 above the block. The static drop limit is 3% a
+rail from the bumps to any cell, shared as 2% in the top and 1% in each
+slice. Each SRAM is counted as 4 mW (estimate, from a typical-only model),
+256 mW for the block's 64 SRAMs.
+
+ECO revision
+============
+
+The ECO revision differs from the base as listed below. Its clock tree is
+the base's, with no clock cell added, removed, moved or resized and no flop
+moved. At most 3% of each level's instances are added or moved, the RTL is
+unchanged and each netlist is proved equivalent to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base
+     - ECO revision
+   * - hl_dlg_*, hl_wb_* pins
+     - east edge, south end
+     - south edge, east of the keep-out
+   * - Fabric input delay
+     - 375 ps
+     - 442 ps
+   * - Egress output delay (hl_wb_*)
+     - 350 ps
+     - 433 ps
+   * - Fabric ready output delay
+     - 375 ps
+     - 375 ps
+
+Measured results of both revisions are kept in the run records.
