@@ -528,10 +528,10 @@ check that fails, in the order of the table, gives the error that is logged.
      - line address bits [7:5] equal the port number
      - ERR_SLICE
    * - 4
-     - its epoch is the open epoch, or the closing epoch while the walk of
-       that region has not begun in this slice
-     - ERR_LATE if it is the closing epoch after the walk began, ERR_EPOCH
-       otherwise
+     - its epoch is the open epoch, or the closing epoch and it was
+       accepted before the walk of that region began in this slice
+     - ERR_LATE if it is the closing epoch accepted after the walk began,
+       ERR_EPOCH otherwise
 
 Completions and the in-flight count
 -----------------------------------
@@ -813,10 +813,10 @@ before ERR_DRAIN. ERR_COUNT counts every error reported and stops at
 0xFFFFFFFF. An error in the same cycle as a write to ERR_CLEAR is kept as
 the first error of the new log, with a count of one.
 
-A slice reports at most one error a cycle. When its notification checks and
-its completion port both find an error in one cycle, the notification's
-error is reported and the completion's is not counted. In every other case
-each error is counted once.
+A slice can find two errors in one cycle, one in its notification checks
+and one at its completion port. It then reports the notification's error
+with err_second high, and the top counts both. ERR_FIRST can take only the
+notification's error from that report, so every error is counted once.
 
 Resets
 ======
@@ -1069,6 +1069,11 @@ the slice ports are given in the Seward-RCA Specification, section 9.3.
      - 4, 5, 8
      - out
      - Error code, region and epoch
+   * - err_second
+     - 1
+     - out
+     - A completion error was found in the same cycle as the reported
+       notification error
    * - ev_evict
      - 1
      - out
@@ -1081,15 +1086,17 @@ the slice ports are given in the Seward-RCA Specification, section 9.3.
 Broadcast, walk and count query
 -------------------------------
 
-A broadcast update with bc_valid high writes the slice's shadow entry of
-bc_region at the next edge. The region is FREE in the shadow when bc_live
+A broadcast update taken at the edge at which bc_valid is high is written
+into the slice's shadow entry of bc_region at the following edge, and E1
+checks from then on see it. The region is FREE in the shadow when bc_live
 and bc_closing are both low, LIVE when bc_live is high, and REVOKING when
 only bc_closing is high. The top sends every update to all eight slices
 with the same latency.
 
-wk_valid starts the walk of (wk_region, wk_parity) in every bank. From the
-edge after wk_valid, notifications of that region's closing epoch fail with
-ERR_LATE. The top starts a walk only after every slice reported cl_zero for
+wk_valid starts the walk of (wk_region, wk_parity) in every bank. A
+notification of that region's closing epoch that is accepted after the edge
+at which wk_valid is high fails with ERR_LATE. One accepted at that edge or
+earlier is recorded, and reaches its bank before the walk reads its set. The top starts a walk only after every slice reported cl_zero for
 that region and parity, and starts no second walk before the first one's
 eight markers have arrived.
 

@@ -331,8 +331,10 @@ holds at least one dirty line, since a way is only allocated by a line.
 
 The merge buffer has priority for the bank's update slots. The walker takes
 every idle slot and at least one slot in four, so the random rate holds
-during a walk and every walk ends. Notifications of the walk's epoch that
-reach E1 after the walk has begun are counted, logged and not recorded.
+during a walk and every walk ends. A notification of the walk's epoch that is
+accepted after the walk has begun is counted, logged and not recorded. The
+slice marks it late in its first cycle in the port register, so one that
+was accepted earlier and still waits in E0 is drained to the bank.
 
 Writeback queue
 ---------------
@@ -539,19 +541,20 @@ project's own and are derived here. They count, like the top's, from the
 mean clock arrival at the registers.
 
 The fabric ports pass from the top's north pins through one buffer in the
-10 um strip to the slice's north pins. That share of the top is set at 58 ps
-(one buffer and about 20 um of wire at SS). The slice's fabric inputs are
-budgeted for the ECO revision's 442 ps plus that share, 500 ps, and its
-ready outputs get the same 500 ps. The top's flow times the fabric ready
-outputs at 442 ps in both revisions, although the specification asks 375 ps
-of them, so the slice needs no change in the ECO revision. Inside the slice
-an input or ready output then has 833 − 500 − 25 = 308 ps, which covers a
-pin-to-register path in the north strip.
+10 um strip to the slice's north pins. The top's share of such a path is
+35 ps for that buffer and its wire and 40 ps for the balance between the
+top's registers and the slices' mean (section 8), 75 ps in all. The slice's
+fabric inputs are budgeted for the ECO revision's 442 ps plus that share,
+517 ps, and its ready outputs get the same 517 ps. The top's layout flow
+times the fabric ready outputs at 442 ps in both revisions, although the
+specification asks 375 ps of them, so the slice needs no change in the ECO
+revision. Inside the slice a fabric path then keeps 833.3 − 517 − 25 =
+291 ps, which covers a pin-to-register path in the north strip.
 
-Every spine signal begins or ends at a top register next to the slice (the
-broadcast's last stage, the half merge's inputs, the count and error
-collection). Those ports therefore get half the period on each side. The
-slice's port budgets are given below.
+The slice registers every spine port in its south strip, while the top's
+spine wires run along the die to the half merges and the south-east corner.
+The top therefore gets 60% of the period (500 ps) on every spine port, and
+the slice keeps 308 ps. The slice's port budgets are given below.
 
 .. list-table::
    :header-rows: 1
@@ -563,24 +566,32 @@ slice's port budgets are given below.
      - Output delay
    * - fab_ntf_*, fab_cpl_* inputs
      - func
-     - 500 ps
+     - 517 ps
      -
    * - fab_ntf_ready, fab_cpl_ready
      - func
      -
-     - 500 ps
+     - 517 ps
    * - rst_n, bc_*, wk_*, cl_region, cl_parity, wb_ready
      - func
-     - 417 ps
+     - 500 ps
      -
    * - cl_zero, wb_*, err_*, ev_evict, init_done
      - func
      -
-     - 417 ps
-   * - every port
+     - 500 ps
+   * - scan_in, scan_out
+     - func
+     - 250 ps
+     - 250 ps
+   * - every data port
      - shift
      - 4 ns
      - 4 ns
+
+The scan data pins are still in functional mode and are timed there only so
+that every port is constrained. Their 250 ps leaves the top about 210 ps of
+wire and the 40 ps balance term.
 
 Uncertainty and OCV
 -------------------
