@@ -1,0 +1,105 @@
+# ============================================================================
+# rca_slice_func.sdc
+# Slice partition, functional mode
+# ============================================================================
+
+# Times are in ps and loads in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set clk_period 833.3
+
+create_clock -name clk -period $clk_period [get_ports clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode: the top holds both scan controls low
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Derates and port electrical
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM's Liberty is typical only, so its arcs carry twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# The top's clock tree drives clk. A driving cell on it would also be counted
+# into every arc of the slice's timing views, so clk is left without one.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Budgets count from the mean clock arrival at the slice's registers. The top
+# balances its own registers to that mean within 40 ps, and each figure below
+# carries that as its balance term.
+#
+#   group                 outside        top's share              budget
+#   fabric inputs         442 (ECO)      58 buffer, 40 balance    540
+#   fabric ready outputs  442 (flow)     58 buffer, 40 balance    540
+#   spine, both ways      top register   half the period          417
+#   scan data             0              210 wire, 40 balance     250
+#
+# The fabric figures hold for both revisions, so the slice is not laid out
+# again for the ECO, whose clock tree is frozen. The buffer share is one
+# buffer in the top's fabric strip and about 20 um of wire at SS. Every spine
+# signal starts or ends at a top register next to the slice. The slice keeps
+# 833.3 - 540 - 25 = 268 ps on fabric paths and 391 ps on spine paths.
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+
+set fabric_in    540
+set fabric_ready 540
+set spine_in     417
+set spine_out    417
+set scan_budget  250
+
+# Fabric port, north edge
+set fabric_inputs [get_ports {fab_ntf_valid fab_ntf_addr* fab_ntf_region* fab_ntf_epoch*
+                              fab_cpl_valid fab_cpl_region* fab_cpl_epoch*}]
+set fabric_outputs [get_ports {fab_ntf_ready fab_cpl_ready}]
+set_input_delay  {*}$clk_edge -max $fabric_in    $fabric_inputs
+set_input_delay  {*}$clk_edge -min 0             $fabric_inputs
+set_output_delay {*}$clk_edge -max $fabric_ready $fabric_outputs
+set_output_delay {*}$clk_edge -min 0             $fabric_outputs
+
+# Spine, south edge: reset copy, broadcast, walk, count query, writebacks,
+# errors and status
+set spine_inputs [get_ports {rst_n bc_valid bc_region* bc_live bc_base* bc_size*
+                             bc_open_epoch* bc_closing bc_closing_epoch*
+                             wk_valid wk_region* wk_parity cl_region* cl_parity
+                             wb_ready}]
+set spine_outputs [get_ports {cl_zero wb_valid wb_marker wb_block* wb_mask*
+                              wb_region* wb_epoch* err_valid err_code* err_region*
+                              err_epoch* err_second ev_evict init_done}]
+set_input_delay  {*}$clk_edge -max $spine_in  $spine_inputs
+set_input_delay  {*}$clk_edge -min 0          $spine_inputs
+set_output_delay {*}$clk_edge -max $spine_out $spine_outputs
+set_output_delay {*}$clk_edge -min 0          $spine_outputs
+
+# Scan data pins. They are still in this mode and are timed only to keep
+# every port constrained.
+set_input_delay  {*}$clk_edge -max $scan_budget [get_ports scan_in*]
+set_input_delay  {*}$clk_edge -min 0            [get_ports scan_in*]
+set_output_delay {*}$clk_edge -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$clk_edge -min 0            [get_ports scan_out*]
