@@ -1,0 +1,76 @@
+# rca_slice: sign-off configuration of the slice partition
+
+include = "signoff/rca_slice.limits.toml"
+design  = "designs/rca_slice.json"
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/rca_slice/synth.v"
+def   = "build/rca_slice/7_final.def"
+gds   = "build/rca_slice/7_final.gds"
+
+# The kit's own model ORs each write into the word.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rca_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rca_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# fabric port, north edge: the ECO revision's 442 ps, the top's buffer and clock balance
+[[timing.port]]
+name      = ["fab_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.540]
+output_ns = [0.0, 0.540]
+
+# spine, south edge: half the period, registered at both ends
+[[timing.port]]
+name      = ["rst_n", "bc_*", "wk_*", "cl_*", "wb_*", "err_*", "ev_*", "init_done"]
+modes     = ["func"]
+input_ns  = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+
+# scan data, quiet in functional mode
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+# every port in scan shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = "*"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, and functional mode holds scan_en low"

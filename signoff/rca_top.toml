@@ -1,0 +1,78 @@
+# rca_top: sign-off configuration of the top level
+
+include = "signoff/rca_top.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/rca_top/synth.v"
+def   = "build/rca_top/7_final.def"
+gds   = "build/rca_top/7_final.gds"
+
+# The slice partition, placed eight times
+[[macro]]
+name = "rca_slice"
+lef  = "build/rca_slice/views/rca_slice.lef"
+gds  = "build/rca_slice/7_final.gds"
+lib  = { slow = "build/rca_slice/views/rca_slice_slow.lib", typical = "build/rca_slice/views/rca_slice_typical.lib", fast = "build/rca_slice/views/rca_slice_fast.lib" }
+
+# The kit's own model ORs each write into the word.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the base revision's budgets; the layout flow sets eco.
+[[mode]]
+name = "func"
+sdc  = ["constraints/rca_top_func.sdc"]
+vars = { RCA_BUDGET = "base" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rca_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, and functional mode holds scan_en low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous agent reset, asserted at once and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode holds the synchronizer's output released, so rst_n reaches no register in shift"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The grid is fed from the bump array on M9. Until the bump positions are
+# placed, the drop is read with the grid fed over all its M9 pins, which
+# reads low. Each source will be a point on an M9 strap under a bump:
+#   sources.VDD = [["M9", X, Y], ...]
+#   sources.VSS = [["M9", X, Y], ...]
+# The slices count with their own runs' power, each SRAM at 4 mW there.
+[power]
+mode = "func"
