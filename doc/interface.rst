@@ -446,8 +446,7 @@ Lane 0 always carries the lower tag. A single record goes on lane 0, and
 lane 1 is valid only while lane 0 is valid, with a tag one greater. Tags are
 stamped in order, one greater for every record, starting from 0 after
 reset. A record gets tag t only if (t − SEQ_ACKED) mod 2^32 is at most
-2^31 − 2, so the egress stalls while the host leaves 2^31 − 1 tags
-unacknowledged.
+2^31 − 2, so the egress stalls once 2^31 − 2 tags are unacknowledged.
 
 WRITEBACK and ACK cover the record only. The host may read the data of a
 line reported in epoch e of a region only after the CLOSED of that region
@@ -545,10 +544,11 @@ counter at zero is logged with ERR_CPL_ZERO and dropped. fab_cpl_ready is
 high whenever the slice is out of reset and initialized.
 
 The counters are 10 bits wide, one for each region and epoch parity in each
-slice. fab_ntf_ready is low in a cycle when any counter of that slice held
-1,021 or more at the previous edge, so a counter never passes 1,023. The
-port is therefore never throttled by the counters as long as no counter
-exceeds 1,020. A notification accepted at edge a is counted at edge a + 1,
+slice. fab_ntf_ready is registered from the counters, so it is low in the
+cycle after any counter of that slice holds 1,021 or more, and a counter
+never passes 1,023. The port is therefore never throttled by the counters
+as long as no counter exceeds 1,020. fab_ntf_ready also falls while the
+slice's pipeline is stalled, for example behind a held egress. A notification accepted at edge a is counted at edge a + 1,
 and a completion accepted at edge c is applied at edge c + 1. At one
 notification a cycle on one region and epoch in one slice, the count stays
 at or below 1,020 when every completion is accepted at most 1,020 cycles
@@ -931,8 +931,8 @@ below. Where the order is free, either outcome listed can happen.
    * - Second CLOSE of a closing region
      - Logged with ERR_MSG_STATE and dropped, the first close goes on
    * - DELEGATE or REVOKE of a region that is closing
-     - Logged with ERR_MSG_STATE and dropped. REVOKE is taken after the
-       CLOSED
+     - Logged with ERR_MSG_STATE and dropped. A REVOKE sent after the
+       CLOSED is taken
    * - CLOSE or REVOKE of another region during a close
      - Taken and queued, run after the closes accepted before it
    * - DRAIN write for the wrong region, or with no close waiting
@@ -953,6 +953,11 @@ below. Where the order is free, either outcome listed can happen.
      - Every WRITEBACK of a region and epoch comes before its CLOSED
    * - Event and W1C clear of one IRQ_STATUS bit in one cycle
      - The bit stays set
+   * - Notification error and completion error in one slice and cycle
+     - Both counted, the notification's error is the one that can be
+       logged first
+   * - Error and a write to ERR_CLEAR in one cycle
+     - The error is the first of the new log, with a count of one
 
 Slice interface
 ===============
