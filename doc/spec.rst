@@ -342,8 +342,8 @@ Writeback queue
 The writeback queue takes early evictions and walk writebacks from the four
 banks and sends one record a cycle from the slice's south edge on wb_*.
 Each WRITEBACK carries the full 8-bit epoch, rebuilt from the way's parity
-and the region shadow: the open epoch when the parity matches it, the
-closing epoch otherwise. When every bank has finished its walk and the
+and the region shadow. It is the open epoch when the parity equals the open
+epoch's bit 0, and the closing epoch otherwise. When every bank has finished its walk and the
 walk's last record has entered the queue, the queue adds the marker. A bank
 whose update would produce a record waits while the queue is full.
 
