@@ -55,23 +55,25 @@ set_load 10 [all_outputs]
 # carries that as its balance term.
 #
 #   group                 outside        top's share              budget
-#   fabric inputs         442 (ECO)      58 buffer, 40 balance    540
-#   fabric ready outputs  442 (flow)     58 buffer, 40 balance    540
-#   spine, both ways      top register   half the period          417
+#   fabric inputs         442 (ECO)      35 buffer, 40 balance    517
+#   fabric ready outputs  442 (flow)     35 buffer, 40 balance    517
+#   spine, both ways      top register   60% of the period        500
 #   scan data             0              210 wire, 40 balance     250
 #
 # The fabric figures hold for both revisions, so the slice is not laid out
 # again for the ECO, whose clock tree is frozen. The buffer share is one
-# buffer in the top's fabric strip and about 20 um of wire at SS. Every spine
-# signal starts or ends at a top register next to the slice. The slice keeps
-# 833.3 - 540 - 25 = 268 ps on fabric paths and 391 ps on spine paths.
+# buffer in the top's fabric strip and its wire. The spine gives the top 60%
+# because its wires run along the die to the half merges and the south-east
+# corner, while the slice registers its spine ports in its own south strip.
+# The slice keeps 833.3 - 517 - 25 = 291 ps on fabric paths and 308 ps on
+# spine paths.
 source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 
-set fabric_in    540
-set fabric_ready 540
-set spine_in     417
-set spine_out    417
+set fabric_in    517
+set fabric_ready 517
+set spine_in     500
+set spine_out    500
 set scan_budget  250
 
 # Fabric port, north edge

@@ -37,15 +37,15 @@ sdc  = ["constraints/rca_slice_shift.sdc"]
 [[timing.port]]
 name      = ["fab_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.540]
-output_ns = [0.0, 0.540]
+input_ns  = [0.0, 0.517]
+output_ns = [0.0, 0.517]
 
-# spine, south edge: half the period, registered at both ends
+# spine, south edge: 60% of the period to the top
 [[timing.port]]
 name      = ["rst_n", "bc_*", "wk_*", "cl_*", "wb_*", "err_*", "ev_*", "init_done"]
 modes     = ["func"]
-input_ns  = [0.0, 0.417]
-output_ns = [0.0, 0.417]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
 # scan data, quiet in functional mode
 [[timing.port]]
