@@ -678,12 +678,28 @@ Verification
 
 The specification and a transaction-level reference model in
 SystemVerilog come before the RTL. Two Murphi models are checked before the
-protocol RTL is written. The message model covers delegate, close, revoke,
-ack, notification, completion, writeback, marker and closed at two regions,
-two slices and two epochs, with early evictions and the line data in
-memory. The pipeline model covers one slice cycle by cycle, E0 to E5 with
-the completion port and counters, the merge buffer, the walker and the
-forward.
+protocol RTL is written, at the smallest sizes at which requests collide.
+
+The message model (Delegation, notification and close messages) covers
+DELEGATE, CLOSE, REVOKE, ACK, notification, completion, WRITEBACK, marker
+and CLOSED at two regions and two slices, with four epochs so that a
+parity is used again. Tags are cut to 3 bits with a window of three
+unacknowledged tags, and counters and queues hold two entries. The fabric
+writes one line a region and slice, memory holds the epoch of the last
+write that reached it, and an early eviction may take any record. A message
+or record that a state does not expect is an error of the model. It checks
+that tags arrive in order, that a WRITEBACK names a live epoch, that no
+CLOSED goes out before its last tag is acknowledged and every write of its
+epoch has completed, and that after CLOSED every write of that epoch was
+recorded, named in a WRITEBACK and is in memory. The drain step can be
+switched off, which shows the lost write of the case without it.
+
+The pipeline model covers one slice cycle by cycle, E0 to E5 with the
+completion port and counters, the merge buffer, the walker and the forward,
+with only the stalls and bypasses stated in section 4. It checks that no
+completion meets a zero count, that every walk ends, that an uncontended
+notification is written within five cycles and that every accepted
+notification is written back before the walk's marker.
 
 The self-checking testbench is written from this specification by a
 different author than the RTL. Its runs and the findings that they cover
