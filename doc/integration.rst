@@ -104,7 +104,7 @@ Power
 
 The block's supplies (VDD and VSS) are an M8 and M9 mesh that is fed from
 the chip's bump array on M9 above the block. The static drop limit is 3% a
-rail from the bumps to any cell, shared as 2% in the top and 1% in each
+rail from the bumps to any cell, split as 2% in the top and 1% in each
 slice. Each SRAM is counted as 4 mW (estimate, from a typical-only model),
 256 mW for the block's 64 SRAMs.
 

@@ -20,7 +20,7 @@ The agent is built in ASAP7 for 1.2 GHz at the SS corner (0.63 V, 100 C)
 and has two levels. The partition rca_slice is hardened once and placed
 eight times, as u_slice_0 to u_slice_7. Each slice serves one eighth of the
 address space through its own fabric port and holds four banks of dirty
-table. The top level rca_top holds the shared logic in its own cells: the
+table. The top level rca_top holds the common logic in its own cells: the
 region table and its broadcast, the close engine, the writeback merge with
 the sequence stage, the host-link ports and the AHB-Lite registers. The
 ports, records, registers and resets are given in the Seward-RCA Interface.
@@ -156,7 +156,7 @@ The agent has the two clocks below, asynchronous to each other.
      - clk
      - 833.3 ps
      - 10 ns
-     - Slices and shared logic
+     - Slices and top-level logic
    * - hclk
      - hclk
      - 3.333 ns
@@ -347,8 +347,8 @@ epoch's bit 0, and the closing epoch otherwise. When every bank has finished its
 walk's last record has entered the queue, the queue adds the marker. A bank
 whose update would produce a record waits while the queue is full.
 
-Shared logic
-============
+Top-level logic
+===============
 
 Region table and broadcast
 --------------------------
@@ -475,7 +475,7 @@ slice's supply pins. The top's grid is an M8 and M9 mesh fed from a bump
 array on M9, with via stacks through M7 to the slices' M6 pins and to the
 spine's own rails.
 
-The static drop limit of 3% a rail is shared between the levels, because
+The static drop limit of 3% a rail is split between the levels, because
 their drops add. The slice has 1% and the top 2%. Each SRAM is counted as
 4 mW, so the SRAMs of one slice draw 32 mW and those of the agent 256 mW
 (estimate).
