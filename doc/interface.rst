@@ -492,8 +492,8 @@ region keeps its state. ACK does not depend on any region's state.
      - LIVE, open e + 1
      - FREE
 
-Epochs count modulo 256. The table entry (RT_STATE) changes in the cycle
-after the message is accepted. A DELEGATE reaches every slice's checks
+Epochs count modulo 256. The table entry (RT_STATE) changes within two
+cycles of the message's acceptance. A DELEGATE reaches every slice's checks
 within 8 cycles of its acceptance. The new state of a CLOSE or REVOKE
 reaches the slices when its close starts (section 5.3), and a close
 completes when its CLOSED record is stamped. Closes run one at a time in the
