@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Landing checks: function, flow, constraints and floorplan
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+logs=build/ci
+
+# Function checks on the sources, at both levels
+function_checks="lock,design,bench,mutants"
+
+# Each step is a name and a command; its log is kept under build/ci.
+run_step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" >"$logs/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - started)) s)" >"$logs/$name.result"
+  else
+    echo "FAIL $name ($((SECONDS - started)) s), exit $?" >"$logs/$name.result"
+  fi
+}
+
+# Sign-off function groups and the flow run side by side
+run_step slice_function timeout 4800 signoff run signoff/rca_slice.toml --only "$function_checks" --out build/ci/signoff_slice &
+run_step top_function timeout 4800 signoff run signoff/rca_top.toml --only "$function_checks" --out build/ci/signoff_top &
+
+# Flow at full size, slice first because the top places its abstract
+run_step slice_flow timeout 4800 make slice-place
+run_step top_flow timeout 4800 make top-place
+
+# Constraints and taps on each placed level
+run_step slice_early timeout 1800 signoff run signoff/rca_slice.toml --early build/rca_slice/4_place.def --out build/ci/early_slice
+run_step top_early timeout 1800 signoff run signoff/rca_top.toml --early build/rca_top/4_place.def --out build/ci/early_top
+
+# Floorplan and scan targets
+run_step floorplan timeout 600 make check-floorplan
+
+wait
+
+passed=0
+failed=0
+for step in slice_function top_function slice_flow top_flow slice_early top_early floorplan; do
+  if [ ! -f "$logs/$step.result" ]; then
+    echo "FAIL $step (no result)"
+    failed=$((failed + 1))
+    continue
+  fi
+  cat "$logs/$step.result"
+  if grep -q '^PASS' "$logs/$step.result"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 40 "$logs/$step.log"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
