@@ -182,7 +182,9 @@ module rca_slice_bank
   logic [SET_BITS-1:0] init_set;
   logic [3:0]          hold_valid;
   logic                hold_empty;
-  logic                slot_free;
+  logic                evict_valid;
+  logic                merge_free;
+  logic                walk_free;
   logic                walker_want;
   logic                walker_grant;
   logic [SET_BITS-1:0] walker_set;
@@ -190,9 +192,10 @@ module rca_slice_bank
   logic [1:0]          starve;
 
   assign hold_empty   = (hold_valid == '0);
-  assign slot_free    = !init_active & !upd_valid & hold_empty;
-  assign walker_grant = slot_free & walker_want & (!pick_valid | (starve == 2'd3));
-  assign pick_take    = slot_free & pick_valid & !walker_grant;
+  assign merge_free   = !init_active & !upd_valid & !evict_valid;
+  assign walk_free    = !init_active & !upd_valid & hold_empty;
+  assign walker_grant = walk_free & walker_want & (!(merge_free & pick_valid) | (starve == 2'd3));
+  assign pick_take    = merge_free & pick_valid & !walker_grant;
   assign read_go      = walker_grant | pick_take;
 
   // The walker gets at least one read slot in four while it waits.
@@ -379,37 +382,52 @@ module rca_slice_bank
   end
 
   // --------------------------------------------------------------------------
-  // Writeback holding register
+  // Writeback holding registers
   // --------------------------------------------------------------------------
 
-  logic [3:0]           records;
-  logic                 hold_clk;
-  logic                 hold_write;
-  logic                 hold_walk;
+  // Walk and eviction records wait apart, so that a walk set still draining
+  // toward the queue does not hold up the merge buffer's updates.
+  logic                 walk_write;
+  logic                 merge_write;
+  logic                 walk_clk;
+  logic                 evict_clk;
   logic [SET_BITS-1:0]  hold_set;
   logic [WAY_TAG_W-1:0] hold_tag    [4];
   logic [REGION_W-1:0]  hold_region [4];
   logic [3:0]           hold_parity;
   logic [LINES-1:0]     hold_mask   [4];
   logic [3:0]           hold_first;
+
+  logic [SET_BITS-1:0]  evict_set;
+  logic [WAY_TAG_W-1:0] evict_tag;
+  logic [REGION_W-1:0]  evict_region;
+  logic                 evict_parity;
+  logic [LINES-1:0]     evict_mask;
+
   logic                 push;
 
-  assign records    = !upd_valid ? 4'b0000 : (upd_walk ? walk_match : (evict ? victim : 4'b0000));
-  assign hold_write = records != '0;
+  assign walk_write  = upd_valid & upd_walk;
+  assign merge_write = upd_valid & !upd_walk;
 
-  // The holding data is loaded on every write cycle, which keeps the clock
-  // gate enable off the read-modify-write path. A write only follows a read
-  // that found the holding register empty.
-  rca_clock_gate u_hold_gate (
+  // Each holding register loads on every write cycle of its kind, which
+  // keeps the clock gate enables off the read-modify-write path. A write
+  // only follows a read that found its holding register empty.
+  rca_clock_gate u_walk_gate (
     .clk         (clk),
-    .enable      (!rst_n_q | upd_valid),
+    .enable      (!rst_n_q | walk_write),
     .test_enable (scan_en),
-    .gated_clk   (hold_clk)
+    .gated_clk   (walk_clk)
   );
 
-  always_ff @(posedge hold_clk) begin
+  rca_clock_gate u_evict_gate (
+    .clk         (clk),
+    .enable      (!rst_n_q | merge_write),
+    .test_enable (scan_en),
+    .gated_clk   (evict_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (!rst_n_q) begin
-      hold_walk   <= 1'b0;
       hold_set    <= '0;
       hold_parity <= '0;
       for (int w = 0; w < 4; w++) begin
@@ -419,7 +437,6 @@ module rca_slice_bank
       end
     end
     else begin
-      hold_walk   <= upd_walk;
       hold_set    <= upd_set;
       hold_parity <= way_parity;
       for (int w = 0; w < 4; w++) begin
@@ -430,44 +447,88 @@ module rca_slice_bank
     end
   end
 
+  always_ff @(posedge evict_clk) begin
+    if (!rst_n_q) begin
+      evict_set    <= '0;
+      evict_tag    <= '0;
+      evict_region <= '0;
+      evict_parity <= 1'b0;
+      evict_mask   <= '0;
+    end
+    else begin
+      evict_set    <= upd_set;
+      evict_tag    <= '0;
+      evict_region <= '0;
+      evict_parity <= 1'b0;
+      evict_mask   <= '0;
+      for (int w = 0; w < 4; w++) begin
+        if (first_old[w]) begin
+          evict_tag    <= way_tag[w];
+          evict_region <= way_region[w];
+          evict_parity <= way_parity[w];
+          evict_mask   <= way_mask[w];
+        end
+      end
+    end
+  end
+
   assign hold_first[0] = hold_valid[0];
   assign hold_first[1] = hold_valid[1] & !hold_valid[0];
   assign hold_first[2] = hold_valid[2] & !(|hold_valid[1:0]);
   assign hold_first[3] = hold_valid[3] & !(|hold_valid[2:0]);
 
-  assign rec_valid = !hold_empty;
+  assign rec_valid = evict_valid | !hold_empty;
+  assign rec_walk  = !evict_valid;
   assign push      = rec_valid & !rec_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      hold_valid <= '0;
+      hold_valid  <= '0;
+      evict_valid <= 1'b0;
     end
-    else if (hold_write) begin
-      hold_valid <= records;
-    end
-    else if (push) begin
-      hold_valid <= hold_valid & ~hold_first;
+    else begin
+      if (walk_write) begin
+        hold_valid <= walk_match;
+      end
+      else if (push & !evict_valid) begin
+        hold_valid <= hold_valid & ~hold_first;
+      end
+      if (merge_write) begin
+        evict_valid <= evict;
+      end
+      else if (push) begin
+        evict_valid <= 1'b0;
+      end
     end
   end
 
   always_comb begin
     logic [WAY_TAG_W-1:0] tag_out;
+    logic [SET_BITS-1:0]  set_out;
     tag_out    = '0;
+    set_out    = hold_set;
     rec_mask   = '0;
     rec_region = '0;
     rec_parity = 1'b0;
-    for (int w = 0; w < 4; w++) begin
-      if (hold_first[w]) begin
-        tag_out    = tag_out | hold_tag[w];
-        rec_mask   = rec_mask | hold_mask[w];
-        rec_region = rec_region | hold_region[w];
-        rec_parity = rec_parity | hold_parity[w];
+    if (evict_valid) begin
+      tag_out    = evict_tag;
+      set_out    = evict_set;
+      rec_mask   = evict_mask;
+      rec_region = evict_region;
+      rec_parity = evict_parity;
+    end
+    else begin
+      for (int w = 0; w < 4; w++) begin
+        if (hold_first[w]) begin
+          tag_out    = tag_out | hold_tag[w];
+          rec_mask   = rec_mask | hold_mask[w];
+          rec_region = rec_region | hold_region[w];
+          rec_parity = rec_parity | hold_parity[w];
+        end
       end
     end
-    rec_block = {tag_out[TAG_USED-1:0], hold_set, BANK_ID, slice_id};
+    rec_block = {tag_out[TAG_USED-1:0], set_out, BANK_ID, slice_id};
   end
-
-  assign rec_walk = hold_walk;
 
   // --------------------------------------------------------------------------
   // Walker
@@ -481,7 +542,7 @@ module rca_slice_bank
                        | merge_holds_walk
                        | (upd_valid & !upd_walk & (upd_region == walk_region) & (upd_parity == walk_parity));
 
-  assign walk_records = (upd_valid & upd_walk) | (!hold_empty & hold_walk);
+  assign walk_records = walk_write | !hold_empty;
 
   rca_slice_walker u_walker (
     .clk             (clk),
@@ -524,7 +585,7 @@ module rca_slice_bank
   // read at E4 and written with its line at E5.
   logic quick_alloc;
 
-  assign quick_alloc = h_valid & h_quick & merge_empty & !upd_valid & hold_empty & !init_active & !walker_want;
+  assign quick_alloc = h_valid & h_quick & merge_empty & !upd_valid & !evict_valid & !init_active & !walker_want;
 
   function automatic logic written(
     input logic [127:0]         tags,
