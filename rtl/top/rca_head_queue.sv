@@ -1,0 +1,81 @@
+// ============================================================================
+// rca_head_queue.sv
+// Queue of one half's records at the sequence stage
+// ============================================================================
+
+module rca_head_queue
+  import rca_pkg::*;
+#(
+  parameter  int DEPTH = 8,
+  localparam int REC_W = 1 + EPOCH_W + REGION_W + LINES + BLOCK_W
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [1:0]            push_valid,
+  input  logic [1:0][REC_W-1:0] push_record,
+
+  output logic [1:0]            head_valid,
+  output logic [1:0][REC_W-1:0] head_record,
+  input  logic [1:0]            pop,
+
+  output logic [1:0]            credit_return
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  logic [REC_W-1:0]    entry [DEPTH];
+  logic [PTR_BITS-1:0] write_ptr_q;
+  logic [PTR_BITS-1:0] read_ptr_q;
+  logic [PTR_BITS:0]   count_q;
+  logic [PTR_BITS-1:0] write_next;
+  logic [PTR_BITS-1:0] read_next;
+  logic [1:0]          push_count;
+  logic [1:0]          pop_count;
+
+  assign write_next = write_ptr_q + 1'b1;
+  assign read_next  = read_ptr_q + 1'b1;
+  assign push_count = 2'(push_valid[0]) + 2'(push_valid[1]);
+  assign pop_count  = 2'(pop[0]) + 2'(pop[1]);
+
+  // Pointers and credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q   <= '0;
+      read_ptr_q    <= '0;
+      count_q       <= '0;
+      credit_return <= '0;
+    end
+    else begin
+      write_ptr_q   <= write_ptr_q + PTR_BITS'(push_count);
+      read_ptr_q    <= read_ptr_q + PTR_BITS'(pop_count);
+      count_q       <= count_q + (PTR_BITS+1)'(push_count) - (PTR_BITS+1)'(pop_count);
+      credit_return <= pop;
+    end
+  end
+
+  // Entries
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push_valid[0] && (write_ptr_q == PTR_BITS'(i))) begin
+        entry[i] <= push_record[0];
+      end
+      else if (push_valid[1] && (write_next == PTR_BITS'(i))) begin
+        entry[i] <= push_record[1];
+      end
+    end
+  end
+
+  // Heads
+  assign head_valid[0]  = (count_q != '0);
+  assign head_valid[1]  = (count_q > (PTR_BITS+1)'(1));
+  assign head_record[0] = entry[read_ptr_q];
+  assign head_record[1] = entry[read_next];
+
+  // Checks
+  assert property (@(posedge clk) disable iff (!rst_n) (count_q + (PTR_BITS+1)'(push_count)) <= (PTR_BITS+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) pop[1] |-> pop[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) pop[0] |-> head_valid[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) pop[1] |-> head_valid[1]);
+
+endmodule
