@@ -74,6 +74,8 @@ module rca_slice_front
   assign skid_late  = skid_fresh ? walk_begun[skid_region] : skid_late_q;
   assign head_quick = head_fresh;
 
+  // The data registers load on register-driven enables alone, so the port
+  // inputs only reach their D pins and the valid flags.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       head_valid  <= 1'b0;
@@ -87,16 +89,9 @@ module rca_slice_front
       head_valid  <= skid_valid | accept;
       head_fresh  <= !skid_valid & accept;
       head_late_q <= skid_late;
-      if (skid_valid) begin
-        head_addr   <= skid_addr;
-        head_region <= skid_region;
-        head_epoch  <= skid_epoch;
-      end
-      else if (accept) begin
-        head_addr   <= fab_ntf_addr;
-        head_region <= fab_ntf_region;
-        head_epoch  <= fab_ntf_epoch;
-      end
+      head_addr   <= skid_valid ? skid_addr   : fab_ntf_addr;
+      head_region <= skid_valid ? skid_region : fab_ntf_region;
+      head_epoch  <= skid_valid ? skid_epoch  : fab_ntf_epoch;
     end
     else begin
       head_fresh  <= 1'b0;
@@ -117,7 +112,7 @@ module rca_slice_front
       skid_valid  <= skid_next;
       skid_fresh  <= head_valid & !head_load & accept;
       skid_late_q <= skid_late;
-      if (head_valid & !head_load & accept) begin
+      if (head_valid & !head_load & !skid_valid) begin
         skid_addr   <= fab_ntf_addr;
         skid_region <= fab_ntf_region;
         skid_epoch  <= fab_ntf_epoch;
@@ -152,7 +147,7 @@ module rca_slice_front
     end
     else begin
       dec_valid <= fab_cpl_valid & fab_cpl_ready;
-      if (fab_cpl_valid & fab_cpl_ready) begin
+      if (fab_cpl_ready) begin
         dec_region <= fab_cpl_region;
         dec_epoch  <= fab_cpl_epoch;
       end

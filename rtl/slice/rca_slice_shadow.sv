@@ -61,30 +61,36 @@ module rca_slice_shadow
       bc_q_closing_epoch <= '0;
     end
     else begin
-      bc_q_valid <= bc_valid;
-      if (bc_valid) begin
-        bc_q_region        <= bc_region;
-        bc_q_live          <= bc_live;
-        bc_q_base          <= bc_base;
-        bc_q_size          <= bc_size;
-        bc_q_open_epoch    <= bc_open_epoch;
-        bc_q_closing       <= bc_closing;
-        bc_q_closing_epoch <= bc_closing_epoch;
-      end
+      bc_q_valid         <= bc_valid;
+      bc_q_region        <= bc_region;
+      bc_q_live          <= bc_live;
+      bc_q_base          <= bc_base;
+      bc_q_size          <= bc_size;
+      bc_q_open_epoch    <= bc_open_epoch;
+      bc_q_closing       <= bc_closing;
+      bc_q_closing_epoch <= bc_closing_epoch;
     end
   end
 
+  logic [REGION_W-1:0] wk_q_region;
+  logic                wk_q_parity;
+
+  // The walk's region and parity are held from the cycle after walk_start.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       walk_start  <= 1'b0;
+      wk_q_region <= '0;
+      wk_q_parity <= 1'b0;
       walk_region <= '0;
       walk_parity <= 1'b0;
     end
     else begin
-      walk_start <= wk_valid;
-      if (wk_valid) begin
-        walk_region <= wk_region;
-        walk_parity <= wk_parity;
+      walk_start  <= wk_valid;
+      wk_q_region <= wk_region;
+      wk_q_parity <= wk_parity;
+      if (walk_start) begin
+        walk_region <= wk_q_region;
+        walk_parity <= wk_q_parity;
       end
     end
   end
@@ -106,7 +112,7 @@ module rca_slice_shadow
     logic                entry_walk_begun;
 
     assign write      = bc_q_valid & (bc_q_region == r);
-    assign begin_walk = walk_start & (walk_region == r);
+    assign begin_walk = walk_start & (wk_q_region == r);
 
     rca_clock_gate u_gate (
       .clk         (clk),
