@@ -89,7 +89,7 @@ module rca_slice_counters
   // --------------------------------------------------------------------------
 
   // The ready register behind near_full adds one cycle, and three more
-  // notifications can be counted after it, so the flag rises at 1,021.
+  // notifications can be counted after it. The flag therefore rises at 1,021.
   assign near_full = |is_high;
   assign dec_zero  = |dec_miss;
 

@@ -68,7 +68,7 @@ module rca_slice_front
   assign head_load = !head_valid | !head_hold;
   assign skid_next = (skid_valid & !head_load) | (head_valid & !head_load & accept);
 
-  // The late mark is taken in a notification's first cycle, so it tells
+  // The late mark is taken in a notification's first cycle and tells
   // whether the walk had begun when the notification was accepted.
   assign head_late  = head_fresh ? walk_begun[head_region] : head_late_q;
   assign skid_late  = skid_fresh ? walk_begun[skid_region] : skid_late_q;

@@ -49,7 +49,7 @@ module rca_slice_merge
 
   // An entry picked for its read still matches in that cycle, and the line
   // is forwarded into its write through pick_mask. The entry in its write
-  // cycle has left the buffer, so a notification then takes a new entry.
+  // cycle has left the buffer, and a notification then takes a new entry.
   logic [LINES-1:0] line_bit;
   logic [N-1:0]     match;
   logic             any_match;

@@ -130,7 +130,7 @@ module rca_slice_wbq
   logic                 skid_valid;
 
   // The marker waits for every bank to finish and for every walk record to
-  // leave the queues, so it follows the walk's last record.
+  // leave the queues, which puts it after the walk's last record.
   assign marker_ready = walk_active & (&walk_done) & !(|walk_queued);
   assign any_head     = |head_valid;
   assign take         = !skid_valid & (marker_ready | any_head);
@@ -197,8 +197,8 @@ module rca_slice_wbq
   // Output register and skid entry
   // --------------------------------------------------------------------------
 
-  // The skid entry keeps wb_ready off the queues, so the ready input only
-  // steers the output register.
+  // The skid entry keeps wb_ready away from the queues. The ready input
+  // only steers the output register.
   logic                out_load;
   logic                out_evict;
   logic                skid_marker;
@@ -268,8 +268,8 @@ module rca_slice_wbq
     end
   end
 
-  // The eviction event follows its transfer by one cycle, so no path runs
-  // from wb_ready to an output.
+  // The eviction event follows its transfer by one cycle to keep wb_ready
+  // off every output path.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       ev_evict <= 1'b0;
