@@ -201,11 +201,15 @@ module rca_close_engine
         end
 
         MARK: begin
+          timer_q <= 3'd1;
           state_q <= ACK_WAIT;
         end
 
         ACK_WAIT: begin
-          if (ack_covered && cl_zero_all) begin
+          if (timer_q != '0) begin
+            timer_q <= timer_q - 1'b1;
+          end
+          else if (ack_covered && cl_zero_all) begin
             state_q <= CLOSE;
           end
         end
@@ -238,17 +242,13 @@ module rca_close_engine
   // Last tag of the epoch
   // The last marker was taken in the cycle before MARK, so the next tag in
   // MARK is one past every record of the epoch. The serial compare of that
-  // tag with SEQ_ACKED is registered to keep it off the close step logic.
+  // tag with SEQ_ACKED is registered, and ACK_WAIT skips its first cycle
+  // until the compare holds the new mark.
   always_ff @(posedge clk) begin
     if (state_q == MARK) begin
       mark_q <= next_tag;
     end
-    if (state_q == MARK) begin
-      ack_diff_q <= acked_tag - next_tag;
-    end
-    else begin
-      ack_diff_q <= acked_tag - mark_q;
-    end
+    ack_diff_q <= acked_tag - mark_q;
   end
 
   // Drain errors

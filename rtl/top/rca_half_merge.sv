@@ -30,8 +30,11 @@ module rca_half_merge
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
   logic [3:0][1:0]       fifo_count;
+  logic [3:0][REC_W-1:0] fifo_entry_0;
+  logic [3:0][REC_W-1:0] fifo_entry_1;
+  logic [3:0]            fifo_write_q;
+  logic [3:0]            fifo_read_q;
   logic [3:0][REC_W-1:0] fifo_head;
-  logic [3:0][REC_W-1:0] fifo_tail;
   logic [3:0]            ready_q;
   logic [3:0]            push;
   logic [3:0]            pop;
@@ -53,39 +56,42 @@ module rca_half_merge
   assign wb_ready = ready_q;
 
   // Slice buffers
-  // Each slice has a two-entry buffer, so wb_ready can come from a flop and
-  // a slice that is served every cycle still sends every cycle.
+  // Each slice has a two-entry ring, so wb_ready can come from a flop and a
+  // slice that is served every cycle still sends every cycle. A grant moves
+  // only the read pointer, never the entries.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      incoming[i] = {wb_marker[i], wb_epoch[i], wb_region[i], wb_mask[i], wb_block[i]};
-      push[i]     = wb_valid[i] && ready_q[i];
-      pending[i]  = (fifo_count[i] != 2'd0);
+      incoming[i]  = {wb_marker[i], wb_epoch[i], wb_region[i], wb_mask[i], wb_block[i]};
+      push[i]      = wb_valid[i] && ready_q[i];
+      pending[i]   = (fifo_count[i] != 2'd0);
+      fifo_head[i] = fifo_read_q[i] ? fifo_entry_1[i] : fifo_entry_0[i];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_count <= '0;
-      ready_q    <= '0;
+      fifo_count   <= '0;
+      fifo_write_q <= '0;
+      fifo_read_q  <= '0;
+      ready_q      <= '0;
     end
     else begin
       for (int i = 0; i < 4; i++) begin
-        fifo_count[i] <= fifo_count[i] + 2'(push[i]) - 2'(pop[i]);
-        ready_q[i]    <= (fifo_count[i] + 2'(push[i]) - 2'(pop[i])) != 2'd2;
+        fifo_count[i]   <= fifo_count[i] + 2'(push[i]) - 2'(pop[i]);
+        fifo_write_q[i] <= fifo_write_q[i] ^ push[i];
+        fifo_read_q[i]  <= fifo_read_q[i] ^ pop[i];
+        ready_q[i]      <= (fifo_count[i] + 2'(push[i]) - 2'(pop[i])) != 2'd2;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if ((fifo_count[i] == 2'd0) || ((fifo_count[i] == 2'd1) && pop[i])) begin
-        fifo_head[i] <= incoming[i];
+      if (push[i] && !fifo_write_q[i]) begin
+        fifo_entry_0[i] <= incoming[i];
       end
-      else if (pop[i]) begin
-        fifo_head[i] <= fifo_tail[i];
-      end
-      if (push[i]) begin
-        fifo_tail[i] <= incoming[i];
+      if (push[i] && fifo_write_q[i]) begin
+        fifo_entry_1[i] <= incoming[i];
       end
     end
   end

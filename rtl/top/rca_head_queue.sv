@@ -26,30 +26,41 @@ module rca_head_queue
 
   logic [REC_W-1:0]    entry [DEPTH];
   logic [PTR_BITS-1:0] write_ptr_q;
-  logic [PTR_BITS-1:0] read_ptr_q;
+  logic [DEPTH-1:0]    read_select_q;
   logic [PTR_BITS:0]   count_q;
+  logic [PTR_BITS:0]   count_next;
   logic [PTR_BITS-1:0] write_next;
-  logic [PTR_BITS-1:0] read_next;
   logic [1:0]          push_count;
   logic [1:0]          pop_count;
+  logic [1:0]          valid_q;
 
   assign write_next = write_ptr_q + 1'b1;
-  assign read_next  = read_ptr_q + 1'b1;
   assign push_count = 2'(push_valid[0]) + 2'(push_valid[1]);
   assign pop_count  = 2'(pop[0]) + 2'(pop[1]);
+  assign count_next = count_q + (PTR_BITS+1)'(push_count) - (PTR_BITS+1)'(pop_count);
 
-  // Pointers and credits
+  // Pointers, occupancy and credits
+  // The read side is one-hot and the head flags are registered, so the
+  // sequence stage's pops reach only a rotate and a compare.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q   <= '0;
-      read_ptr_q    <= '0;
+      read_select_q <= DEPTH'(1);
       count_q       <= '0;
+      valid_q       <= '0;
       credit_return <= '0;
     end
     else begin
-      write_ptr_q   <= write_ptr_q + PTR_BITS'(push_count);
-      read_ptr_q    <= read_ptr_q + PTR_BITS'(pop_count);
-      count_q       <= count_q + (PTR_BITS+1)'(push_count) - (PTR_BITS+1)'(pop_count);
+      write_ptr_q <= write_ptr_q + PTR_BITS'(push_count);
+      if (pop[1]) begin
+        read_select_q <= {read_select_q[DEPTH-3:0], read_select_q[DEPTH-1:DEPTH-2]};
+      end
+      else if (pop[0]) begin
+        read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
+      end
+      count_q       <= count_next;
+      valid_q[0]    <= (count_next != '0);
+      valid_q[1]    <= (count_next > (PTR_BITS+1)'(1));
       credit_return <= pop;
     end
   end
@@ -67,10 +78,15 @@ module rca_head_queue
   end
 
   // Heads
-  assign head_valid[0]  = (count_q != '0);
-  assign head_valid[1]  = (count_q > (PTR_BITS+1)'(1));
-  assign head_record[0] = entry[read_ptr_q];
-  assign head_record[1] = entry[read_next];
+  always_comb begin
+    head_record = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_record[0] = head_record[0] | (entry[i] & {REC_W{read_select_q[i]}});
+      head_record[1] = head_record[1] | (entry[i] & {REC_W{read_select_q[(i + DEPTH - 1) % DEPTH]}});
+    end
+  end
+
+  assign head_valid = valid_q;
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) (count_q + (PTR_BITS+1)'(push_count)) <= (PTR_BITS+1)'(DEPTH));
