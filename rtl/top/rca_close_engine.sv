@@ -274,8 +274,8 @@ module rca_close_engine
   // Checks
   assign acked_past_last = acked_tag - mark_q + 1'b1;
 
-  assert property (@(posedge clk) disable iff (!rst_n) closed_grant |-> !acked_past_last[TAG_W-1]);
-  assert property (@(posedge clk) disable iff (!rst_n) closed_grant |-> closed_req);
-  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> (queue_count != (QUEUE_BITS+1)'(REGIONS)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) closed_grant |-> !acked_past_last[TAG_W-1]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) closed_grant |-> closed_req);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_push |-> (queue_count != (QUEUE_BITS+1)'(REGIONS)));
 
 endmodule

@@ -95,8 +95,8 @@ module rca_egress
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) hl_wb_valid[1] |-> hl_wb_valid[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) hl_wb_valid[1] |-> (hl_wb_tag[2*TAG_W-1:TAG_W] == (hl_wb_tag[TAG_W-1:0] + 32'd1)));
-  assert property (@(posedge clk) disable iff (!rst_n) (hl_wb_valid != '0) && !hl_wb_ready |=> $stable(hl_wb_valid) && $stable(out_pair_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hl_wb_valid[1] |-> hl_wb_valid[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hl_wb_valid[1] |-> (hl_wb_tag[2*TAG_W-1:TAG_W] == (hl_wb_tag[TAG_W-1:0] + 32'd1)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (hl_wb_valid != '0) && !hl_wb_ready |=> $stable(hl_wb_valid) && $stable(out_pair_q));
 
 endmodule

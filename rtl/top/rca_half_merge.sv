@@ -153,6 +153,6 @@ module rca_half_merge
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) credit_q <= CREDIT_BITS'(CREDITS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_q <= CREDIT_BITS'(CREDITS));
 
 endmodule

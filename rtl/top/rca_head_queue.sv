@@ -89,9 +89,9 @@ module rca_head_queue
   assign head_valid = valid_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) (count_q + (PTR_BITS+1)'(push_count)) <= (PTR_BITS+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) pop[1] |-> pop[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) pop[0] |-> head_valid[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) pop[1] |-> head_valid[1]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (count_q + (PTR_BITS+1)'(push_count)) <= (PTR_BITS+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop[1] |-> pop[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop[0] |-> head_valid[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop[1] |-> head_valid[1]);
 
 endmodule

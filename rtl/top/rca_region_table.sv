@@ -245,7 +245,7 @@ module rca_region_table
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(delegate_ok && (close_start || close_free)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(close_start && close_free));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(delegate_ok && (close_start || close_free)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(close_start && close_free));
 
 endmodule

@@ -228,9 +228,9 @@ module rca_sequence
   assign acked_tag = acked_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) lane_valid[1] |-> lane_valid[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) lane_valid[0] |-> egress_accept);
-  assert property (@(posedge clk) disable iff (!rst_n) lane_valid[0] |-> ((lane_tag[0] - acked_q) < TAG_WINDOW));
-  assert property (@(posedge clk) disable iff (!rst_n) lane_valid[1] |-> ((lane_tag[1] - acked_q) < TAG_WINDOW));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_valid[1] |-> lane_valid[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_valid[0] |-> egress_accept);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_valid[0] |-> ((lane_tag[0] - acked_q) < TAG_WINDOW));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_valid[1] |-> ((lane_tag[1] - acked_q) < TAG_WINDOW));
 
 endmodule
