@@ -737,8 +737,8 @@ The status and interrupt fields behave as follows.
 A bit of IRQ_STATUS that is set by an event and cleared by a write in the
 same cycle stays set. ahb_irq is CTRL[0] AND the OR of
 (IRQ_STATUS AND IRQ_ENABLE). It is computed on the clk side and passes a
-two-flop synchronizer to hclk, so it follows a change within three hclk
-cycles, and it is low while either reset is asserted.
+two-flop synchronizer to hclk and an output register, so it follows a
+change within four hclk edges, and it is low while either reset is asserted.
 
 A DRAIN write is taken when STATUS.drain_wait is high and the value equals
 STATUS.close_region. Any other DRAIN write is logged with ERR_DRAIN and
@@ -986,6 +986,10 @@ the slice ports are given in the Seward-RCA Specification, section 9.3.
      - 1
      - in
      - Reset from the top's registered copy, active low, synchronous to clk
+   * - slice_id
+     - 3
+     - in
+     - Slice number, tied at the top to the instance's index (0 to 7)
    * - scan_en, scan_mode
      - 1 each
      - in
@@ -1082,7 +1086,8 @@ the slice ports are given in the Seward-RCA Specification, section 9.3.
    * - ev_evict
      - 1
      - out
-     - High in the cycle a record from an early eviction is transferred
+     - One-cycle pulse in the cycle after a record from an early eviction
+       is transferred (registered)
    * - init_done
      - 1
      - out
