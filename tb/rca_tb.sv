@@ -85,47 +85,104 @@ module rca_tb;
   logic [31:0]                ahb_hrdata;
   logic                       ahb_irq;
 
+  // ---------------------------------------------------------------------------
+  // Input skew
+  // ---------------------------------------------------------------------------
+  // The bench changes its outputs at the clock edge and the agent sees them a
+  // little later, as after a real input delay. Without the skew a simulator
+  // may let a flop on a derived clock take the new value at the same edge.
+  localparam real CLK_SKEW_NS  = 0.1;
+  localparam real HCLK_SKEW_NS = 0.3;
+
+  logic                       skew_ahb_hresetn;
+  logic [SLICES-1:0]          skew_fab_ntf_valid;
+  logic [SLICES*LINE_W-1:0]   skew_fab_ntf_addr;
+  logic [SLICES*REGION_W-1:0] skew_fab_ntf_region;
+  logic [SLICES*EPOCH_W-1:0]  skew_fab_ntf_epoch;
+  logic [SLICES-1:0]          skew_fab_cpl_valid;
+  logic [SLICES*REGION_W-1:0] skew_fab_cpl_region;
+  logic [SLICES*EPOCH_W-1:0]  skew_fab_cpl_epoch;
+  logic                       skew_hl_dlg_valid;
+  logic [1:0]                 skew_hl_dlg_type;
+  logic [REGION_W-1:0]        skew_hl_dlg_region;
+  logic [BASE_W-1:0]          skew_hl_dlg_base;
+  logic [SIZE_W-1:0]          skew_hl_dlg_size;
+  logic [EPOCH_W-1:0]         skew_hl_dlg_epoch;
+  logic [TAG_W-1:0]           skew_hl_dlg_tag;
+  logic                       skew_hl_wb_ready;
+  logic                       skew_ahb_hsel;
+  logic [11:0]                skew_ahb_haddr;
+  logic [1:0]                 skew_ahb_htrans;
+  logic                       skew_ahb_hwrite;
+  logic [2:0]                 skew_ahb_hsize;
+  logic [31:0]                skew_ahb_hwdata;
+  logic                       skew_ahb_hready;
+
+  assign #(CLK_SKEW_NS)  skew_fab_ntf_valid  = fab_ntf_valid;
+  assign #(CLK_SKEW_NS)  skew_fab_ntf_addr   = fab_ntf_addr;
+  assign #(CLK_SKEW_NS)  skew_fab_ntf_region = fab_ntf_region;
+  assign #(CLK_SKEW_NS)  skew_fab_ntf_epoch  = fab_ntf_epoch;
+  assign #(CLK_SKEW_NS)  skew_fab_cpl_valid  = fab_cpl_valid;
+  assign #(CLK_SKEW_NS)  skew_fab_cpl_region = fab_cpl_region;
+  assign #(CLK_SKEW_NS)  skew_fab_cpl_epoch  = fab_cpl_epoch;
+  assign #(CLK_SKEW_NS)  skew_hl_dlg_valid   = hl_dlg_valid;
+  assign #(CLK_SKEW_NS)  skew_hl_dlg_type    = hl_dlg_type;
+  assign #(CLK_SKEW_NS)  skew_hl_dlg_region  = hl_dlg_region;
+  assign #(CLK_SKEW_NS)  skew_hl_dlg_base    = hl_dlg_base;
+  assign #(CLK_SKEW_NS)  skew_hl_dlg_size    = hl_dlg_size;
+  assign #(CLK_SKEW_NS)  skew_hl_dlg_epoch   = hl_dlg_epoch;
+  assign #(CLK_SKEW_NS)  skew_hl_dlg_tag     = hl_dlg_tag;
+  assign #(CLK_SKEW_NS)  skew_hl_wb_ready    = hl_wb_ready;
+  assign #(HCLK_SKEW_NS) skew_ahb_hresetn    = ahb_hresetn;
+  assign #(HCLK_SKEW_NS) skew_ahb_hsel       = ahb_hsel;
+  assign #(HCLK_SKEW_NS) skew_ahb_haddr      = ahb_haddr;
+  assign #(HCLK_SKEW_NS) skew_ahb_htrans     = ahb_htrans;
+  assign #(HCLK_SKEW_NS) skew_ahb_hwrite     = ahb_hwrite;
+  assign #(HCLK_SKEW_NS) skew_ahb_hsize      = ahb_hsize;
+  assign #(HCLK_SKEW_NS) skew_ahb_hwdata     = ahb_hwdata;
+  assign #(HCLK_SKEW_NS) skew_ahb_hready     = ahb_hready;
+
   rca_top dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .hclk           (hclk),
-    .ahb_hresetn    (ahb_hresetn),
+    .ahb_hresetn    (skew_ahb_hresetn),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
-    .fab_ntf_valid  (fab_ntf_valid),
+    .fab_ntf_valid  (skew_fab_ntf_valid),
     .fab_ntf_ready  (fab_ntf_ready),
-    .fab_ntf_addr   (fab_ntf_addr),
-    .fab_ntf_region (fab_ntf_region),
-    .fab_ntf_epoch  (fab_ntf_epoch),
-    .fab_cpl_valid  (fab_cpl_valid),
+    .fab_ntf_addr   (skew_fab_ntf_addr),
+    .fab_ntf_region (skew_fab_ntf_region),
+    .fab_ntf_epoch  (skew_fab_ntf_epoch),
+    .fab_cpl_valid  (skew_fab_cpl_valid),
     .fab_cpl_ready  (fab_cpl_ready),
-    .fab_cpl_region (fab_cpl_region),
-    .fab_cpl_epoch  (fab_cpl_epoch),
-    .hl_dlg_valid   (hl_dlg_valid),
+    .fab_cpl_region (skew_fab_cpl_region),
+    .fab_cpl_epoch  (skew_fab_cpl_epoch),
+    .hl_dlg_valid   (skew_hl_dlg_valid),
     .hl_dlg_ready   (hl_dlg_ready),
-    .hl_dlg_type    (hl_dlg_type),
-    .hl_dlg_region  (hl_dlg_region),
-    .hl_dlg_base    (hl_dlg_base),
-    .hl_dlg_size    (hl_dlg_size),
-    .hl_dlg_epoch   (hl_dlg_epoch),
-    .hl_dlg_tag     (hl_dlg_tag),
+    .hl_dlg_type    (skew_hl_dlg_type),
+    .hl_dlg_region  (skew_hl_dlg_region),
+    .hl_dlg_base    (skew_hl_dlg_base),
+    .hl_dlg_size    (skew_hl_dlg_size),
+    .hl_dlg_epoch   (skew_hl_dlg_epoch),
+    .hl_dlg_tag     (skew_hl_dlg_tag),
     .hl_wb_valid    (hl_wb_valid),
-    .hl_wb_ready    (hl_wb_ready),
+    .hl_wb_ready    (skew_hl_wb_ready),
     .hl_wb_kind     (hl_wb_kind),
     .hl_wb_block    (hl_wb_block),
     .hl_wb_mask     (hl_wb_mask),
     .hl_wb_region   (hl_wb_region),
     .hl_wb_epoch    (hl_wb_epoch),
     .hl_wb_tag      (hl_wb_tag),
-    .ahb_hsel       (ahb_hsel),
-    .ahb_haddr      (ahb_haddr),
-    .ahb_htrans     (ahb_htrans),
-    .ahb_hwrite     (ahb_hwrite),
-    .ahb_hsize      (ahb_hsize),
-    .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hready),
+    .ahb_hsel       (skew_ahb_hsel),
+    .ahb_haddr      (skew_ahb_haddr),
+    .ahb_htrans     (skew_ahb_htrans),
+    .ahb_hwrite     (skew_ahb_hwrite),
+    .ahb_hsize      (skew_ahb_hsize),
+    .ahb_hwdata     (skew_ahb_hwdata),
+    .ahb_hready     (skew_ahb_hready),
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .ahb_hrdata     (ahb_hrdata),
@@ -246,6 +303,7 @@ module rca_tb;
   bit                  monitors_on;
   int                  rst_edges;
   bit                  init_watch;
+  bit                  init_done_seen;
   int                  release_edges;
   bit                  ntf_ready_seen [SLICES];
   bit                  cpl_ready_seen [SLICES];
@@ -506,7 +564,8 @@ module rca_tb;
       fail("egress valid during initialization");
     end
     if (dlg_ready_seen && fab_ntf_ready == '1 && fab_cpl_ready == '1) begin
-      init_watch = 0;
+      init_watch     = 0;
+      init_done_seen = 1;
     end
     else if (rise > INIT_MAX + 2) begin
       fail("a port is still not ready 300 cycles after rst_n");
@@ -534,6 +593,7 @@ module rca_tb;
 
   // rst_n asserted: every clk-side record, count and register is lost
   always @(negedge rst_n) begin
+    init_done_seen = 0;
     model.reset_clk();
     sb.flush();
     foreach (cpl_queue[p]) cpl_queue[p].delete();
@@ -562,7 +622,7 @@ module rca_tb;
     if (monitors_on && (ahb_reset_seen || rst_low_hclk_edges >= 5) && ahb_irq !== 1'b0) begin
       fail("ahb_irq high while a reset is asserted");
     end
-    ahb_reset_seen     = !ahb_hresetn;
+    ahb_reset_seen     = !skew_ahb_hresetn;
     rst_low_hclk_edges = rst_n ? 0 : rst_low_hclk_edges + 1;
   end
 
@@ -591,7 +651,7 @@ module rca_tb;
   task automatic wait_initialized();
     int waited;
     waited = 0;
-    while (!(init_watch == 0 && rst_n)) begin
+    while (!init_done_seen) begin
       @(posedge clk);
       waited++;
       if (waited > INIT_MAX + 50) fail("the agent did not finish initializing");
@@ -795,11 +855,14 @@ module rca_tb;
   task automatic quiesce();
     bit busy;
     int waited;
-    set_generators(GEN_OFF);
+    foreach (gen_mode[p]) begin
+      if (gen_mode[p] != GEN_LIST) gen_mode[p] = GEN_OFF;
+    end
     foreach (cpl_hold[p]) cpl_hold[p] = 0;
     waited = 0;
     do begin
       busy = fab_ntf_valid != 0 || fab_cpl_valid != 0 || hl_dlg_valid || msg_queue.size() > 0;
+      foreach (ntf_list[p]) if (ntf_list[p].size() > 0) busy = 1;
       foreach (cpl_queue[p]) if (cpl_queue[p].size() > 0) busy = 1;
       if (cycle - last_activity < QUIET_CYCLES) busy = 1;
       if (busy) begin
@@ -808,6 +871,7 @@ module rca_tb;
         if (waited > 8000) fail("the agent did not go quiet");
       end
     end while (busy);
+    set_generators(GEN_OFF);
   endtask
 
   // close every region that holds an epoch, then check the registers
@@ -1230,9 +1294,9 @@ module rca_tb;
     expect_error(ERR_NOT_DELEGATED, 3, 9, 8'h12, 1);
     send_one(2, line_at(BASE_64KB_B, 0, 0, 1, 2, 4), 4, 8'h40);
     expect_error(ERR_RANGE, 2, 4, 8'h40, 1);
-    send_one(5, line_at(BASE_64KB_A, 0, 1, 1, 2, 4), 4, 8'h40);
+    send_one(5, line_at(BASE_64KB_A, 0, 0, 1, 2, 4), 4, 8'h40);
     expect_error(ERR_SLICE, 5, 4, 8'h40, 1);
-    send_one(1, line_at(BASE_64KB_A, 0, 1, 1, 1, 4), 4, 8'h45);
+    send_one(1, line_at(BASE_64KB_A, 0, 0, 1, 1, 4), 4, 8'h45);
     expect_error(ERR_EPOCH, 1, 4, 8'h45, 1);
 
     // a completion with nothing in flight
@@ -1271,7 +1335,7 @@ module rca_tb;
 
     // a close of region 4 with region 7 queued behind it
     for (int i = 0; i < 12; i++) begin
-      send_one(i % 3, line_at(BASE_64KB_A, 0, i, i % 4, i % 3, i), 4, 8'h40);
+      send_one(i % 3, line_at(BASE_64KB_A, 0, 0, i % 4, i % 3, i), 4, 8'h40);
     end
     quiesce();
     egress_mode = EG_STALL;
@@ -1302,7 +1366,7 @@ module rca_tb;
     drain_close(4);
     wait_cycles(WALK_START_MAX + 40);
     if (!model.walk_begun(4)) fail("the walk of region 4 should have begun");
-    send_one(0, line_at(BASE_64KB_A, 0, 5, 1, 0, 9), 4, open4 - 8'd1);
+    send_one(0, line_at(BASE_64KB_A, 0, 0, 1, 0, 9), 4, open4 - 8'd1);
     expect_error(ERR_LATE, 0, 4, open4 - 8'd1, 1);
     reg_write(REG_DRAIN, 4);
     expect_error(ERR_DRAIN, 8, 4, 8'h00, 1);
@@ -1399,6 +1463,7 @@ module rca_tb;
     msg_queue.push_back('{kind: MSG_DELEGATE, region: 21, base: base_of(BASE_1MB), size: 20,
                           epoch: 8'h21, tag: 0});
     target = messages_taken + 1;
+    errors_expected = 1;
     random_offset();
     rst_n = 1;
     @(posedge hclk);
@@ -1412,6 +1477,7 @@ module rca_tb;
     while (messages_taken < target) @(posedge clk);
     fabric_epoch[21] = 8'h21;
     quiesce();
+    errors_expected = 0;
 
     // the clk side starts from its reset state
     expect_read(REG_ERR_COUNT, SLICES);
@@ -1578,6 +1644,8 @@ module rca_tb;
 
   task automatic test_reset_both();
     int          length;
+    int          previous;
+    bit          finished;
     logic [31:0] value;
     max_cycles = 60000;
     start_agent();
@@ -1614,6 +1682,7 @@ module rca_tb;
     end
 
     // ahb_hresetn from each cycle of a transfer
+    previous = length + 7;
     for (int k = 0; k <= length; k++) begin
       u_ahb.set_item(0, 1, REG_RT_INDEX, 32'(k + 11));
       fork
@@ -1623,22 +1692,22 @@ module rca_tb;
           ahb_reset(3);
         end
       join
-      if (!u_ahb.aborted) begin
-        if (u_ahb.item_resp[0]) fail("a write before ahb_hresetn ended with ERROR");
-        void'(model.reg_write(REG_RT_INDEX, 32'(k + 11)));
-      end
-      else begin
-        model.reg_write_unsure(REG_RT_INDEX);
-      end
+      finished = !u_ahb.aborted;
+      if (finished && u_ahb.item_resp[0]) fail("a write before ahb_hresetn ended with ERROR");
+      model.reg_write_unsure(REG_RT_INDEX);
       reg_read(REG_RT_INDEX, value);
-      if (value != k + 11 && value != k + 7 + length && value != 32'(k + 10)) begin
-        if (k == 0 || value != k + 10) begin
-          // the first round follows the last rst_n round's value
-        end
+      if (value != k + 11 && value != previous) begin
+        fail($sformatf("RT_INDEX reads %0d after a write cut by ahb_hresetn, expected %0d or %0d",
+                       value, previous, k + 11));
+      end
+      if (finished && value != k + 11) begin
+        fail($sformatf("a write of RT_INDEX that ended with OKAY before ahb_hresetn in its cycle %0d was lost (reads %0d)",
+                       k, value));
       end
       reg_write(REG_RT_INDEX, 32'(k + 21));
       expect_read(REG_RT_INDEX, 32'(k + 21));
       expect_read(REG_ID, ID_VALUE);
+      previous = k + 21;
     end
 
     delegate(3, BASE_16MB_A, 24, 8'h12);
