@@ -41,9 +41,7 @@ set_timing_derate -late  -net_delay  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# The top's clock tree drives clk. A driving cell on it would also be counted
-# into every arc of the slice's timing views, so clk is left without one.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -58,7 +56,7 @@ set_load 10 [all_outputs]
 #   fabric inputs         442 (ECO)      35 buffer, 40 balance    517
 #   fabric ready outputs  442 (flow)     35 buffer, 40 balance    517
 #   spine, both ways      top register   60% of the period        500
-#   scan data             0              210 wire, 40 balance     250
+#   scan data             83 (nominal)   210 wire, 40 balance     333
 #
 # The fabric figures hold for both revisions, so the slice is not laid out
 # again for the ECO, whose clock tree is frozen. The buffer share is one
@@ -74,7 +72,7 @@ set fabric_in    517
 set fabric_ready 517
 set spine_in     500
 set spine_out    500
-set scan_budget  250
+set scan_budget  333
 
 # Fabric port, north edge
 set fabric_inputs [get_ports {fab_ntf_valid fab_ntf_addr* fab_ntf_region* fab_ntf_epoch*
@@ -86,8 +84,8 @@ set_output_delay {*}$clk_edge -max $fabric_ready $fabric_outputs
 set_output_delay {*}$clk_edge -min 0             $fabric_outputs
 
 # Spine, south edge: reset copy, broadcast, walk, count query, writebacks,
-# errors and status
-set spine_inputs [get_ports {rst_n bc_valid bc_region* bc_live bc_base* bc_size*
+# errors and status. The top ties slice_id to the copy's number.
+set spine_inputs [get_ports {rst_n slice_id* bc_valid bc_region* bc_live bc_base* bc_size*
                              bc_open_epoch* bc_closing bc_closing_epoch*
                              wk_valid wk_region* wk_parity cl_region* cl_parity
                              wb_ready}]

@@ -25,7 +25,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 
 # Shift mode: scan_en selects the scan inputs and opens every clock gate,
-# scan_mode holds the synchronized resets released
+# scan_mode is held high as at the top
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -42,8 +42,7 @@ set_timing_derate -late  -net_delay  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# The top's clock tree drives clk, so it gets no driving cell here.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -57,7 +56,7 @@ set clk_edge [at_mean_arrival clk]
 
 set shift_budget 4000
 
-set data_inputs [get_ports {rst_n fab_ntf_valid fab_ntf_addr* fab_ntf_region* fab_ntf_epoch*
+set data_inputs [get_ports {rst_n slice_id* fab_ntf_valid fab_ntf_addr* fab_ntf_region* fab_ntf_epoch*
                             fab_cpl_valid fab_cpl_region* fab_cpl_epoch*
                             bc_valid bc_region* bc_live bc_base* bc_size*
                             bc_open_epoch* bc_closing bc_closing_epoch*

@@ -116,8 +116,9 @@ set_input_delay  {*}$hclk_edge -min 0        $ahb_inputs
 set_output_delay {*}$hclk_edge -max $ahb_out $ahb_outputs
 set_output_delay {*}$hclk_edge -min 0        $ahb_outputs
 
-# Scan data pins. The tester holds them still in this mode, so they get no
-# outside budget and are timed only to keep every port constrained.
+# Scan data pins. The tester holds them still in this mode, so they get a
+# nominal 10% of the period, only to keep every port constrained.
+set scan_budget 83
 set hclk_chain 70
 set scan_clk_inputs  {}
 set scan_clk_outputs {}
@@ -127,14 +128,14 @@ for {set chain 0} {$chain < $hclk_chain} {incr chain} {
 }
 set scan_hclk_input  [get_ports "scan_in\[$hclk_chain\]"]
 set scan_hclk_output [get_ports "scan_out\[$hclk_chain\]"]
-set_input_delay  {*}$clk_edge  -max 0 [get_ports $scan_clk_inputs]
-set_input_delay  {*}$clk_edge  -min 0 [get_ports $scan_clk_inputs]
-set_output_delay {*}$clk_edge  -max 0 [get_ports $scan_clk_outputs]
-set_output_delay {*}$clk_edge  -min 0 [get_ports $scan_clk_outputs]
-set_input_delay  {*}$hclk_edge -max 0 $scan_hclk_input
-set_input_delay  {*}$hclk_edge -min 0 $scan_hclk_input
-set_output_delay {*}$hclk_edge -max 0 $scan_hclk_output
-set_output_delay {*}$hclk_edge -min 0 $scan_hclk_output
+set_input_delay  {*}$clk_edge  -max $scan_budget [get_ports $scan_clk_inputs]
+set_input_delay  {*}$clk_edge  -min 0            [get_ports $scan_clk_inputs]
+set_output_delay {*}$clk_edge  -max $scan_budget [get_ports $scan_clk_outputs]
+set_output_delay {*}$clk_edge  -min 0            [get_ports $scan_clk_outputs]
+set_input_delay  {*}$hclk_edge -max $scan_budget $scan_hclk_input
+set_input_delay  {*}$hclk_edge -min 0            $scan_hclk_input
+set_output_delay {*}$hclk_edge -max $scan_budget $scan_hclk_output
+set_output_delay {*}$hclk_edge -min 0            $scan_hclk_output
 
 # ----------------------------------------------------------------------------
 # Asynchronous reset
