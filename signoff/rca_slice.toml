@@ -42,7 +42,7 @@ output_ns = [0.0, 0.517]
 
 # spine, south edge: 60% of the period to the top
 [[timing.port]]
-name      = ["rst_n", "bc_*", "wk_*", "cl_*", "wb_*", "err_*", "ev_*", "init_done"]
+name      = ["rst_n", "slice_id", "bc_*", "wk_*", "cl_*", "wb_*", "err_*", "ev_*", "init_done"]
 modes     = ["func"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
@@ -51,8 +51,8 @@ output_ns = [0.0, 0.500]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.250]
-output_ns = [0.0, 0.250]
+input_ns  = [0.0, 0.333]
+output_ns = [0.0, 0.333]
 
 # every port in scan shift
 [[timing.port]]
@@ -63,6 +63,7 @@ output_pct = [0, 40]
 
 [[timing.port]]
 name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 # ----------------------------------------------------------------------------

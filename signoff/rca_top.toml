@@ -39,6 +39,17 @@ name = "shift"
 sdc  = ["constraints/rca_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# scan data, held still in functional mode: a nominal 10% of the period
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.083]
+output_ns = [0.0, 0.083]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -51,6 +62,34 @@ reason = "the chains are stitched after placement, and functional mode holds sca
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+
+# register access, hclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.req_q"]
+reason = "four-phase request, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.req_write", "u_ahb_slave.req_addr", "u_ahb_slave.req_wdata"]
+reason = "held from before the request rises until the acknowledge returns, and sampled once the synchronized request is seen"
+
+# register access, clk to hclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_crossing.ack_q"]
+reason = "four-phase acknowledge, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_crossing.ok_q", "u_reg_crossing.ack_rdata"]
+reason = "set before the acknowledge rises and held until the request falls, and sampled once the synchronized acknowledge is seen"
+
+# status levels toward the AHB slave
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_dlg_ingress.init_all_q", "u_regs.irq_level"]
+reason = "slow levels: the agent's init_done, which makes the slave answer ERROR while it is low, and the interrupt level"
 
 [[crossing]]
 scheme = "reset"
