@@ -1,0 +1,92 @@
+# ============================================================================
+# rca_top.tcl
+# Top-level settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set slice_lef        $::env(FLOW_SLICE_LEF)
+set slice_index_regexp {slice(?:_|\[)([0-9]+)}
+set core_margin      1.08
+set side_margin      1.0
+set slice_channel    10.0
+set fabric_strip     10.0
+set spine_height     75.0
+set keepout_width    80.0
+set keepout_height   50.0
+set sram_halo        1.0
+
+# Host-link block and AHB slave, as patterns on the flat netlist
+set host_region_width 150.0
+set host_link_patterns {u_dlg_ingress.* u_region_table.* u_close_engine.* u_sequence.* u_egress.*}
+set ahb_region_width  100.0
+set ahb_patterns      {u_ahb_slave.* u_reg_crossing.*}
+
+# Pins
+set fabric_buses  {fab_ntf_valid fab_ntf_ready fab_ntf_addr fab_ntf_region fab_ntf_epoch
+                   fab_cpl_valid fab_cpl_ready fab_cpl_region fab_cpl_epoch}
+set fabric_widths {fab_ntf_valid 1 fab_ntf_ready 1 fab_ntf_addr 40 fab_ntf_region 5 fab_ntf_epoch 8
+                   fab_cpl_valid 1 fab_cpl_ready 1 fab_cpl_region 5 fab_cpl_epoch 8}
+set pins_east      {hl_dlg_* hl_wb_*}
+set east_pin_reach 110.0
+set pins_west      {ahb_*}
+set pins_clock     {clk rst_n}
+set clock_pin_reach 12.0
+set pins_scan      {scan_en scan_mode scan_in* scan_out*}
+set scan_pin_reach 150.0
+set pin_layer_horizontal {M4 M6}
+set pin_layer_vertical   {M5 M7}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set top_layer     M7
+set supply_layers {M8 M9}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         5.4
+set m5_offset        0.3
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         5.4
+set m6_offset        0.513
+set m7_width         0.544
+set m7_pitch         10.8
+set m7_offset        2.0
+set m8_width         1.6
+set m8_pitch         8.0
+set m8_offset        2.0
+set m9_width         1.6
+set m9_pitch         8.0
+set m9_offset        2.0
+
+# M8 and M9 carry no resistance in the kit's wire values
+set m8_resistance    8.4e-3
+set m9_resistance    8.9e-3
+
+# Bumps on M9, one array for each net, the ground array offset by half a pitch
+set bump_pitch       40.0
+set bump_offset      20.0
+set bump_pad         16.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.60
+
+# Free sites kept beside each host-link cell, so that the revision's port
+# buffers can be legalized there without moving its registers
+set host_link_padding 3
+set tap_distance     25

@@ -1,0 +1,63 @@
+# ============================================================================
+# pdn.tcl
+# Power grid of one level
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+load_stage 2_scan
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard-cell grid
+# ----------------------------------------------------------------------------
+
+if {$level eq "rca_slice"} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+} else {
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Mesh above the slices, fed from the bumps on M9
+if {$level eq "rca_top"} {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# SRAM supply rails are on M4 under the M5 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# Slices are joined at their M6 supply pins from the M7 straps
+if {$level eq "rca_top"} {
+  define_pdn_grid -name slice -voltage_domains CORE -macro -cells rca_slice -halo {0 0 0 0}
+  add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

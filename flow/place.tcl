@@ -1,0 +1,61 @@
+# ============================================================================
+# place.tcl
+# Timing-driven global and detailed placement
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+load_stage 3_pdn
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Spare room in the host-link block
+set host_group [[ord::get_db_block] findGroup host_link]
+if {$host_group ne "NULL" && [llength [$host_group getInsts]] > 0} {
+  set_placement_padding -instances [$host_group getInsts] -left $host_link_padding -right $host_link_padding
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# The placer's own buffering is left out, because it pushes the buffers that
+# it makes inside a region out to the region's edge. Repair after placement
+# buffers along the placed wires instead.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# ----------------------------------------------------------------------------
+# Repair on placed wires, ideal clocks
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_design
+match_regions
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set timing_report $report_dir/place_timing.txt
+report_worst_slack -max -digits 1                    > $timing_report
+report_tns -digits 1                                >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_checks -path_delay max -group_path_count 20 -format end  >> $timing_report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/place_paths.txt
+
+# Read-modify-write loop of each bank: SRAM read data back to SRAM inputs
+set srams [get_cells -hierarchical -filter "ref_name == $sram_master"]
+if {[llength $srams] > 0} {
+  report_checks -path_delay max -from $srams -to $srams -group_path_count 8 -digits 1 \
+    > $report_dir/place_sram_loop.txt
+}
+
+report_design_area > $report_dir/place_area.txt
+
+save_stage 4_place
