@@ -75,3 +75,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after placement, and functional mode holds scan_en low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The slice resets from the top's registered copy and has no synchronizer of
+# its own, so scan_mode reaches nothing here.
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the slice has no reset synchronizer for scan_mode to hold released; the pin keeps the slice's scan controls equal to the top's"
