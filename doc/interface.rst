@@ -340,9 +340,9 @@ are given where they differ from the base.
      -
    * - scan_*
      - south, west of the keep-out
-     - shift only
-     - 4 ns
-     - 4 ns
+     - clk or hclk by chain
+     - 4 ns in shift, 83 ps nominal in func
+     - 4 ns in shift, 83 ps nominal in func
      -
 
 Transfers and formats

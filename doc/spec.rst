@@ -582,16 +582,17 @@ the slice keeps 308 ps. The slice's port budgets are given below.
      - 500 ps
    * - scan_in, scan_out
      - func
-     - 250 ps
-     - 250 ps
+     - 333 ps
+     - 333 ps
    * - every data port
      - shift
      - 4 ns
      - 4 ns
 
 The scan data pins are still in functional mode and are timed there only so
-that every port is constrained. Their 250 ps leaves the top about 210 ps of
-wire and the 40 ps balance term.
+that every port is constrained. Their 333 ps is the top's nominal 83 ps
+(10% of the period at its scan pins) with about 210 ps of wire and the
+40 ps balance term.
 
 Uncertainty and OCV
 -------------------
