@@ -7,3 +7,10 @@ set_effort high
 
 # Repair spends area on slack, and closes every end it can reach
 set_opt_config -area_per_period 20 -close_reachable 1
+
+# At the top, repair keeps the logic as synthesized. Cones that it rebuilds
+# between the fabric ports and the spine land over the slice row, where no
+# row can take them, and legalization moves them by hundreds of microns.
+if {$::level eq "rca_top"} {
+  set_opt_config -keep_logic 1
+}
