@@ -56,15 +56,19 @@ proc match_regions {} {
       }
     }
     set current [$inst getGroup]
-    if {$current eq "NULL" && $home ne "NULL"} {
-      $home addInst $inst
-      incr joined
-    } elseif {$current ne "NULL" && $home eq "NULL"} {
+    if {$current eq $home} {
+      continue
+    }
+    if {$current ne "NULL"} {
       $current removeInst $inst
       incr left
     }
+    if {$home ne "NULL"} {
+      $home addInst $inst
+      incr joined
+    }
   }
-  puts "match_regions: $joined cells joined the group of their region, $left left a group"
+  puts "match_regions: $left cells left a group, $joined joined the group of their region"
 }
 
 proc save_stage {name} {

@@ -74,11 +74,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Standard cells whose names fit any of the patterns
+# Standard cells of no group yet whose names fit any of the patterns
 proc pattern_cells {patterns} {
   set cells {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
       continue
     }
     foreach pattern $patterns {
@@ -99,6 +99,44 @@ proc total_area {cells} {
   return $total
 }
 
+# Cells that synthesis made across module borders carry no module path. Such
+# a cell joins a group when every cell that it shares a net with is a
+# member, so that the fence does not leave it outside. Nets with many pins
+# (clock, reset, enables) are passed over.
+proc absorb_glue {groups} {
+  set joined 0
+  foreach pass {1 2} {
+    foreach inst [$::block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      if {[string first . [plain_name $inst]] >= 0} {
+        continue
+      }
+      set homes {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst} {
+            set group [$neighbour getGroup]
+            lappend homes [expr {$group eq "NULL" ? "none" : [$group getName]}]
+          }
+        }
+      }
+      set homes [lsort -unique $homes]
+      if {[llength $homes] == 1 && [lindex $homes 0] in $groups} {
+        [$::block findGroup [lindex $homes 0]] addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "floorplan: $joined cells without a module path joined a group"
+}
+
 # A region of a group of cells, from a list of boxes in microns
 proc add_region {name boxes cells} {
   set region [odb::dbRegion_create $::block $name]
@@ -112,6 +150,37 @@ proc add_region {name boxes cells} {
     $group addInst $inst
   }
   puts [format "floorplan: region %s holds %d cells, %.1f um2" $name [llength $cells] [total_area $cells]]
+}
+
+# Rows are cut where they cross a box in microns, keeping whole sites
+proc cut_rows {x1 y1 x2 y2} {
+  set left   [ord::microns_to_dbu $x1]
+  set bottom [ord::microns_to_dbu $y1]
+  set right  [ord::microns_to_dbu $x2]
+  set top    [ord::microns_to_dbu $y2]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set site   [$row getSite]
+    set step   [$row getSpacing]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set y      [$box yMin]
+    set start  [$box xMin]
+    set end    [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($left - $start) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $::block ${name}_west $site $start $y $orient HORIZONTAL $west_sites $step
+    }
+    set east_start [expr {$start + (($right - $start + $step - 1) / $step) * $step}]
+    set east_sites [expr {($end - $east_start) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $::block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
+    }
+  }
 }
 
 puts [format "floorplan: standard cells %.1f um2, macros %.1f um2" $std_area $macro_area]
@@ -239,12 +308,12 @@ if {$level eq "rca_top"} {
     dict set slice_boxes $index [list $x [expr {$x + $slice_width}]]
   }
 
-  # Channels between slices are kept for wires. The blockages are soft, so
-  # only global placement keeps out and legalization may still use them.
+  # Channels between slices carry wires only, so they get no rows
+  set cuts {}
   for {set index 0} {$index < $count - 1} {incr index} {
     set x1 [lindex [dict get $slice_boxes $index] 1]
     set x2 [lindex [dict get $slice_boxes [expr {$index + 1}]] 0]
-    create_blockage -region [list $x1 $slice_y $x2 [expr {$slice_y + $slice_height}]] -soft
+    lappend cuts [list $x1 $slice_y $x2 [expr {$slice_y + $slice_height}]]
   }
 
   # Keep-out for the process monitor and thermal sensor
@@ -259,41 +328,33 @@ if {$level eq "rca_top"} {
     }
   }
 
-  # Rows are cut at the keep-out, so that no tap lands inside it
-  set keepout_left  [ord::microns_to_dbu $keepout_x1]
-  set keepout_right [ord::microns_to_dbu $keepout_x2]
-  set keepout_top   [ord::microns_to_dbu $keepout_y2]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $keepout_top || [$box xMax] <= $keepout_left || [$box xMin] >= $keepout_right} {
-      continue
-    }
-    set row_site [$row getSite]
-    set step     [$row getSpacing]
-    set name     [$row getName]
-    set orient   [$row getOrient]
-    set y        [$box yMin]
-    set x_start  [$box xMin]
-    set x_end    [$box xMax]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($keepout_left - $x_start) / $step}]
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_west $row_site $x_start $y $orient HORIZONTAL $west_sites $step
-    }
-    set east_start [expr {$x_start + (($keepout_right - $x_start + $step - 1) / $step) * $step}]
-    set east_sites [expr {($x_end - $east_start) / $step}]
-    if {$east_sites > 0} {
-      odb::dbRow_create $block ${name}_east $row_site $east_start $y $orient HORIZONTAL $east_sites $step
-    }
+  # Rows are cut at the keep-out too, so that no tap lands inside it
+  lappend cuts [list $keepout_x1 0 $keepout_x2 $keepout_y2]
+  foreach box $cuts {
+    cut_rows {*}$box
   }
 
   # Host-link block in the south-east corner, AHB slave at the west end
-  set spine_top [expr {$core_margin + $spine_height}]
-  set host_box [list [expr {$die_width - $core_margin - $host_region_width}] $core_margin \
-                     [expr {$die_width - $core_margin}] $spine_top]
-  set ahb_box  [list $core_margin $core_margin [expr {$core_margin + $ahb_region_width}] $spine_top]
-  add_region host_link [list $host_box] [pattern_cells $host_link_patterns]
-  add_region ahb_slave [list $ahb_box] [pattern_cells $ahb_patterns]
+  # Both stop short of the spine's top, so that the spine logic of the end
+  # slices (broadcast branches, merge inputs) can sit beneath them.
+  set spine_top  [expr {$core_margin + $spine_height}]
+  set block_top  [expr {$spine_top - $spine_band}]
+  set host_left  [expr {$die_width - $core_margin - $host_region_width}]
+  set ahb_right  [expr {$core_margin + $ahb_region_width}]
+  set core_right [expr {$die_width - $core_margin}]
+  add_region host_link [list [list $host_left $core_margin $core_right $block_top]] \
+    [pattern_cells $host_link_patterns]
+  add_region ahb_slave [list [list $core_margin $core_margin $ahb_right $block_top]] \
+    [pattern_cells $ahb_patterns]
+  absorb_glue {host_link ahb_slave}
+
+  # Every other cell of the shared logic keeps to the spine. Only the cells
+  # that repair adds later may go north of the slices.
+  set spine_boxes [list \
+    [list $ahb_right $core_margin $host_left $spine_top] \
+    [list $core_margin $block_top $ahb_right $spine_top] \
+    [list $host_left $block_top $core_right $spine_top]]
+  add_region spine $spine_boxes [pattern_cells *]
 
   # Pins
   foreach index [dict keys $slice_boxes] {

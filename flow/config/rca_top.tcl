@@ -14,6 +14,7 @@ set side_margin      1.0
 set slice_channel    10.0
 set fabric_strip     10.0
 set spine_height     75.0
+set spine_band       20.0
 set keepout_width    80.0
 set keepout_height   50.0
 set sram_halo        1.0
