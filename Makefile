@@ -41,6 +41,7 @@ BLACKBOX_rca_top := rca_slice
 
 LEVELS     := rca_slice rca_top
 SLICE_VIEWS := $(BUILD)/rca_slice/views/rca_slice.lef $(BUILD)/rca_slice/views/rca_slice_slow.lib
+SLICE_POWER := $(BUILD)/rca_slice/reports/place_power_total.txt
 
 FLOW_COMMON := flow/common.tcl flow/config/common.tcl flow/config/$$*.tcl $(PNR_HOOK_LOAD)
 
@@ -60,7 +61,8 @@ endef
 # Flow settings handed to each layout stage
 flow_env = FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$(SDC_$*) FLOW_BANKS=$(BANKS) \
            FLOW_HOOK_LOAD=$(PNR_HOOK_LOAD) FLOW_SLICE_LEF=$(word 1,$(SLICE_VIEWS)) \
-           FLOW_BLOCK_LIBS="$(if $(filter rca_top,$*),$(word 2,$(SLICE_VIEWS)))"
+           FLOW_BLOCK_LIBS="$(if $(filter rca_top,$*),$(word 2,$(SLICE_VIEWS)))" \
+           FLOW_SLICE_POWER=$(SLICE_POWER)
 
 # Runs one stage with its log and wall time under logs/
 run_stage = @mkdir -p $(BUILD)/$*/logs; echo "$* $(1)"; \
@@ -114,7 +116,7 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn.sum
 
 $(BUILD)/%/stamps/place.sum: $(BUILD)/%/3_pdn.odb $$(SDC_$$*) flow/place.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$* $(RCA_BUDGET))
-$(BUILD)/rca_top/stamps/place.sum: $(word 2,$(SLICE_VIEWS))
+$(BUILD)/rca_top/stamps/place.sum: $(word 2,$(SLICE_VIEWS)) $(BUILD)/rca_slice/4_place.odb
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/stamps/place.sum
 	$(call run_stage,place)

@@ -20,6 +20,10 @@ proc load_stage {name} {
   read_db $::build_dir/$name.odb
   read_sdc $::sdc_file
   source $::rc_script
+  if {[info exists ::m8_resistance]} {
+    set_layer_rc -layer M8 -resistance $::m8_resistance
+    set_layer_rc -layer M9 -resistance $::m9_resistance
+  }
   set_dont_use $::dont_use_cells
   if {$::hook_after_load ne ""} {
     source $::hook_after_load

@@ -26,6 +26,6 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 
 set die [[ord::get_db_block] getDieArea]
 set longest_um [expr {max([$die dx], [$die dy]) / 1000.0}]
-set resolution [expr {max(0.08, $longest_um / 7000.0)}]
+set resolution [expr {max(0.08, $longest_um / 3000.0)}]
 file mkdir $build_dir/images
 save_image -resolution $resolution {*}$options [file normalize $build_dir/images/place.png]

@@ -60,4 +60,53 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+
+# One array a net on M9, ground offset by half a pitch in both directions.
+# Pads that would reach into the keep-out, which has no M9, are left out.
+# Each pad is also written as feed points on the net's M9 straps under it.
+if {$level eq "rca_top"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set die_width  [expr {[$die dx] / 1000.0}]
+  set die_height [expr {[$die dy] / 1000.0}]
+  set keepout_x1 [expr {($die_width - $keepout_width) / 2.0}]
+  set keepout_x2 [expr {$keepout_x1 + $keepout_width}]
+  set half [expr {$bump_pad / 2.0}]
+  set supply 0.63
+  set points [open $report_dir/bump_points.txt w]
+  foreach net {VDD VSS} start [list $bump_offset [expr {$bump_offset + $bump_pitch / 2.0}]] {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          lappend straps [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        }
+      }
+    }
+    set straps [lsort -real -unique $straps]
+    set sources [open $build_dir/bumps_$net.vsrc w]
+    set count 0
+    for {set x $start} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+      for {set y $start} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+        if {$x + $half > $keepout_x1 && $x - $half < $keepout_x2 && $y - $half < $keepout_height} {
+          continue
+        }
+        puts $sources [format "%.1f, %.1f, %.1f, %.2f" $x $y $bump_pad $supply]
+        foreach strap $straps {
+          if {abs($strap - $x) <= $half} {
+            puts $points [format "%s M9 %.3f %.3f" $net $strap $y]
+          }
+        }
+        incr count
+      }
+    }
+    close $sources
+    puts "pdn: $count $net bumps"
+  }
+  close $points
+}
+
 save_stage 3_pdn

@@ -58,4 +58,38 @@ if {[llength $srams] > 0} {
 
 report_design_area > $report_dir/place_area.txt
 
+# Static drop with placed cells at a toggle rate of 0.2, each SRAM counted
+# at its budget. The slice is fed at its M6 supply pins, the top at its
+# bumps, with each slice drawing the power of the slice's own run.
+set_power_activity -input -activity 0.2
+report_power > $report_dir/place_power.txt
+set corner [sta::cmd_corner]
+set power [lindex [sta::design_power $corner] 3]
+foreach sram [get_cells -quiet -hierarchical -filter "ref_name == $sram_master"] {
+  set_pdnsim_inst_power -inst [get_full_name $sram] -power $sram_power
+  set power [expr {$power - [lindex [sta::instance_power $sram $corner] 3] + $sram_power}]
+}
+set slices [get_cells -quiet -filter "ref_name == rca_slice"]
+if {[llength $slices] > 0} {
+  set source [open $::env(FLOW_SLICE_POWER) r]
+  set slice_power [string trim [read $source]]
+  close $source
+}
+foreach slice $slices {
+  set_pdnsim_inst_power -inst [get_full_name $slice] -power $slice_power
+  set power [expr {$power + $slice_power}]
+}
+set summary [open $report_dir/place_power_total.txt w]
+puts $summary [format "%.6f" $power]
+close $summary
+puts [format "place: %s draws %.1f mW" $level [expr {1000 * $power}]]
+
+foreach net {VDD VSS} {
+  if {$level eq "rca_top"} {
+    analyze_power_grid -net $net -vsrc $build_dir/bumps_$net.vsrc
+  } else {
+    analyze_power_grid -net $net -source_type STRAPS
+  }
+}
+
 save_stage 4_place

@@ -21,6 +21,7 @@ set vt_tags      {L SL}
 set sram_master  fakeram_256x128
 set sram_lef     $platform_dir/lef/fakeram_256x128.lef
 set sram_lib     $platform_dir/lib/NLDM/fakeram_256x128.lib
+set sram_power   0.004
 
 set cell_lefs {}
 foreach tag $vt_tags {
