@@ -40,7 +40,8 @@ SDC_rca_top   ?= constraints/rca_top_func.sdc
 BLACKBOX_rca_top := rca_slice
 
 LEVELS     := rca_slice rca_top
-SLICE_VIEWS := $(BUILD)/rca_slice/views/rca_slice.lef $(BUILD)/rca_slice/views/rca_slice_slow.lib
+SLICE_VIEWS := $(BUILD)/rca_slice/views/rca_slice.lef $(BUILD)/rca_slice/views/rca_slice_slow.lib \
+               $(BUILD)/rca_slice/views/rca_slice_typical.lib $(BUILD)/rca_slice/views/rca_slice_fast.lib
 SLICE_POWER := $(BUILD)/rca_slice/reports/place_power_total.txt
 
 FLOW_COMMON := flow/common.tcl flow/config/common.tcl flow/config/$$*.tcl $(PNR_HOOK_LOAD)
@@ -132,6 +133,7 @@ $(BUILD)/rca_slice/stamps/views.sum: $(BUILD)/rca_slice/4_place.odb $(SDC_rca_sl
 $(SLICE_VIEWS) &: $(BUILD)/rca_slice/stamps/views.sum
 	@mkdir -p $(BUILD)/rca_slice/logs; echo "rca_slice views"
 	@$(MAKE) --no-print-directory view-corner LEVEL=rca_slice CORNER=slow
+	@$(MAKE) --no-print-directory view-corner LEVEL=rca_slice CORNER=typical
 	@$(MAKE) --no-print-directory view-corner LEVEL=rca_slice CORNER=fast
 
 # One corner a session

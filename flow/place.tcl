@@ -24,6 +24,22 @@ if {$host_group ne "NULL" && [llength [$host_group getInsts]] > 0} {
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Stitched along the placed flops, before repair sees the new nets
+source [file dirname [info script]]/scan_chains.tcl
+set chain_report [open $report_dir/scan_chains.txt w]
+foreach {clock ports} $scan_chains {
+  set lengths [stitch_chains [ordered_flops $clock $scan_band] $ports $sync_first_pattern]
+  foreach port $ports length $lengths {
+    puts $chain_report "$clock $port $length"
+  }
+  puts "place: $clock chains of $lengths flops"
+}
+close $chain_report
+
+# ----------------------------------------------------------------------------
 # Repair on placed wires, ideal clocks
 # ----------------------------------------------------------------------------
 

@@ -16,7 +16,7 @@ file mkdir $view_dir
 
 # A session holds one corner, so the view gets that corner's clock-to-output
 # and checks and no other.
-set corner_code [dict get {slow SS fast FF} $corner]
+set corner_code [dict get {slow SS typical TT fast FF} $corner]
 foreach lib [concat $slow_libs $block_libs] {
   read_liberty [string map [list _SS_ _${corner_code}_] $lib]
 }

@@ -385,6 +385,97 @@ result [expr {$logic > 0 && $share <= $slvt_limit}] slvt_share \
 result [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] scan_flops \
   "$scan_flops scan flops, [llength $plain_flops] plain[expr {[llength $plain_flops] ? ": [lrange $plain_flops 0 4]" : ""}]"
 
+# Scan chains: each scan_out port traced back through scan flops, and
+# buffers between them, to its scan_in port
+source $flow_dir/scan_chains.tcl
+
+# Driver of a net and the input net behind it, or the port that drives it
+proc trace_back {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return [list flop $inst [[$inst findITerm SI] getNet]]
+    }
+    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $inputs] == 1} {
+      return [list buffer $inst [[lindex $inputs 0] getNet]]
+    }
+    return [list other $inst]
+  }
+  return [list none]
+}
+
+set chains_expected 0
+foreach {clock ports} $scan_chains {
+  incr chains_expected [llength $ports]
+}
+set chained {}
+set faults {}
+set longest 0
+foreach {clock ports} $scan_chains {
+  foreach port $ports {
+    set bterm [$block findBTerm "scan_out\[$port\]"]
+    if {$bterm eq "NULL"} {
+      lappend faults "no port scan_out\[$port\]"
+      continue
+    }
+    set net [$bterm getNet]
+    set flops {}
+    set reached ""
+    for {set step 0} {$step < 100000} {incr step} {
+      set link [trace_back $net]
+      set kind [lindex $link 0]
+      if {$kind eq "port"} {
+        set reached [lindex $link 1]
+        break
+      } elseif {$kind eq "flop" || $kind eq "buffer"} {
+        if {$kind eq "flop"} {
+          lappend flops [lindex $link 1]
+        }
+        set net [lindex $link 2]
+        if {$net eq "NULL"} {
+          break
+        }
+      } else {
+        break
+      }
+    }
+    set longest [expr {max($longest, [llength $flops])}]
+    if {$reached ne "scan_in\[$port\]"} {
+      lappend faults "scan_out\[$port\] reaches [expr {$reached eq "" ? "no scan_in port" : $reached}]"
+      continue
+    }
+    if {[llength $flops] > 2000} {
+      lappend faults "chain $port holds [llength $flops] flops"
+    }
+    if {[string match $sync_first_pattern [plain_name [lindex $flops 0]]]} {
+      lappend faults "chain $port ends on [plain_name [lindex $flops 0]]"
+    }
+    foreach flop $flops {
+      if {[clock_root [[$flop findITerm CLK] getNet]] ne $clock} {
+        lappend faults "chain $port holds [plain_name $flop] of another clock"
+        break
+      }
+      lappend chained [$flop getName]
+    }
+  }
+}
+set unchained [expr {$scan_flops - [llength [lsort -unique $chained]]}]
+if {[llength $chained] != [llength [lsort -unique $chained]]} {
+  lappend faults "a flop lies on two chains"
+}
+result [expr {[llength $faults] == 0 && $unchained == 0}] scan_chains \
+  "$chains_expected chains, longest $longest flops, $unchained scan flops off the chains[expr {[llength $faults] ? ", [lrange $faults 0 3]" : ""}]"
+
 if {$failures > 0} {
   puts "check_floorplan: $level failed $failures checks"
   exit 1

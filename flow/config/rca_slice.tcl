@@ -62,3 +62,8 @@ set m6_offset        0.513
 
 set place_density    0.70
 set tap_distance     25
+
+# Scan chains by clock and the port numbers that they use
+set scan_chains      {clk {0 1 2 3 4 5 6 7}}
+set scan_band        5.4
+set sync_first_pattern {*sync*stage1*}

@@ -87,6 +87,12 @@ set bump_pad         16.0
 
 set place_density    0.60
 
+# Scan chains by clock and the port numbers that they use. Chains 0 to 63
+# run through the slices.
+set scan_chains      {clk {64 65 66 67 68 69} hclk {70}}
+set scan_band        5.4
+set sync_first_pattern {*sync*stage1*}
+
 # Free sites kept beside each host-link cell, so that the revision's port
 # buffers can be legalized there without moving its registers
 set host_link_padding 3

@@ -1,8 +1,8 @@
 # check_floorplan_bad.def: a slice that breaks the floorplan targets
 # Bank 1's tag SRAM is not mirrored, bank 3's mask SRAM stands off the east
 # edge, a fabric pin is on the south edge and the clock on the north edge,
-# the outline is far too large, three of five cells are SLVT and the flop
-# has no scan.
+# the outline is far too large, three of five cells are SLVT, the flop
+# has no scan and no chain reaches a scan port.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
