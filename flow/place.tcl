@@ -109,3 +109,18 @@ foreach net {VDD VSS} {
 }
 
 save_stage 4_place
+
+# ----------------------------------------------------------------------------
+# Trial global route
+# ----------------------------------------------------------------------------
+
+# Placement estimates price every wire at the mean of the layers, which is
+# far too slow for the long wires that cross the slices on M7. A global
+# route after the database is saved gives their layers, and the next stage
+# still starts from placed cells alone.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set routed_report $report_dir/place_timing_routed.txt
+report_worst_slack -max -digits 1                      > $routed_report
+report_tns -digits 1                                  >> $routed_report
+report_checks -path_delay max -group_path_count 20 -format end >> $routed_report
