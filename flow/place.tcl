@@ -77,7 +77,11 @@ report_design_area > $report_dir/place_area.txt
 # Static drop with placed cells at a toggle rate of 0.2, each SRAM counted
 # at its budget. The slice is fed at its M6 supply pins, the top at its
 # bumps, with each slice drawing the power of the slice's own run.
+# Scan inputs stay low and resets released in functional mode. Left at the
+# input rate, scan_en would toggle every flop between D and its chain.
 set_power_activity -input -activity 0.2
+set_power_activity -input_ports [get_ports {scan_en scan_mode scan_in*}] -activity 0 -duty 0
+set_power_activity -input_ports [get_ports -quiet {rst_n ahb_hresetn}] -activity 0 -duty 1
 report_power > $report_dir/place_power.txt
 set corner [sta::cmd_corner]
 set power [lindex [sta::design_power $corner] 3]
