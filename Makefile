@@ -115,7 +115,7 @@ $(BUILD)/%/stamps/pdn.sum: $(BUILD)/%/2_scan.odb flow/pdn.tcl $(FLOW_COMMON) FOR
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn.sum
 	$(call run_stage,pdn)
 
-$(BUILD)/%/stamps/place.sum: $(BUILD)/%/3_pdn.odb $$(SDC_$$*) flow/place.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/%/stamps/place.sum: $(BUILD)/%/3_pdn.odb $$(SDC_$$*) flow/place.tcl flow/scan_chains.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$* $(RCA_BUDGET))
 $(BUILD)/rca_top/stamps/place.sum: $(word 2,$(SLICE_VIEWS)) $(BUILD)/rca_slice/4_place.odb
 
