@@ -25,6 +25,7 @@
     "rtl/top/rca_sequence.sv",
     "rtl/top/rca_egress.sv",
     "rtl/top/rca_error_log.sv",
+    "rtl/top/rca_fabric_events.sv",
     "rtl/top/rca_regs.sv",
     "rtl/top/rca_reg_crossing.sv",
     "rtl/top/rca_ahb_slave.sv",

@@ -878,6 +878,16 @@ module rca_top
     .err_count        (err_count)
   );
 
+  // Accepted notifications
+  logic [SLICES-1:0] ntf_accepted;
+
+  rca_fabric_events u_fabric_events (
+    .clk           (clk),
+    .fab_ntf_valid (fab_ntf_valid),
+    .fab_ntf_ready (fab_ntf_ready),
+    .ntf_accepted  (ntf_accepted)
+  );
+
   rca_regs u_regs (
     .clk              (clk),
     .rst_n            (top_rst_n[RST_REGS]),
@@ -899,7 +909,7 @@ module rca_top
     .err_clear        (err_clear),
     .err_first        (err_first),
     .err_count        (err_count),
-    .ntf_accepted     (fab_ntf_valid & fab_ntf_ready),
+    .ntf_accepted     (ntf_accepted),
     .slice_evict      (ev_evict),
     .sent_writeback   (sent_writeback),
     .sent_closed      (sent_closed),
