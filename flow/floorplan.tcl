@@ -348,6 +348,14 @@ if {$level eq "rca_top"} {
     [pattern_cells $ahb_patterns]
   absorb_glue {host_link ahb_slave}
 
+  # Registers that sample the fabric ports stay in the strip above the slices.
+  # They take its lower half, and the upper half stays free for the buffers
+  # that repair adds outside every region.
+  set strip_bottom [expr {$slice_y + $slice_height}]
+  set strip_top    [expr {$strip_bottom + $fabric_strip / 2.0}]
+  add_region fabric_strip [list [list $slice_x0 $strip_bottom [expr {$slice_x0 + $row_width}] $strip_top]] \
+    [pattern_cells $fabric_patterns]
+
   # Every other cell of the shared logic keeps to the spine. Only the cells
   # that repair adds later may go north of the slices.
   set spine_boxes [list \

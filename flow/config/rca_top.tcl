@@ -24,6 +24,7 @@ set host_region_width 150.0
 set host_link_patterns {u_dlg_ingress.* u_region_table.* u_close_engine.* u_sequence.* u_egress.*}
 set ahb_region_width  100.0
 set ahb_patterns      {u_ahb_slave.* u_reg_crossing.*}
+set fabric_patterns   {u_fabric_events.*}
 
 # Pins
 set fabric_buses  {fab_ntf_valid fab_ntf_ready fab_ntf_addr fab_ntf_region fab_ntf_epoch
