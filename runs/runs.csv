@@ -1,0 +1,6 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+first-synthesis-slice,2026-12-25,0b70234,rca_slice,synthesis,,,,,,15144,27436,BANKS = 4; estimate at the synthesis layout model
+first-synthesis-top,2026-12-25,7cf6ff1,rca_top,synthesis,,,,,,3952,26178,own logic; slices as black boxes
+first-place-slice,2026-12-25,6caebdc,rca_slice,placement,24.5,0.0,,,,16131,32502,ideal clocks; 63.0% utilization; RMW loop +50.0 ps
+first-place-top,2026-12-25,6caebdc,rca_top,placement,-212.4,-1420.2,,,,217471,34505,fabric ports to EV_NTF count across the slice row
+top-fabric-events,2026-12-25,bb12230,rca_top,placement,-23.5,-87.5,,,,217471,34505,event register in the fabric strip; worst path now a scan link
