@@ -5,7 +5,9 @@
 
 module rca_close_engine
   import rca_pkg::*;
-(
+#(
+  parameter int TAG_WIDTH = TAG_W
+) (
   input  logic                clk,
   input  logic                rst_n,
 
@@ -37,8 +39,8 @@ module rca_close_engine
 
   // sequence stage
   input  logic [2:0]          markers,
-  input  logic [TAG_W-1:0]    next_tag,
-  input  logic [TAG_W-1:0]    acked_tag,
+  input  logic [TAG_WIDTH-1:0] next_tag,
+  input  logic [TAG_WIDTH-1:0] acked_tag,
   output logic                closed_req,
   output logic [REGION_W-1:0] closed_region,
   output logic [EPOCH_W-1:0]  closed_epoch,
@@ -85,12 +87,12 @@ module rca_close_engine
   logic [EPOCH_W-1:0]    epoch_q;
   logic [2:0]            timer_q;
   logic [3:0]            marker_count_q;
-  logic [TAG_W-1:0]      mark_q;
-  logic [TAG_W-1:0]      ack_diff_q;
+  logic [TAG_WIDTH-1:0]  mark_q;
+  logic [TAG_WIDTH-1:0]  ack_diff_q;
   logic                  ack_covered;
   logic                  slot_free;
   logic                  drain_match;
-  logic [TAG_W-1:0]      acked_past_last;
+  logic [TAG_WIDTH-1:0]  acked_past_last;
 
   // Close queue
   // A region holds at most one entry, so 32 entries never overflow and the
@@ -129,7 +131,7 @@ module rca_close_engine
   assign closed_region = region_q;
   assign closed_epoch  = epoch_q;
   assign drain_match   = (state_q == DRAIN) && (drain_value == region_q);
-  assign ack_covered   = !ack_diff_q[TAG_W-1] || (&ack_diff_q);
+  assign ack_covered   = !ack_diff_q[TAG_WIDTH-1] || (&ack_diff_q);
 
   // Close steps
   always_ff @(posedge clk) begin
@@ -274,7 +276,7 @@ module rca_close_engine
   // Checks
   assign acked_past_last = acked_tag - mark_q + 1'b1;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) closed_grant |-> !acked_past_last[TAG_W-1]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) closed_grant |-> !acked_past_last[TAG_WIDTH-1]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) closed_grant |-> closed_req);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_push |-> (queue_count != (QUEUE_BITS+1)'(REGIONS)));
 

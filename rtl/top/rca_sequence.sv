@@ -6,6 +6,7 @@
 module rca_sequence
   import rca_pkg::*;
 #(
+  parameter  int TAG_WIDTH = TAG_W,
   localparam int REC_W = 1 + EPOCH_W + REGION_W + LINES + BLOCK_W
 ) (
   input  logic                   clk,
@@ -31,7 +32,7 @@ module rca_sequence
   input  logic [1:0]             msg_type,
   input  logic [REGION_W-1:0]    msg_region,
   input  logic [EPOCH_W-1:0]     msg_epoch,
-  input  logic [TAG_W-1:0]       msg_tag,
+  input  logic [TAG_WIDTH-1:0]   msg_tag,
 
   // stamped pair toward the egress
   input  logic                   egress_accept,
@@ -41,11 +42,11 @@ module rca_sequence
   output logic [1:0][LINES-1:0]  lane_mask,
   output logic [1:0][REGION_W-1:0] lane_region,
   output logic [1:0][EPOCH_W-1:0] lane_epoch,
-  output logic [1:0][TAG_W-1:0]  lane_tag,
+  output logic [1:0][TAG_WIDTH-1:0] lane_tag,
 
   // sequence state
-  output logic [TAG_W-1:0]       next_tag,
-  output logic [TAG_W-1:0]       acked_tag,
+  output logic [TAG_WIDTH-1:0]   next_tag,
+  output logic [TAG_WIDTH-1:0]   acked_tag,
 
   // ACK of a tag not yet stamped
   output logic                   err_valid,
@@ -56,15 +57,15 @@ module rca_sequence
   localparam int CANDIDATES = 5;
   localparam int MARKER_BIT = REC_W - 1;
 
-  // Tag t may be stamped only while t - SEQ_ACKED is below 2^31 - 1.
-  localparam logic [TAG_W-1:0] TAG_WINDOW = 32'h7FFF_FFFF;
+  // Tag t may be stamped only while t - SEQ_ACKED is below 2^(TAG_WIDTH-1) - 1.
+  localparam logic [TAG_WIDTH-1:0] TAG_WINDOW = {1'b0, {(TAG_WIDTH-1){1'b1}}};
 
   logic                   first_is_east_q;
-  logic [TAG_W-1:0]       next_q;
-  logic [TAG_W-1:0]       acked_q;
-  logic [TAG_W-1:0]       next_plus_one;
-  logic [TAG_W-1:0]       next_plus_two;
-  logic [TAG_W-1:0]       outstanding;
+  logic [TAG_WIDTH-1:0]   next_q;
+  logic [TAG_WIDTH-1:0]   acked_q;
+  logic [TAG_WIDTH-1:0]   next_plus_one;
+  logic [TAG_WIDTH-1:0]   next_plus_two;
+  logic [TAG_WIDTH-1:0]   outstanding;
   logic [3:0]             room_q;
   logic [1:0]             stamped_q;
   logic                   room_first;
@@ -84,8 +85,8 @@ module rca_sequence
   logic [1:0]                        second_pop;
 
   logic                   is_ack;
-  logic [TAG_W-1:0]       ack_ahead;
-  logic [TAG_W-1:0]       ack_behind_next;
+  logic [TAG_WIDTH-1:0]   ack_ahead;
+  logic [TAG_WIDTH-1:0]   ack_behind_next;
   logic                   ack_newer;
   logic                   ack_stamped;
 
@@ -157,8 +158,8 @@ module rca_sequence
   end
 
   // Stamped pair
-  assign next_plus_one = next_q + 32'd1;
-  assign next_plus_two = next_q + 32'd2;
+  assign next_plus_one = next_q + TAG_WIDTH'(1);
+  assign next_plus_two = next_q + TAG_WIDTH'(2);
 
   always_comb begin
     lane_valid  = {used == 2'd2, used != 2'd0};
@@ -192,7 +193,7 @@ module rca_sequence
         next_q <= next_plus_two;
       end
       for (int k = 0; k < 4; k++) begin
-        room_q[k] <= outstanding < (TAG_WINDOW - TAG_W'(k));
+        room_q[k] <= outstanding < (TAG_WINDOW - TAG_WIDTH'(k));
       end
     end
   end
@@ -201,8 +202,8 @@ module rca_sequence
   assign is_ack          = msg_valid && (msg_type == MSG_ACK);
   assign ack_ahead       = msg_tag - acked_q;
   assign ack_behind_next = msg_tag - next_q;
-  assign ack_newer       = (ack_ahead != '0) && !ack_ahead[TAG_W-1];
-  assign ack_stamped     = ack_behind_next[TAG_W-1];
+  assign ack_newer       = (ack_ahead != '0) && !ack_ahead[TAG_WIDTH-1];
+  assign ack_stamped     = ack_behind_next[TAG_WIDTH-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
