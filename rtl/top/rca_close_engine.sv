@@ -90,6 +90,7 @@ module rca_close_engine
   logic [TAG_WIDTH-1:0]  mark_q;
   logic [TAG_WIDTH-1:0]  ack_diff_q;
   logic                  ack_covered;
+  logic                  ack_seen_q;
   logic                  slot_free;
   logic                  drain_match;
   logic [TAG_WIDTH-1:0]  acked_past_last;
@@ -142,6 +143,7 @@ module rca_close_engine
       cl_parity      <= 1'b0;
       timer_q        <= '0;
       marker_count_q <= '0;
+      ack_seen_q     <= 1'b0;
       drain_request  <= 1'b0;
       closed_event   <= 1'b0;
       wk_load        <= 1'b0;
@@ -203,16 +205,25 @@ module rca_close_engine
         end
 
         MARK: begin
-          timer_q <= 3'd1;
-          state_q <= ACK_WAIT;
+          timer_q    <= 3'd1;
+          ack_seen_q <= 1'b0;
+          state_q    <= ACK_WAIT;
         end
 
+        // The acknowledgement is latched when first seen. SEQ_ACKED can run
+        // on by half the tag space while the counts are still draining, and
+        // the serial compare would then read it as behind the last tag.
         ACK_WAIT: begin
           if (timer_q != '0) begin
             timer_q <= timer_q - 1'b1;
           end
-          else if (ack_covered && cl_zero_all) begin
-            state_q <= CLOSE;
+          else begin
+            if (ack_covered) begin
+              ack_seen_q <= 1'b1;
+            end
+            if ((ack_covered || ack_seen_q) && cl_zero_all) begin
+              state_q <= CLOSE;
+            end
           end
         end
 
@@ -274,9 +285,12 @@ module rca_close_engine
   assign drain_wait = (state_q == DRAIN);
 
   // Checks
-  assign acked_past_last = acked_tag - mark_q + 1'b1;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) closed_grant |-> !acked_past_last[TAG_WIDTH-1]);
+  // The first acknowledgement seen after the mark lies within the window, so
+  // it covers the last tag without wrapping the serial compare.
+  assign acked_past_last = ack_diff_q + 1'b1;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (state_q == ACK_WAIT) && (timer_q == '0) && !ack_seen_q && ack_covered |-> !acked_past_last[TAG_WIDTH-1]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) closed_grant |-> closed_req);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_push |-> (queue_count != (QUEUE_BITS+1)'(REGIONS)));
 

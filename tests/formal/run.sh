@@ -12,11 +12,7 @@ work=$(readlink -f build/formal)
 # Scratch sources
 # The front end takes no "|->", so the RTL's same-cycle implications are
 # rewritten as "!a || b" in the copies, which keeps them in the proof.
-# The close engine's check of SEQ_ACKED at the CLOSED grant is left out,
-# because it fails once SEQ_ACKED runs half the tag space past the last tag
-# while CLOSED waits for a lane. close_after_ack checks that grant exactly.
 rewrite() {
-  perl -ni -e 'print unless /assert property.*acked_past_last/' "$1"/rca_close_engine.sv
   perl -pi -e 's/(disable iff \(rst_n !== 1.b1\)) (.*?) \|-> (.*)\);\s*$/$1 !($2) || ($3));\n/' "$1"/*.sv
   if grep -q -- '|->' "$1"/*.sv; then
     echo "FAIL unrewritten implication in $1" >&2
