@@ -821,6 +821,9 @@ module rca_tb;
     wait_drain_request(region);
     reg_write(REG_RT_INDEX, region);
     reg_read(REG_RT_STATE, value);
+    reg_read(REG_RT_BASE, value);
+    reg_read(REG_RT_SIZE, value);
+    reg_read(REG_RT_STATE, value);
     closing = model.closing_epoch(region);
     if (model.region_state(region) == ST_REVOKING) set_traffic(region, 0);
     else fabric_epoch[region] = value[15:8];
@@ -1020,7 +1023,7 @@ module rca_tb;
   task automatic test_close_load();
     max_cycles = 40000;
     start_agent();
-    delegate(1, BASE_8MB_A, 23, 8'h10);
+    delegate(1, BASE_8MB_A, 23, 8'hFF);
     delegate(2, BASE_8MB_B, 23, 8'hFE);
     add_traffic(1, BASE_8MB_A, 17);
     add_traffic(2, BASE_8MB_B, 17);
@@ -1032,6 +1035,11 @@ module rca_tb;
     wait_cycles(200);
     walk_rate(2, 1, "revoke_walk_ntf_per_cycle");
     wait_cycles(300);
+
+    // the freed region comes back with a new epoch
+    delegate(2, BASE_8MB_B, 23, 8'h03);
+    set_traffic(2, 1);
+    wait_cycles(400);
 
     final_checks();
   endtask
@@ -1132,8 +1140,48 @@ module rca_tb;
     wait_cycles(1200);
     if (ntf_accepted[2] < accepted + 1000) fail("port 2 did not resume after its completions");
     gen_mode[2] = GEN_OFF;
+    quiesce();
+    last_tag_ack();
 
     final_checks();
+  endtask
+
+  // CLOSED goes out once the host acknowledges the epoch's last tag, and not
+  // one tag before
+  task automatic last_tag_ack();
+    logic [TAG_W-1:0] last;
+    bit               has_tag;
+    int               target;
+    int               waited;
+    delegate(9, BASE_64KB_B, 16, 8'h90);
+    for (int i = 0; i < 24; i++) begin
+      ntf_list[i % SLICES].push_back('{line: line_at(BASE_64KB_B, 0, 0, i % 4, i % SLICES, i),
+                                       region: 9, epoch: 8'h90});
+      gen_mode[i % SLICES] = GEN_LIST;
+    end
+    quiesce();
+    ack_enable = 0;
+    target = sb.closed_seen + 1;
+    start_close(9, 0);
+    drain_close(9);
+    waited = 0;
+    while (model.epoch_last_tag(9, 8'h90, has_tag) == 0 || !has_tag ||
+           cycle - sb.last_record_at < 200) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) fail("the walk of region 9 did not end");
+    end
+    last = model.epoch_last_tag(9, 8'h90, has_tag);
+    send_message(MSG_ACK, 0, 0, 0, 0, last - 1);
+    wait_cycles(300);
+    if (sb.closed_seen >= target) fail("CLOSED went out before its last tag was acknowledged");
+    send_message(MSG_ACK, 0, 0, 0, 0, last - 5);
+    wait_cycles(100);
+    if (sb.closed_seen >= target) fail("an older ACK let CLOSED out");
+    send_message(MSG_ACK, 0, 0, 0, 0, last);
+    wait_closed(target, 200);
+    ack_enable = 1;
+    quiesce();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1333,6 +1381,29 @@ module rca_tb;
     wait_cycles(20);
     expect_error(ERR_NOT_DELEGATED, 2, 9, 8'h22, 2);
 
+    // a notification error and a completion error of one slice in one cycle
+    cpl_zero_allowed = 1;
+    ntf_list[3].push_back('{line: line_at(BASE_64KB_B, 0, 0, 2, 3, 7), region: 10, epoch: 8'hA0});
+    cpl_queue[3].push_back('{region: 4, epoch: 8'h40, due: cycle});
+    gen_mode[3] = GEN_LIST;
+    wait_cycles(20);
+    cpl_zero_allowed = 0;
+    expect_error(ERR_NOT_DELEGATED, 3, 10, 8'hA0, 2);
+
+    // the largest region and an address just past it
+    delegate(15, 40'hC0_0000_0000, 36, 8'h0F);
+    send_one(6, line_at(40'hC0_0000_0000, 12'hFFF, 255, 3, 6, 31), 15, 8'h0F);
+    wait_cycles(QUIET_CYCLES);
+    expect_read(REG_ERR_COUNT, 0);
+    send_one(6, line_at(40'hC0_4000_0000, 12'hFFF, 255, 3, 6, 31), 15, 8'h0F);
+    expect_error(ERR_RANGE, 6, 15, 8'h0F, 1);
+
+    // an ACK older than SEQ_ACKED changes nothing
+    send_message(MSG_ACK, 0, 0, 0, 0, 32'hFFFF_FFF0);
+    wait_cycles(QUIET_CYCLES);
+    expect_read(REG_ERR_COUNT, 0);
+    expect_read(REG_SEQ_ACKED, ACKED_RESET);
+
     // a close of region 4 with region 7 queued behind it
     for (int i = 0; i < 12; i++) begin
       send_one(i % 3, line_at(BASE_64KB_A, 0, 0, i % 4, i % 3, i), 4, 8'h40);
@@ -1378,8 +1449,21 @@ module rca_tb;
     drain_close(7);
     wait_closed(target + 1, 6000);
 
+    // the closed and drain interrupts
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    wait_cycles(QUIET_CYCLES);
+    reg_read(REG_IRQ_STATUS, value);
+    repeat (4) @(posedge hclk);
+    if (ahb_irq !== 1'b1) fail("ahb_irq low with IRQ_STATUS.closed set and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    repeat (4) @(posedge hclk);
+    if (ahb_irq !== 1'b0) fail("ahb_irq high after IRQ_STATUS was cleared");
+    reg_read(REG_IRQ_STATUS, value);
+    reg_write(REG_CTRL, 0);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+
     // transfer sizes other than 32 bits
-    u_ahb.set_item(0, 1, REG_CTRL, 0);
+    u_ahb.set_item(0, 1, REG_CTRL, 32'h1);
     u_ahb.item_size[0] = 3'd0;
     u_ahb.run(1, 0);
     if (u_ahb.item_resp[0] != 1'b1 || u_ahb.item_waits[0] != 1 || !u_ahb.item_error_wait[0]) begin
@@ -1389,7 +1473,7 @@ module rca_tb;
     u_ahb.item_size[0] = 3'd1;
     u_ahb.run(1, 0);
     if (u_ahb.item_resp[0] != 1'b1) fail("a halfword read did not get ERROR");
-    expect_read(REG_CTRL, 32'h1);
+    expect_read(REG_CTRL, 32'h0);
 
     // unmapped offsets and read-only registers
     expect_read(12'h0F0, 0);
