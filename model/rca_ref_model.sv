@@ -315,7 +315,7 @@ package rca_ref_model_pkg;
     function int slice_max_count(int slice);
       int most;
       most = 0;
-      foreach (count[slice][r]) begin
+      for (int r = 0; r < REGIONS; r++) begin
         if (count[slice][r][0] > most) most = count[slice][r][0];
         if (count[slice][r][1] > most) most = count[slice][r][1];
       end
@@ -827,7 +827,7 @@ package rca_ref_model_pkg;
                          region, epoch, missing, first_missing.line);
       end
       for (int s = 0; s < SLICES; s++) begin
-        foreach (evict_queue[s][i]) begin
+        for (int i = 0; i < evict_queue[s].size(); i++) begin
           if (evict_queue[s][i].region == region && evict_queue[s][i].epoch == epoch) begin
             return $sformatf("CLOSED region %0d epoch %0d before the eviction of block %h",
                              region, epoch, evict_queue[s][i].block);

@@ -5,12 +5,12 @@
 
 module rca_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import rca_pkg::*;
   import rca_ref_model_pkg::*;
   import rca_scoreboard_pkg::*;
-
-  timeunit 1ns;
-  timeprecision 1ps;
 
   // ===========================================================================
   // Run settings
@@ -801,7 +801,7 @@ module rca_tb;
       busy = 0;
       for (int p = 0; p < SLICES; p++) begin
         if (fab_ntf_valid[p] && ntf_current[p].region == region && ntf_current[p].epoch == epoch) busy = 1;
-        foreach (ntf_list[p][i]) begin
+        for (int i = 0; i < ntf_list[p].size(); i++) begin
           if (ntf_list[p][i].region == region && ntf_list[p][i].epoch == epoch) busy = 1;
         end
       end
@@ -1543,7 +1543,9 @@ module rca_tb;
       ntf_list[p].push_back('{line: line_at(BASE_64KB_B, 0, p, 0, p, p), region: 20,
                               epoch: 8'h20});
       gen_mode[p] = GEN_LIST;
+      cpl_queue[p].push_back('{region: 22, epoch: 8'h22, due: 0});
     end
+    cpl_zero_allowed = 1;
     msg_queue.push_back('{kind: MSG_DELEGATE, region: 21, base: base_of(BASE_1MB), size: 20,
                           epoch: 8'h21, tag: 0});
     target = messages_taken + 1;
@@ -1561,10 +1563,11 @@ module rca_tb;
     while (messages_taken < target) @(posedge clk);
     fabric_epoch[21] = 8'h21;
     quiesce();
-    errors_expected = 0;
+    errors_expected  = 0;
+    cpl_zero_allowed = 0;
 
     // the clk side starts from its reset state
-    expect_read(REG_ERR_COUNT, SLICES);
+    expect_read(REG_ERR_COUNT, 2 * SLICES);
     reg_read(REG_ERR_FIRST, value);
     expect_read(REG_EV_NTF, SLICES);
     expect_read(REG_SEQ_NEXT, 0);
@@ -1882,6 +1885,14 @@ module rca_tb;
           hclk = 0;
           #(HCLK_PERIOD_NS / 2.0);
         end
+      end
+    join_none
+
+    // a second watchdog in time, should the clocks stop
+    fork
+      begin
+        #(200us);
+        fail("watchdog: 200 us passed");
       end
     join_none
 
