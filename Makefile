@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Synthesis, layout and floorplan checks of both levels
+# Synthesis, layout, hand-off views and checks of both levels
 # ============================================================================
 
 include tools/tools.mk
@@ -12,12 +12,14 @@ SHELL        := /bin/bash
 
 BUILD           ?= build
 THREADS         ?= 4
+ROUTE_THREADS   ?= 8
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR ?= /opt/signoff
 RCA_BUDGET      ?= eco
 SYNTH_VT        ?= LVT SLVT
 SYNTH_EFFORT    ?= high
 OPENROAD        ?= openroad
+KLAYOUT         ?= klayout
 
 # Banks per slice, read from the package
 BANKS := $(shell sed -n 's/.*localparam int BANKS *= *\([0-9]*\);.*/\1/p' rtl/rca_pkg.sv)
@@ -37,11 +39,15 @@ RTL_rca_slice := $(COMMON_RTL) $(SLICE_BODY)
 RTL_rca_top   := $(COMMON_RTL) $(TOP_BODY)
 SDC_rca_slice ?= constraints/rca_slice_func.sdc
 SDC_rca_top   ?= constraints/rca_top_func.sdc
+SHIFT_SDC_rca_slice ?= constraints/rca_slice_shift.sdc
+SHIFT_SDC_rca_top   ?= constraints/rca_top_shift.sdc
 BLACKBOX_rca_top := rca_slice
 
 LEVELS     := rca_slice rca_top
 SLICE_VIEWS := $(BUILD)/rca_slice/views/rca_slice.lef $(BUILD)/rca_slice/views/rca_slice_slow.lib \
                $(BUILD)/rca_slice/views/rca_slice_typical.lib $(BUILD)/rca_slice/views/rca_slice_fast.lib
+SLICE_GDS   := $(BUILD)/rca_slice/7_final.gds
+CORNERS     := slow typical fast
 SLICE_POWER := $(BUILD)/rca_slice/reports/place_power_total.txt
 
 FLOW_COMMON := flow/common.tcl flow/config/common.tcl flow/config/$$*.tcl $(PNR_HOOK_LOAD)
@@ -61,8 +67,10 @@ endef
 
 # Flow settings handed to each layout stage
 flow_env = FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$(SDC_$*) FLOW_BANKS=$(BANKS) \
+           FLOW_SHIFT_SDC=$(SHIFT_SDC_$*) \
            FLOW_HOOK_LOAD=$(PNR_HOOK_LOAD) FLOW_SLICE_LEF=$(word 1,$(SLICE_VIEWS)) \
            FLOW_BLOCK_LIBS="$(if $(filter rca_top,$*),$(word 2,$(SLICE_VIEWS)))" \
+           FLOW_BLOCK_LIBS_FAST="$(if $(filter rca_top,$*),$(word 4,$(SLICE_VIEWS)))" \
            FLOW_SLICE_POWER=$(SLICE_POWER)
 
 # Runs one stage with its log and wall time under logs/
@@ -117,18 +125,66 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn.sum
 
 $(BUILD)/%/stamps/place.sum: $(BUILD)/%/3_pdn.odb $$(SDC_$$*) flow/place.tcl flow/scan_chains.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$* $(RCA_BUDGET))
-$(BUILD)/rca_top/stamps/place.sum: $(word 2,$(SLICE_VIEWS)) $(BUILD)/rca_slice/4_place.odb
+$(BUILD)/rca_top/stamps/place.sum: $(SLICE_VIEWS)
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/stamps/place.sum
 	$(call run_stage,place)
+
+$(BUILD)/%/stamps/cts.sum: $(BUILD)/%/4_place.odb $$(SDC_$$*) $$(SHIFT_SDC_$$*) flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$* $(RCA_BUDGET))
+$(BUILD)/rca_top/stamps/cts.sum: $(SLICE_VIEWS)
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts.sum
+	$(call run_stage,cts)
+
+# Detailed routing runs on its own pinned thread count
+$(BUILD)/%/stamps/route.sum: $(BUILD)/%/5_cts.odb $$(SDC_$$*) $$(SHIFT_SDC_$$*) flow/route.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$* $(RCA_BUDGET) $(ROUTE_THREADS))
+$(BUILD)/rca_top/stamps/route.sum: $(SLICE_VIEWS)
+
+$(BUILD)/%/6_route.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route.sum
+	$(call run_stage,route)
+
+$(BUILD)/%/stamps/final.sum: $(BUILD)/%/6_route.odb $$(SDC_$$*) $$(SHIFT_SDC_$$*) flow/final.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$* $(RCA_BUDGET))
+$(BUILD)/rca_top/stamps/final.sum: $(SLICE_VIEWS)
+
+$(BUILD)/%/7_final.odb: $(BUILD)/%/stamps/final.sum
+	$(call run_stage,final)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# Cells from the kit's GDS, the routed slice into the top. The SRAMs have no
+# GDS in the kit and stay as their LEF abstracts.
+GDS_LEFS_rca_slice = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+GDS_LEFS_rca_top   = $(GDS_LEFS_rca_slice) $(word 1,$(SLICE_VIEWS))
+GDS_CELLS_rca_slice = $(CELL_GDS)
+GDS_CELLS_rca_top   = $(CELL_GDS) $(SLICE_GDS)
+
+TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LEF  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(BUILD)/%/7_final.gds: $(BUILD)/%/7_final.odb flow/gds.py $$(GDS_CELLS_$$*)
+	@echo "$* gds"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(BUILD)/$*/7_final.def -rd gds_file=$@ -rd top=$* \
+	  -rd tech=$(GDS_TECH) -rd lefs="$(GDS_LEFS_$*)" -rd cells="$(GDS_CELLS_$*)" \
+	  > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Slice views for the top
 # ----------------------------------------------------------------------------
 
-$(BUILD)/rca_slice/stamps/views.sum: $(BUILD)/rca_slice/4_place.odb $(SDC_rca_slice) flow/views.tcl \
+# The views are written from the routed slice with its extracted parasitics,
+# so the top balances its registers to the slice's own insertion.
+$(BUILD)/rca_slice/stamps/views.sum: $(BUILD)/rca_slice/7_final.odb $(SDC_rca_slice) flow/views.tcl \
                                      $(subst $$*,rca_slice,$(FLOW_COMMON)) FORCE
-	$(call stamp,rca_slice 4_place)
+	$(call stamp,rca_slice 7_final)
 
 $(SLICE_VIEWS) &: $(BUILD)/rca_slice/stamps/views.sum
 	@mkdir -p $(BUILD)/rca_slice/logs; echo "rca_slice views"
@@ -140,7 +196,7 @@ $(SLICE_VIEWS) &: $(BUILD)/rca_slice/stamps/views.sum
 .PHONY: view-corner
 view-corner:
 	@FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD)/$(LEVEL) FLOW_SDC=$(SDC_$(LEVEL)) FLOW_BANKS=$(BANKS) \
-	FLOW_HOOK_LOAD=$(PNR_HOOK_LOAD) FLOW_VIEW_STAGE=4_place FLOW_CORNER=$(CORNER) \
+	FLOW_HOOK_LOAD=$(PNR_HOOK_LOAD) FLOW_VIEW_STAGE=7_final FLOW_CORNER=$(CORNER) \
 	$(PNR) flow/views.tcl > $(BUILD)/$(LEVEL)/logs/views_$(CORNER).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(LEVEL)/logs/views_$(CORNER).log; exit 1; }
 
@@ -148,11 +204,44 @@ view-corner:
 # Pictures
 # ----------------------------------------------------------------------------
 
+image_env = FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_SLICE_LEF=$(word 1,$(SLICE_VIEWS)) QT_QPA_PLATFORM=offscreen
+
 $(BUILD)/%/images/place.png: $(BUILD)/%/4_place.odb flow/images.tcl
 	@mkdir -p $(@D) $(BUILD)/$*/logs
-	@FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_IMAGE_STAGE=4_place FLOW_SLICE_LEF=$(word 1,$(SLICE_VIEWS)) \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/images.tcl \
+	@$(image_env) FLOW_IMAGE_STAGE=4_place $(OPENROAD) -no_init -no_splash -exit flow/images.tcl \
 	  > $(BUILD)/$*/logs/images.log 2>&1 || { tail -20 $(BUILD)/$*/logs/images.log; exit 1; }
+
+$(BUILD)/%/images/route.png: $(BUILD)/%/7_final.odb flow/images.tcl
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	@$(image_env) FLOW_IMAGE_STAGE=7_final $(OPENROAD) -no_init -no_splash -exit flow/images.tcl \
+	  > $(BUILD)/$*/logs/images_route.log 2>&1 || { tail -20 $(BUILD)/$*/logs/images_route.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# GDS, netlist, parasitics and constraints of both levels, with the slice's
+# abstract and timing views
+HANDOFF := $(BUILD)/handoff
+
+# One level's files, copied under the level's name
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(1)
+	@cp $(BUILD)/$(1)/7_final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp $(BUILD)/$(1)/7_final.v $(HANDOFF)/$(1)/$(1).v
+	@cp $(BUILD)/$(1)/7_final.def $(HANDOFF)/$(1)/$(1).def
+	@$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/7_final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	@cp $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(HANDOFF)/$(1)/
+endef
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_final.gds) $(SLICE_VIEWS)
+	@rm -rf $(HANDOFF)
+	$(call handoff_level,rca_slice)
+	$(call handoff_level,rca_top)
+	@cp $(SLICE_VIEWS) $(HANDOFF)/rca_slice/
+	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
@@ -177,29 +266,42 @@ check-floorplan-case:
 # Targets by level and stage
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan scan pdn place views images model
-.PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-views
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place
+.PHONY: synth floorplan scan pdn place cts route final gds views images model
+.PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-route slice-final
+.PHONY: slice-gds slice-views
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-final top-gds
 
 slice-synth:     $(BUILD)/rca_slice/synth.v
 slice-floorplan: $(BUILD)/rca_slice/1_floorplan.odb
 slice-scan:      $(BUILD)/rca_slice/2_scan.odb
 slice-pdn:       $(BUILD)/rca_slice/3_pdn.odb
 slice-place:     $(BUILD)/rca_slice/4_place.odb
+slice-cts:       $(BUILD)/rca_slice/5_cts.odb
+slice-route:     $(BUILD)/rca_slice/6_route.odb
+slice-final:     $(BUILD)/rca_slice/7_final.odb
+slice-gds:       $(BUILD)/rca_slice/7_final.gds
 slice-views:     $(SLICE_VIEWS)
 top-synth:       $(BUILD)/rca_top/synth.v
 top-floorplan:   $(BUILD)/rca_top/1_floorplan.odb
 top-scan:        $(BUILD)/rca_top/2_scan.odb
 top-pdn:         $(BUILD)/rca_top/3_pdn.odb
 top-place:       $(BUILD)/rca_top/4_place.odb
+top-cts:         $(BUILD)/rca_top/5_cts.odb
+top-route:       $(BUILD)/rca_top/6_route.odb
+top-final:       $(BUILD)/rca_top/7_final.odb
+top-gds:         $(BUILD)/rca_top/7_final.gds
 
 synth:     slice-synth top-synth
 floorplan: slice-floorplan top-floorplan
 scan:      slice-scan top-scan
 pdn:       slice-pdn top-pdn
 place:     slice-place top-place
+cts:       slice-cts top-cts
+route:     slice-route top-route
+final:     slice-final top-final
+gds:       slice-gds top-gds
 views:     slice-views
-images:    $(foreach level,$(LEVELS),$(BUILD)/$(level)/images/place.png)
+images:    $(foreach level,$(LEVELS),$(BUILD)/$(level)/images/place.png $(BUILD)/$(level)/images/route.png)
 
 model:
 	$(MAKE) -C model/murphi

@@ -15,6 +15,43 @@ proc read_libraries {} {
   }
 }
 
+# From the clock tree on, each mode is timed at both corners, so that hold
+# is repaired at the fast corner and shift paths are seen in their own mode.
+set shift_sdc_file [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC) : ""}]
+set modes [expr {$shift_sdc_file ne "" ? {func shift} : {func}}]
+
+proc load_scenes {name} {
+  foreach lib [concat $::slow_libs $::block_libs $::fast_libs $::block_libs_fast] {
+    read_liberty $lib
+  }
+  read_db $::build_dir/$name.odb
+  read_mode_constraints
+  foreach mode $::modes {
+    define_scene ${mode}_slow -mode $mode -liberty [concat $::slow_libs $::block_libs]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $::fast_libs $::block_libs_fast]
+  }
+  set_mode func
+  source $::rc_script
+  if {[info exists ::m8_resistance]} {
+    set_layer_rc -layer M8 -resistance $::m8_resistance
+    set_layer_rc -layer M9 -resistance $::m9_resistance
+  }
+  set_dont_use $::dont_use_cells
+  if {$::hook_after_load ne ""} {
+    source $::hook_after_load
+  }
+}
+
+# Sourced again once the tree is built, when the budgets take their
+# reference pins from the propagated clock
+proc read_mode_constraints {} {
+  read_sdc -mode func $::sdc_file
+  if {"shift" in $::modes} {
+    read_sdc -mode shift $::shift_sdc_file
+  }
+  set_mode func
+}
+
 proc load_stage {name} {
   read_libraries
   read_db $::build_dir/$name.odb
@@ -73,6 +110,41 @@ proc match_regions {} {
     }
   }
   puts "match_regions: $left cells left a group, $joined joined the group of their region"
+}
+
+# Worst setup and hold slack of every scene, then the worst ends of each
+proc report_scenes {file} {
+  close [open $file w]
+  foreach mode $::modes {
+    foreach corner {slow fast} {
+      foreach side {max min} {
+        set scene ${mode}_$corner
+        puts_file $file "$scene $side"
+        report_checks -path_delay $side -scenes $scene -format slack_only >> $file
+      }
+    }
+  }
+  foreach mode $::modes {
+    foreach corner {slow fast} {
+      report_checks -path_delay min_max -scenes ${mode}_$corner -format end -group_path_count 10 >> $file
+    }
+  }
+}
+
+# Insertion and skew of every clock at each corner
+proc report_clocks {file} {
+  close [open $file w]
+  foreach corner {slow fast} {
+    puts_file $file "func_$corner"
+    report_clock_latency -scenes func_$corner -digits 1 >> $file
+    report_clock_skew -scenes func_$corner -digits 1 >> $file
+  }
+}
+
+proc puts_file {file line} {
+  set channel [open $file a]
+  puts $channel $line
+  close $channel
 }
 
 proc save_stage {name} {

@@ -235,6 +235,8 @@ if {$level eq "rca_slice"} {
   # Bank SRAMs
   # Bank 0 sits under the front end and the last bank above the queue. Tag
   # SRAMs are mirrored so that their pins face the channel from the west.
+  # Each is moved by up to one track so that its M4 pins lie on the M4
+  # tracks, where the router can reach them.
   set core_left   $core_margin
   set core_right  [expr {$core_margin + $core_width}]
   set banks_top   [expr {$core_margin + $core_height - $front_height}]
@@ -245,9 +247,9 @@ if {$level eq "rca_slice"} {
     }
     set y [expr {$banks_top - ($bank + 1) * $bank_pitch}]
     if {[string match $tag_sram_pattern $name]} {
-      place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
+      place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
     } elseif {[string match $mask_sram_pattern $name]} {
-      place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $sram_width}] $y] -orientation R0 -exact
+      place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $sram_width}] $y] -orientation R0
     } else {
       error "floorplan: SRAM $name is neither a tag nor a mask SRAM"
     }
@@ -292,7 +294,9 @@ if {$level eq "rca_top"} {
   source $platform_dir/openRoad/make_tracks.tcl
   puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
-  # Slices in one row under the fabric strip, slice i under fabric port i
+  # Slices in one row under the fabric strip, slice i under fabric port i.
+  # Each is moved by up to one track so that its M5 pins lie on the M5
+  # tracks of the top.
   set slice_y [expr {$core_margin + $core_height - $fabric_strip - $slice_height}]
   set slice_x0 [expr {$die_width / 2.0 - $row_width / 2.0}]
   set slice_x0 [expr {floor($slice_x0 / $site_width) * $site_width}]
@@ -303,8 +307,11 @@ if {$level eq "rca_top"} {
       error "floorplan: slice instance [$inst getName] has no index"
     }
     set x [expr {$slice_x0 + $index * $slice_pitch}]
-    place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0
     $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    set x [um $x]
+    set slice_y [um $y]
     dict set slice_boxes $index [list $x [expr {$x + $slice_width}]]
   }
 

@@ -22,6 +22,10 @@ foreach lib [concat $slow_libs $block_libs] {
 }
 read_db $build_dir/$stage.odb
 
+# The routed slice is timed with its built tree, so the view carries the
+# slice's own insertion from the clock pin to its registers.
+set ::clock_tree_built 1
+
 # The views are timed without the input driving cells: a driving cell on the
 # slice's ports would be counted again into every arc of the model.
 set view_sdc $view_dir/${level}_views.sdc
@@ -41,7 +45,7 @@ source $rc_script
 # Views
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
+read_spef $build_dir/${stage}_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 
 if {$corner eq "slow"} {

@@ -39,8 +39,16 @@ foreach vt {LVT SLVT} {
 }
 lappend slow_libs $sram_lib
 
+# Fast corner from the clock tree on: FF, 0.77 V, 0 C. The SRAM has a
+# typical view alone, which serves both corners.
+set fast_libs [string map {_SS_ _FF_} [lrange $slow_libs 0 end-1]]
+lappend fast_libs $sram_lib
+
 # Timing views of hardened blocks, at the top only
 set block_libs [expr {[info exists ::env(FLOW_BLOCK_LIBS)] ? $::env(FLOW_BLOCK_LIBS) : ""}]
+set block_libs_fast [expr {[info exists ::env(FLOW_BLOCK_LIBS_FAST)] ? $::env(FLOW_BLOCK_LIBS_FAST) : ""}]
+
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Cells that no repair may pick
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDFL*

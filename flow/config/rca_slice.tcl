@@ -10,7 +10,10 @@
 set utilization      0.62
 set core_margin      1.08
 set logic_channel    34.0
-set bank_pitch       84.0
+# The SRAMs are 84 um tall. Abutted, the obstruction of each one reaches
+# the lowest pin of the one above (rd_out[0], 48 nm over its edge), so the
+# rows stand 0.5 um apart.
+set bank_pitch       84.5
 set sram_halo        1.0
 
 # Least height of the front-end and writeback-queue strips
@@ -40,6 +43,11 @@ set signal_layers M2-M6
 set clock_layers  M4-M6
 set top_layer     M6
 
+# Global routing capacity kept back by layer. Vertical tracks are short in
+# the channel where the front end meets the writeback queue, so M3 and M5
+# keep more of theirs, and M2 keeps room for pin access.
+set routing_adjustments {M2 0.4 M3 0.1 M4 0.2 M5 0.1 M6 0.2}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -67,3 +75,20 @@ set tap_distance     25
 set scan_chains      {clk {0 1 2 3 4 5 6 7}}
 set scan_band        5.4
 set sync_first_pattern {*sync*stage1*}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_rc_layer      M5
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_max_skew      40
+set clock_cluster_size  20
+set clock_buffer_prefix clkbuf
+set sram_clock_buffer   BUFx6f_ASAP7_75t_L
+
+# Hold is repaired to 10 ps beyond the uncertainty at the fast corner. Flat
+# timing of the agent reads hold inside a slice a few ps worse than the
+# slice alone.
+set hold_margin         10

@@ -49,6 +49,7 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 set top_layer     M7
 set supply_layers {M8 M9}
+set routing_adjustments {M2 0.4 M3 0.1 M4 0.2 M5 0.1 M6 0.2 M7 0.2}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -98,3 +99,16 @@ set sync_first_pattern {*sync*stage1*}
 # buffers can be legalized there without moving its registers
 set host_link_padding 3
 set tap_distance     25
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_rc_layer      M5
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_max_skew      40
+set clock_cluster_size  20
+set clock_buffer_prefix clkbuf
+set sram_clock_buffer   BUFx6f_ASAP7_75t_L
+set hold_margin         10
