@@ -308,3 +308,106 @@ model:
 
 # Stamps and databases are never removed as intermediate files
 .SECONDARY:
+
+# ============================================================================
+# Project checks: four-state reset, scan shift and flat timing
+# ============================================================================
+
+CHECKS       := $(BUILD)/checks
+CELL_MODELS  ?= $(PLATFORM_DIR)/verilog/stdcell
+TIMING_LIBS  ?= $(PLATFORM_DIR)/lib/NLDM
+SLICE_LEF    := $(word 1,$(SLICE_VIEWS))
+
+# Latest layout of a level
+latest_layout = $(firstword $(wildcard $(foreach stage,7_final 6_route 5_cts 4_place,$(BUILD)/$(1)/$(stage).def)))
+
+.PHONY: four-state four-state-case scan-shift scan-shift-case flat-timing flat-timing-dry flat-timing-case
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+FOUR_STATE_RTL  := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(TOP_BODY) tb/models/fakeram_256x128.sv
+FOUR_STATE_TB   := tests/four_state/rca_icg_cell.sv tests/four_state/rca_four_state_tb.sv
+FOUR_STATE_RUNS ?= unknown:1 random:2 random:3
+
+# Runs the testbench on a source list $(1) under the name $(2), from an
+# unknown start and from random start states of the agent
+define four_state
+( mkdir -p $(CHECKS)/four_state; \
+  printf '%s\n' $(1) $(FOUR_STATE_TB) > $(CHECKS)/four_state/$(2).f; \
+  failed=0; \
+  for run in $(FOUR_STATE_RUNS); do \
+    start=$${run%%:*}; seed=$${run##*:}; \
+    log=$(CHECKS)/four_state/$(2)_$${start}_$$seed.log; \
+    extra=""; \
+    if [ $$start = random ]; then extra="$(call SIM_RANDOM_START,rca_top,$$seed)"; fi; \
+    timeout 300 $(call SIM_FOUR_STATE,$(CHECKS)/four_state/$(2).f,rca_four_state_tb,$$seed) $$extra > $$log 2>&1; \
+    code=$$?; \
+    if [ $$code -eq 0 ] && grep -q '^four-state: PASS' $$log; then \
+      echo "four-state $(2), $$start start, seed $$seed: $$(grep -m1 '^four-state: PASS' $$log | cut -d' ' -f2-)"; \
+    else \
+      echo "four-state $(2), $$start start, seed $$seed: FAIL, exit $$code, see $$log"; \
+      grep '^four-state: [0-9]' $$log | grep -v 'read of' | head -8; \
+      failed=1; \
+    fi; \
+  done; \
+  [ $$failed -eq 0 ] )
+endef
+
+four-state:
+	@if $(call four_state,$(FOUR_STATE_RTL),rtl); then echo "four-state: PASS"; \
+	else echo "four-state: FAIL"; exit 1; fi
+
+# The egress with hl_wb_valid left out of reset must fail
+four-state-case:
+	@if $(call four_state,$(filter-out rtl/top/rca_egress.sv,$(FOUR_STATE_RTL)) \
+	      tests/cases/rca_egress_valid_unreset.sv,valid_unreset); then \
+	  echo "four-state-case: the bad input passed"; exit 1; \
+	else echo "four-state-case: the bad input failed, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+scan_shift = SCAN_MODELS=$(CELL_MODELS) PLATFORM_DIR=$(PLATFORM_DIR) SCAN_PNR="$(PNR)" \
+             SCAN_SLICE_LAYOUT=$(call latest_layout,rca_slice) SCAN_TOP_LAYOUT=$(call latest_layout,rca_top) \
+             SCAN_SLICE_REPORT=$(BUILD)/rca_slice/reports/scan_chains.txt \
+             SCAN_TOP_REPORT=$(BUILD)/rca_top/reports/scan_chains.txt SCAN_SLICE_LEF=$(SLICE_LEF) \
+             SCAN_SIM_SLICE="$(call SIM_GATE,$(1)/slice.f,rca_scan_shift_slice_tb)" \
+             SCAN_SIM_TOP="$(call SIM_GATE,$(1)/top.f,rca_scan_shift_top_tb)" \
+             bash scripts/scan_shift.sh $(1) $(2)
+
+scan-shift:
+	@$(call scan_shift,$(CHECKS)/scan_shift)
+
+# A slice layout with one link of chain 3 cut must fail
+scan-shift-case:
+	@if $(call scan_shift,$(CHECKS)/scan_shift_case,tests/cases/scan_cut_link.tcl); then \
+	  echo "scan-shift-case: the bad input passed"; exit 1; \
+	else echo "scan-shift-case: the bad input failed, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+flat_timing = FLAT_PNR="$(PNR)" FLAT_BUILD=$(BUILD) FLAT_LIB_DIR=$(TIMING_LIBS) PLATFORM_DIR=$(PLATFORM_DIR) \
+              FLAT_SLICE_LEF=$(SLICE_LEF) FLAT_SLICE_LIB=$(word 2,$(SLICE_VIEWS)) \
+              bash scripts/flat_timing.sh $(1) $(2) $(3)
+
+# Final layouts with extracted parasitics only
+flat-timing:
+	@$(call flat_timing,run,$(CHECKS)/flat_timing)
+
+# The script on the latest layouts, with estimates where no extraction
+# exists. It is never a sign-off result.
+flat-timing-dry:
+	@$(call flat_timing,dry,$(CHECKS)/flat_timing_dry)
+
+# One AHB register clocked through eight buffers must fail hclk's skew
+flat-timing-case:
+	@FLAT_RUNS=slow_func $(call flat_timing,$(if $(wildcard $(BUILD)/rca_top/7_final.v),run,dry),$(CHECKS)/flat_timing_case,tests/cases/flat_timing_late_branch.tcl) \
+	  | grep -v '  \(from\|to\|at\) '; \
+	if grep -q '^hclk skew .* FAIL$$' $(CHECKS)/flat_timing_case/slow_func.result; then \
+	  echo "flat-timing-case: hclk skew fails on the bad input, as it must"; \
+	else echo "flat-timing-case: the bad input passed hclk skew"; exit 1; fi

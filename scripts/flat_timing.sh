@@ -1,0 +1,108 @@
+#!/usr/bin/env bash
+# ============================================================================
+# flat_timing.sh
+# Flat timing at both corners in both modes
+# ============================================================================
+set -u
+
+# run: final layouts with their extracted parasitics. dry: the latest layout
+# of each level, with estimates where no extraction exists yet.
+kind=$1
+out=$2
+damage=${3:-}
+mkdir -p "$out"
+rm -f "$out"/*.result
+
+fail() {
+  echo "flat-timing: FAIL, $*"
+  exit 1
+}
+
+libraries() {
+  local corner=$1 vt group
+  for vt in LVT SLVT; do
+    echo "$FLAT_LIB_DIR/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib"
+    for group in SIMPLE:211120 INVBUF:220122 AO:211120 OA:211120; do
+      echo "$FLAT_LIB_DIR/asap7sc7p5t_${group%%:*}_${vt}_${corner}_nldm_${group##*:}.lib.gz"
+    done
+  done
+  echo "$FLAT_LIB_DIR/fakeram_256x128.lib"
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+declare -A netlist spef_slow spef_fast
+description=""
+for level in rca_slice rca_top; do
+  final=$FLAT_BUILD/$level/7_final
+  if [ -f "$final.v" ] && [ -f "${final}_slow.spef" ] && [ -f "${final}_fast.spef" ]; then
+    netlist[$level]=$final.v
+    spef_slow[$level]=${final}_slow.spef
+    spef_fast[$level]=${final}_fast.spef
+    description="$description, $level 7_final extracted"
+    continue
+  fi
+  [ "$kind" = dry ] || fail "no final netlist and slow and fast parasitics of $level (${final}.v, ${final}_slow.spef, ${final}_fast.spef)"
+
+  layout=""
+  for stage in 6_route 5_cts 4_place; do
+    if [ -f "$FLAT_BUILD/$level/$stage.def" ]; then
+      layout=$FLAT_BUILD/$level/$stage.def
+      break
+    fi
+  done
+  [ -n "$layout" ] || fail "no layout of $level"
+  FLAT_LEVEL=$level FLAT_LAYOUT=$layout FLAT_OUT=$out FLAT_SLICE_LEF=$FLAT_SLICE_LEF \
+  FLAT_LIBS="$(libraries SS) $FLAT_SLICE_LIB" \
+    timeout 600 $FLAT_PNR scripts/placed_parasitics.tcl > "$out/${level}_parasitics.log" 2>&1 \
+    || fail "no estimates for $level, see $out/${level}_parasitics.log"
+  netlist[$level]=$out/$level.v
+  spef_slow[$level]=$out/$level.spef
+  spef_fast[$level]=$out/$level.spef
+  description="$description, $level $(basename "$layout" .def) estimated"
+done
+description=${description#, }
+
+# ----------------------------------------------------------------------------
+# Timing runs
+# ----------------------------------------------------------------------------
+
+runs=${FLAT_RUNS:-slow_func slow_shift fast_func fast_shift}
+for run in $runs; do
+  corner=${run%_*}
+  mode=${run#*_}
+  if [ $corner = slow ]; then libs=$(libraries SS); else libs=$(libraries FF); fi
+  declare -n spef=spef_$corner
+  FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_RESULT=$out/${corner}_$mode.result \
+  FLAT_DRY=$([ "$kind" = dry ] && echo 1 || echo 0) FLAT_LIBS="$libs" FLAT_DAMAGE=$damage \
+  FLAT_SLICE_NETLIST=${netlist[rca_slice]} FLAT_TOP_NETLIST=${netlist[rca_top]} \
+  FLAT_SLICE_SPEF=${spef[rca_slice]} FLAT_TOP_SPEF=${spef[rca_top]} \
+  FLAT_SDC=constraints/rca_top_$mode.sdc \
+    timeout 900 $FLAT_PNR scripts/flat_timing.tcl > "$out/${corner}_$mode.log" 2>&1
+  code=$?
+  unset -n spef
+  grep '^flat-timing' "$out/${corner}_$mode.log"
+  [ $code -eq 0 ] || echo "flat-timing $corner $mode: exit $code, see $out/${corner}_$mode.log"
+done
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+failed=0
+count=0
+for run in $runs; do
+  count=$((count + 1))
+  if ! grep -q '^result PASS' "$out/$run.result" 2>/dev/null; then
+    failed=$((failed + 1))
+  fi
+done
+if [ "$kind" = dry ]; then
+  echo "flat-timing: DRY RUN on $description, $failed of $count runs miss; not a sign-off result"
+elif [ $failed -ne 0 ]; then
+  fail "$failed of $count runs on $description"
+else
+  echo "flat-timing: PASS, $count runs on $description"
+fi
