@@ -318,8 +318,9 @@ CELL_MODELS  ?= $(PLATFORM_DIR)/verilog/stdcell
 TIMING_LIBS  ?= $(PLATFORM_DIR)/lib/NLDM
 SLICE_LEF    := $(word 1,$(SLICE_VIEWS))
 
-# Latest layout of a level
-latest_layout = $(firstword $(wildcard $(foreach stage,7_final 6_route 5_cts 4_place,$(BUILD)/$(1)/$(stage).def)))
+# Latest layout of a level, by date, so that a later stage left from an
+# earlier run is not taken
+latest_layout = $(shell ls -t $(wildcard $(foreach stage,7_final 6_route 5_cts 4_place,$(BUILD)/$(1)/$(stage).def)) /dev/null | head -1)
 
 .PHONY: four-state four-state-case scan-shift scan-shift-case flat-timing flat-timing-dry flat-timing-case
 

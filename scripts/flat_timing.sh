@@ -46,13 +46,9 @@ for level in rca_slice rca_top; do
   fi
   [ "$kind" = dry ] || fail "no final netlist and slow and fast parasitics of $level (${final}.v, ${final}_slow.spef, ${final}_fast.spef)"
 
-  layout=""
-  for stage in 6_route 5_cts 4_place; do
-    if [ -f "$FLAT_BUILD/$level/$stage.def" ]; then
-      layout=$FLAT_BUILD/$level/$stage.def
-      break
-    fi
-  done
+  # The newest layout, so that a later stage left from an earlier run is
+  # not taken
+  layout=$(ls -t "$FLAT_BUILD/$level"/{6_route,5_cts,4_place}.def 2>/dev/null | head -1)
   [ -n "$layout" ] || fail "no layout of $level"
   FLAT_LEVEL=$level FLAT_LAYOUT=$layout FLAT_OUT=$out FLAT_SLICE_LEF=$FLAT_SLICE_LEF \
   FLAT_LIBS="$(libraries SS) $FLAT_SLICE_LIB" \

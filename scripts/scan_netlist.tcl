@@ -45,7 +45,7 @@ if {$level eq "rca_top"} {
 proc next_stage {net} {
   set found {}
   set frontier [list $net 0]
-  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
     set next {}
     foreach {current inversions} $frontier {
       foreach bterm [$current getBTerms] {
