@@ -85,8 +85,16 @@ module rca_slice
 
   logic rst_n_q;
 
-  always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
+  // The copy clears as soon as the top's copy does and leaves reset at an
+  // edge, so no register of the slice acts on a stale copy in the first cycle
+  // of a reset. Like the top's reset flops it is kept out of the scan chains.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_n_q <= 1'b0;
+    end
+    else begin
+      rst_n_q <= 1'b1;
+    end
   end
 
   assign scan_out = '0;
