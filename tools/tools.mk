@@ -16,10 +16,8 @@ PNR_HOOK_LOAD = tools/hooks/load.tcl
 # Simulator runs of the project's own checks
 # ----------------------------------------------------------------------------
 
-# Four-state run of a testbench: $(call SIM_FOUR_STATE,LIST,TOP,SEED). The
-# RTL's own assertions are left to the bench, because from an unknown start
-# the slices' assertions see an unknown reset copy at the first edge.
-SIM_FOUR_STATE   = $(SIM) sim -f $(1) --top $(2) --seed $(3) --no-assert
+# Four-state run of a testbench: $(call SIM_FOUR_STATE,LIST,TOP,SEED)
+SIM_FOUR_STATE   = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
 # Random start state of one module in that run: $(call SIM_RANDOM_START,MODULE,SEED)
 SIM_RANDOM_START = --two-state=random:$(2) --two-state-module $(1)
