@@ -85,7 +85,9 @@ if {[llength $gates] > 0} {
 # Build and reports
 # ----------------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide eqcheck through the mapping. Writing them leaves
+# synth.v byte for byte as it was.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/synth.v
 
 file mkdir $out_dir/reports

@@ -9,6 +9,10 @@ PNR          = laypnr -threads $(THREADS) -no_splash -exit
 SIM          = poppy
 EQUIV        = eqcheck
 
+# Equivalence of one level: $(EQUIV_RUN) LEVEL NETLIST WORK [DAMAGE]
+EQUIV_RUN    = SYNTH=$(SYNTH) EQUIV=$(EQUIV) bash tools/equiv.sh
+EQUIV_WALL  ?= 540
+
 # Sourced by every layout stage after the design is loaded
 PNR_HOOK_LOAD = tools/hooks/load.tcl
 
