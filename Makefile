@@ -412,3 +412,37 @@ flat-timing-case:
 	if grep -q '^hclk skew .* FAIL$$' $(CHECKS)/flat_timing_case/slow_func.result; then \
 	  echo "flat-timing-case: hclk skew fails on the bad input, as it must"; \
 	else echo "flat-timing-case: the bad input passed hclk skew"; exit 1; fi
+
+# ============================================================================
+# Equivalence of the final netlists
+# ============================================================================
+
+# Each level's routed netlist is proved equal to its RTL in functional mode,
+# with the slices as black boxes at the top. The stitched scan outputs are
+# left out on both sides, because the RTL ties them off.
+EQUIV_DIR        := $(BUILD)/equiv
+CLOCKS_rca_slice := clk
+CLOCKS_rca_top   := clk hclk
+FUNCTIONAL_HOLD  := scan_en=0 scan_mode=0
+
+equiv_env = PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_VT="$(SYNTH_VT)" EQUIV_SOURCES="$(RTL_$(1))" \
+            EQUIV_BLACKBOX="$(BLACKBOX_$(1))" EQUIV_STAGES=$(BUILD)/$(1)/stages \
+            EQUIV_CLOCKS="$(CLOCKS_$(1))" EQUIV_HOLD="$(FUNCTIONAL_HOLD)" EQUIV_REMOVE=scan_out \
+            EQUIV_THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL)
+
+# The final netlist is taken as it lies, so no layout stage runs here. The
+# stage files that guide the check are written by synthesis beside synth.v.
+.PHONY: equiv slice-equiv top-equiv equiv-case
+
+slice-equiv: $(BUILD)/rca_slice/synth.v
+	@$(call equiv_env,rca_slice) $(EQUIV_RUN) rca_slice $(BUILD)/rca_slice/7_final.v $(EQUIV_DIR)/rca_slice
+
+top-equiv: $(BUILD)/rca_top/synth.v
+	@$(call equiv_env,rca_top) $(EQUIV_RUN) rca_top $(BUILD)/rca_top/7_final.v $(EQUIV_DIR)/rca_top
+
+equiv: slice-equiv top-equiv
+
+# The slice netlist with two inputs of one gate swapped must not be proved
+equiv-case: $(BUILD)/rca_slice/synth.v
+	@$(call equiv_env,rca_slice) EQUIV_EXPECT=differ $(EQUIV_RUN) rca_slice $(BUILD)/rca_slice/7_final.v \
+	  $(EQUIV_DIR)/rca_slice_case tests/cases/equiv_swap_pins.sh
