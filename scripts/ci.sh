@@ -27,13 +27,23 @@ run_step() {
 run_step slice_function timeout 4800 signoff run signoff/rca_slice.toml --only "$function_checks" --out build/ci/signoff_slice &
 run_step top_function timeout 4800 signoff run signoff/rca_top.toml --only "$function_checks" --out build/ci/signoff_top &
 
-# Flow at full size, slice first because the top places its abstract
-run_step slice_flow timeout 4800 make slice-place
-run_step top_flow timeout 4800 make top-place
+# Flow at full size through detailed routing, the slice first because the
+# top places and routes against its views
+run_step slice_flow timeout 3600 make slice-gds slice-views
+run_step top_flow timeout 3600 make top-gds
 
 # Constraints and taps on each placed level
 run_step slice_early timeout 1800 signoff run signoff/rca_slice.toml --early build/rca_slice/4_place.def --out build/ci/early_slice
 run_step top_early timeout 1800 signoff run signoff/rca_top.toml --early build/rca_top/4_place.def --out build/ci/early_top
+
+# Routed layouts: legal macros, connected supplies, routed nets, router rules,
+# constraints and slack, each miss held to signoff/pending
+layout_checks="placement,macros,grid,routing,constrained,sdc,exceptions,slack"
+run_step slice_layout timeout 3600 signoff run signoff/rca_slice.toml --only "$layout_checks" --out build/ci/layout_slice
+run_step top_layout timeout 3600 signoff run signoff/rca_top.toml --only "$layout_checks" --out build/ci/layout_top
+
+# Final netlists against the RTL
+run_step equivalence timeout 3600 make equiv
 
 # Floorplan and scan targets
 run_step floorplan timeout 600 make check-floorplan
@@ -42,7 +52,7 @@ wait
 
 passed=0
 failed=0
-for step in slice_function top_function slice_flow top_flow slice_early top_early floorplan; do
+for step in slice_function top_function slice_flow top_flow slice_early top_early slice_layout top_layout equivalence floorplan; do
   if [ ! -f "$logs/$step.result" ]; then
     echo "FAIL $step (no result)"
     failed=$((failed + 1))
