@@ -68,7 +68,8 @@ endef
 # Flow settings handed to each layout stage
 flow_env = FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$(SDC_$*) FLOW_BANKS=$(BANKS) \
            FLOW_SHIFT_SDC=$(SHIFT_SDC_$*) \
-           FLOW_HOOK_LOAD=$(PNR_HOOK_LOAD) FLOW_SLICE_LEF=$(word 1,$(SLICE_VIEWS)) \
+           FLOW_HOOK_LOAD=$(PNR_HOOK_LOAD) FLOW_HOOK_ROUTE=$(PNR_HOOK_ROUTE) \
+           FLOW_SLICE_LEF=$(word 1,$(SLICE_VIEWS)) \
            FLOW_BLOCK_LIBS="$(if $(filter rca_top,$*),$(word 2,$(SLICE_VIEWS)))" \
            FLOW_BLOCK_LIBS_FAST="$(if $(filter rca_top,$*),$(word 4,$(SLICE_VIEWS)))" \
            FLOW_SLICE_POWER=$(SLICE_POWER)
@@ -138,7 +139,8 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts.sum
 	$(call run_stage,cts)
 
 # Detailed routing runs on its own pinned thread count
-$(BUILD)/%/stamps/route.sum: $(BUILD)/%/5_cts.odb $$(SDC_$$*) $$(SHIFT_SDC_$$*) flow/route.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/%/stamps/route.sum: $(BUILD)/%/5_cts.odb $$(SDC_$$*) $$(SHIFT_SDC_$$*) flow/route.tcl $(PNR_HOOK_ROUTE) \
+                             $(FLOW_COMMON) FORCE
 	$(call stamp,$* $(RCA_BUDGET) $(ROUTE_THREADS))
 $(BUILD)/rca_top/stamps/route.sum: $(SLICE_VIEWS)
 

@@ -141,6 +141,54 @@ proc report_clocks {file} {
   }
 }
 
+# Clock arrival at every register, SRAM and block clock pin, midway between
+# the early and late arrival, as the budgets count it. Blocks are listed
+# one by one, and their registers follow from their own insertion.
+proc report_insertion {file} {
+  close [open $file w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach corner {slow fast} {
+      set scene func_$corner
+      set groups {registers {} srams {} blocks {}}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        sta::with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
+        if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+          continue
+        }
+        set time [expr {($early + $late) / 2.0}]
+        set cell [get_property [$pin instance] ref_name]
+        if {$cell eq $::sram_master} {
+          dict lappend groups srams $time
+        } elseif {[get_property [$pin instance] is_macro]} {
+          dict lappend groups blocks [list [get_full_name $pin] $time]
+        } else {
+          dict lappend groups registers $time
+        }
+      }
+      foreach group {registers srams} {
+        set times [dict get $groups $group]
+        if {[llength $times] == 0} {
+          continue
+        }
+        set sorted [lsort -real $times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts_file $file [format "%-5s %-10s %-9s %5d  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps" \
+          $name $scene $group [llength $times] [lindex $sorted 0] $mean [lindex $sorted end] \
+          [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+      }
+      foreach entry [dict get $groups blocks] {
+        lassign $entry pin time
+        puts_file $file [format "%-5s %-10s %-26s pin %6.1f ps" $name $scene $pin $time]
+      }
+    }
+  }
+  foreach corner {slow fast} {
+    puts_file $file "\nfunc_$corner, with the blocks' own insertion"
+    report_clock_latency -scenes func_$corner -include_internal_latency -digits 1 >> $file
+  }
+}
+
 proc puts_file {file line} {
   set channel [open $file a]
   puts $channel $line

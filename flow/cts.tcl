@@ -42,8 +42,11 @@ foreach inst [$block getInsts] {
 # Trees
 # ----------------------------------------------------------------------------
 
+# At the top the slices' timing views carry their own insertion, and the
+# tree builder balances the top's registers against the slices' registers
+# through it, not against their clock pins.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+  -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
 
 # Net at the head of the buffer chain that drives an instance's input
 proc tree_root {inst} {

@@ -11,9 +11,10 @@ load_scenes 6_route
 # Database and netlist
 # ----------------------------------------------------------------------------
 
-# Written ahead of extraction, which drops the router's patches
+# Written ahead of extraction, which drops the router's patches. The
+# netlist leaves out the cells without function: fillers, decaps and taps.
 save_stage 7_final
-write_verilog $build_dir/7_final.v
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $build_dir/7_final.v
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -34,6 +35,7 @@ read_spef $build_dir/7_final_slow.spef
 
 report_scenes $report_dir/final_timing.txt
 report_clocks $report_dir/final_clocks.txt
+report_insertion $report_dir/final_insertion.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
 report_design_area > $report_dir/final_area.txt
 report_cell_usage > $report_dir/final_cells.txt

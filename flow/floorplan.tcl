@@ -315,13 +315,16 @@ if {$level eq "rca_top"} {
     dict set slice_boxes $index [list $x [expr {$x + $slice_width}]]
   }
 
-  # Channels between slices carry wires only, so they get no rows
-  set cuts {}
+  # Channels between slices keep their rows for the repeaters of the few
+  # wires that cross the slice row (the clock, scan and events of the fabric
+  # strip). A soft blockage keeps global placement out of them, while repair
+  # and legalization may still use them.
   for {set index 0} {$index < $count - 1} {incr index} {
     set x1 [lindex [dict get $slice_boxes $index] 1]
     set x2 [lindex [dict get $slice_boxes [expr {$index + 1}]] 0]
-    lappend cuts [list $x1 $slice_y $x2 [expr {$slice_y + $slice_height}]]
+    create_blockage -region [list $x1 $slice_y $x2 [expr {$slice_y + $slice_height}]] -soft
   }
+  set cuts {}
 
   # Keep-out for the process monitor and thermal sensor
   set keepout_x1 [expr {$die_width / 2.0 - $keepout_width / 2.0}]

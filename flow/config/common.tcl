@@ -48,7 +48,12 @@ lappend fast_libs $sram_lib
 set block_libs [expr {[info exists ::env(FLOW_BLOCK_LIBS)] ? $::env(FLOW_BLOCK_LIBS) : ""}]
 set block_libs_fast [expr {[info exists ::env(FLOW_BLOCK_LIBS_FAST)] ? $::env(FLOW_BLOCK_LIBS_FAST) : ""}]
 
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set filler_cells {}
+foreach tag $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$tag
+  }
+}
 
 # Cells that no repair may pick
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDFL*
@@ -65,5 +70,11 @@ set rcx_rules    $platform_dir/rcx_patterns.rules
 # Tool-specific hooks
 # ----------------------------------------------------------------------------
 
+# Options of the tree builder that the layout tool's hook adds
+set clock_tree_options {}
+
 # Each stage sources this file, if set, after the design is loaded.
 set hook_after_load [expr {[info exists ::env(FLOW_HOOK_LOAD)] ? $::env(FLOW_HOOK_LOAD) : ""}]
+
+# The routing stage sources this file, if set, after detailed routing.
+set hook_after_route [expr {[info exists ::env(FLOW_HOOK_ROUTE)] ? $::env(FLOW_HOOK_ROUTE) : ""}]

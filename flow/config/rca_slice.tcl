@@ -29,7 +29,7 @@ set queue_patterns    {u_wbq.*}
 # Pins: fabric north, spine south with the clock at the centre
 set pins_north {fab_ntf_valid fab_ntf_ready fab_ntf_addr* fab_ntf_region* fab_ntf_epoch*
                 fab_cpl_valid fab_cpl_ready fab_cpl_region* fab_cpl_epoch*}
-set pins_south_west {scan_en scan_mode scan_in* scan_out* bc_*}
+set pins_south_west {scan_en scan_mode scan_in* scan_out* bc_* slice_id*}
 set pins_south_centre {clk rst_n}
 set pins_south_east {wk_* cl_* wb_* err_* ev_evict init_done}
 set pin_layer_horizontal M4
@@ -44,9 +44,10 @@ set clock_layers  M4-M6
 set top_layer     M6
 
 # Global routing capacity kept back by layer. Vertical tracks are short in
-# the channel where the front end meets the writeback queue, so M3 and M5
-# keep more of theirs, and M2 keeps room for pin access.
-set routing_adjustments {M2 0.4 M3 0.1 M4 0.2 M5 0.1 M6 0.2}
+# the channel where the front end meets the writeback queue, and the hold
+# buffers overflow M3 and M5 there with any held back, so these two keep all
+# their tracks. M2 keeps room for pin access.
+set routing_adjustments {M2 0.3 M3 0.0 M4 0.1 M5 0.0 M6 0.1}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -49,7 +49,12 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 set top_layer     M7
 set supply_layers {M8 M9}
-set routing_adjustments {M2 0.4 M3 0.1 M4 0.2 M5 0.1 M6 0.2 M7 0.2}
+
+# Global routing capacity kept back by layer. The spine's wires run east and
+# west, and the band above the keep-out, the host-link block and the pins
+# under the slices' south edges overflow M2 and M4 with more held back. M6
+# keeps all of its tracks between straps.
+set routing_adjustments {M2 0.05 M3 0.1 M4 0.0 M5 0.1 M6 0.0 M7 0.1}
 
 # ----------------------------------------------------------------------------
 # Power grid
