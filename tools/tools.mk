@@ -16,6 +16,9 @@ EQUIV_WALL  ?= 540
 # Sourced by every layout stage after the design is loaded
 PNR_HOOK_LOAD = tools/hooks/load.tcl
 
+# Sourced by the routing stage after detailed routing
+PNR_HOOK_ROUTE = tools/hooks/route.tcl
+
 # ----------------------------------------------------------------------------
 # Simulator runs of the project's own checks
 # ----------------------------------------------------------------------------

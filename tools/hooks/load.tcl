@@ -14,3 +14,8 @@ set_opt_config -area_per_period 20 -close_reachable 1
 if {$::level eq "rca_top"} {
   set_opt_config -keep_logic 1
 }
+
+# The tree builder spends skew on timing unless a limit bounds it
+if {[info exists ::clock_max_skew]} {
+  set ::clock_tree_options [list -max_skew $::clock_max_skew]
+}
