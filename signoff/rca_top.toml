@@ -1,6 +1,6 @@
 # rca_top: sign-off configuration of the top level
 
-include = "signoff/rca_top.limits.toml"
+include = ["signoff/rca_top.limits.toml", "signoff/rca_top_power.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
@@ -107,11 +107,7 @@ reason = "scan_mode holds the synchronizer's output released, so rst_n reaches n
 # Power
 # ----------------------------------------------------------------------------
 
-# The grid is fed from the bump array on M9. Until the bump positions are
-# placed, the drop is read with the grid fed over all its M9 pins, which
-# reads low. Each source will be a point on an M9 strap under a bump:
-#   sources.VDD = [["M9", X, Y], ...]
-#   sources.VSS = [["M9", X, Y], ...]
-# The slices count with their own runs' power, each SRAM at 4 mW there.
-[power]
-mode = "func"
+# The grid is fed from the bump array on M9, at the points on the straps under
+# each bump that signoff/rca_top_power.toml lists (written by make
+# power-sources). The slices count with their own runs' power, each SRAM at
+# 4 mW there.
