@@ -23,6 +23,10 @@ if {$host_group ne "NULL" && [llength [$host_group getInsts]] > 0} {
 # buffers along the placed wires instead.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
+# Every switching port gets a buffer of its own ahead of any logic, as
+# sign-off asks. Clock ports and ports under case analysis are left out.
+buffer_ports
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------

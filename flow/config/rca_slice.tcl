@@ -47,7 +47,7 @@ set top_layer     M6
 # the channel where the front end meets the writeback queue, and the hold
 # buffers overflow M3 and M5 there with any held back, so these two keep all
 # their tracks. M2 keeps room for pin access.
-set routing_adjustments {M2 0.3 M3 0.0 M4 0.1 M5 0.0 M6 0.1}
+set routing_adjustments {M2 0.2 M3 0.0 M4 0.1 M5 0.0 M6 0.1}
 
 # ----------------------------------------------------------------------------
 # Power grid
