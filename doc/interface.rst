@@ -1110,10 +1110,11 @@ earlier is recorded, and reaches its bank before the walk reads its set. The top
 that region and parity, and starts no second walk before the first one's
 eight markers have arrived.
 
-cl_zero is a register. In each cycle it is high when the counter addressed
-by cl_region and cl_parity at the previous edge was zero at that edge. The
-top holds cl_region and cl_parity steady while it waits and reads cl_zero
-from the second cycle after setting them.
+cl_region and cl_parity are registered at the slice's edge, and cl_zero is
+a register behind them. In each cycle cl_zero is high when the counter
+addressed by cl_region and cl_parity two edges earlier was zero at the
+previous edge. The top holds cl_region and cl_parity steady while it waits
+and reads cl_zero from the third cycle after setting them.
 
 Writeback record and marker
 ---------------------------

@@ -93,12 +93,21 @@ module rca_slice_counters
   assign near_full = |is_high;
   assign dec_zero  = |dec_miss;
 
+  // The query is registered at the slice's edge first, because the spine
+  // wire and the 64-way select do not fit one cycle together.
+  logic [REGION_W-1:0] query_region;
+  logic                query_parity;
+
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      cl_zero <= 1'b0;
+      query_region <= '0;
+      query_parity <= 1'b0;
+      cl_zero      <= 1'b0;
     end
     else begin
-      cl_zero <= is_zero[{cl_region, cl_parity}];
+      query_region <= cl_region;
+      query_parity <= cl_parity;
+      cl_zero      <= is_zero[{query_region, query_parity}];
     end
   end
 

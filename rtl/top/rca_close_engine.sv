@@ -70,9 +70,9 @@ module rca_close_engine
   localparam int SPINE_CYCLES = 3;
 
   // Edges from the query register to a valid cl_zero_all: source, trunk,
-  // branch, the slice's cl_zero, the return register, the half AND and the
-  // full AND.
-  localparam int QUERY_CYCLES = 7;
+  // branch, the slice's query register, the slice's cl_zero, the return
+  // register, the half AND and the full AND.
+  localparam int QUERY_CYCLES = 8;
 
   localparam int QUEUE_BITS = $clog2(REGIONS);
 
@@ -85,7 +85,7 @@ module rca_close_engine
   logic [3:0]            state_q;
   logic [REGION_W-1:0]   region_q;
   logic [EPOCH_W-1:0]    epoch_q;
-  logic [2:0]            timer_q;
+  logic [3:0]            timer_q;
   logic [3:0]            marker_count_q;
   logic [TAG_WIDTH-1:0]  mark_q;
   logic [TAG_WIDTH-1:0]  ack_diff_q;
@@ -162,7 +162,7 @@ module rca_close_engine
 
         START: begin
           if (slot_free) begin
-            timer_q <= 3'(SPINE_CYCLES - 1);
+            timer_q <= 4'(SPINE_CYCLES - 1);
             state_q <= SETTLE;
           end
         end
@@ -181,7 +181,7 @@ module rca_close_engine
           if (drain_write && drain_match) begin
             cl_region <= region_q;
             cl_parity <= epoch_q[0];
-            timer_q   <= 3'(QUERY_CYCLES);
+            timer_q   <= 4'(QUERY_CYCLES);
             state_q   <= COUNT_WAIT;
           end
         end
@@ -205,7 +205,7 @@ module rca_close_engine
         end
 
         MARK: begin
-          timer_q    <= 3'd1;
+          timer_q    <= 4'd1;
           ack_seen_q <= 1'b0;
           state_q    <= ACK_WAIT;
         end
