@@ -127,6 +127,7 @@ package rca_ref_model_pkg;
     logic [TAG_W-1:0]    max_tag;
     int                  records;
     int                  pending_lines;
+    int                  lines_recorded;
   } epoch_info_t;
 
   typedef struct {
@@ -278,7 +279,7 @@ package rca_ref_model_pkg;
 
     function void open_epoch_info(logic [REGION_W-1:0] region, logic [EPOCH_W-1:0] epoch);
       epochs[epoch_key(region, epoch)] = '{exact: 1, has_tag: 0, max_tag: 0, records: 0,
-                                           pending_lines: 0};
+                                           pending_lines: 0, lines_recorded: 0};
     endfunction
 
     // -------------------------------------------------------------------------
@@ -472,6 +473,7 @@ package rca_ref_model_pkg;
       end
       if (!lines.exists(key)) begin
         lines[key] = '{notified: 0, reported: 0, last_notified: -1, last_reported: -1};
+        epochs[ekey].lines_recorded++;
       end
       if (lines[key].notified == 0 || lines[key].last_reported > lines[key].last_notified) begin
         epochs[ekey].pending_lines++;
@@ -1157,6 +1159,12 @@ package rca_ref_model_pkg;
       ekey    = epoch_key(region, epoch);
       has_tag = epochs.exists(ekey) && epochs[ekey].has_tag;
       return has_tag ? epochs[ekey].max_tag : 0;
+    endfunction
+
+    function bit open_epoch_has_lines(logic [REGION_W-1:0] region);
+      logic [12:0] ekey;
+      ekey = epoch_key(region, regions[region].open_epoch);
+      return epochs.exists(ekey) && epochs[ekey].lines_recorded > 0;
     endfunction
 
     function bit walk_begun(logic [REGION_W-1:0] region);

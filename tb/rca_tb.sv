@@ -878,6 +878,8 @@ module rca_tb;
   endtask
 
   // close every region that holds an epoch, then check the registers
+  bit close_empty = 1;
+
   task automatic close_all();
     int target;
     int live [$];
@@ -888,6 +890,7 @@ module rca_tb;
       end
     end
     foreach (live[i]) begin
+      if (!close_empty && !model.open_epoch_has_lines(5'(live[i]))) continue;
       target = sb.closed_seen + 1;
       start_close(5'(live[i]), 0);
       drain_close(5'(live[i]));
@@ -942,6 +945,8 @@ module rca_tb;
   localparam logic [LINE_W-1:0] BASE_64KB_A = 40'h00_2233_4400;
   localparam logic [LINE_W-1:0] BASE_64KB_B = 40'h00_2233_8800;
   localparam logic [LINE_W-1:0] BASE_1MB    = 40'h00_7710_4000;
+  localparam logic [LINE_W-1:0] BASE_64GB_LOW  = 40'h40_0000_0000;
+  localparam logic [LINE_W-1:0] BASE_64GB_HIGH = 40'hBF_C000_0000;
 
   function automatic logic [LINE_W-1:0] line_at(logic [LINE_W-1:0] base, int tag, int set,
                                                 int bank, int slice, int line);
@@ -960,8 +965,8 @@ module rca_tb;
     real rate;
     max_cycles = 40000;
     start_agent();
-    delegate(3, BASE_16MB_A, 24, 8'h21);
-    add_traffic(3, BASE_16MB_A, 18);
+    delegate(27, BASE_16MB_A, 24, 8'h21);
+    add_traffic(27, BASE_16MB_A, 18);
     set_latency(4, 40);
     set_generators(GEN_RANDOM);
 
@@ -981,8 +986,8 @@ module rca_tb;
     real rate;
     max_cycles = 30000;
     start_agent();
-    delegate(5, BASE_16MB_A, 24, 8'h90);
-    add_traffic(5, BASE_16MB_A, 18);
+    delegate(18, BASE_16MB_A, 24, 8'h90);
+    add_traffic(18, BASE_16MB_A, 18);
     set_latency(300, 300);
     set_generators(GEN_STREAM);
 
@@ -992,9 +997,9 @@ module rca_tb;
     rate = close_window();
     $display("FIGURE stream_ntf_per_cycle %.4f", rate);
     for (int p = 0; p < SLICES; p++) begin
-      if (model.outstanding(p, 5, 0) < 290) begin
+      if (model.outstanding(p, 18, 0) < 290) begin
         fail($sformatf("port %0d holds %0d writes in flight, expected about 300", p,
-                       model.outstanding(p, 5, 0)));
+                       model.outstanding(p, 18, 0)));
       end
     end
 
@@ -1006,14 +1011,27 @@ module rca_tb;
   // ---------------------------------------------------------------------------
   task automatic walk_rate(logic [REGION_W-1:0] region, bit revoke, string figure);
     int  target;
+    int  records;
     real rate;
     target = sb.closed_seen + 1;
     start_close(region, revoke);
     drain_close(region);
+    records = sb.writebacks_seen;
     open_window();
     wait_closed(target, 6000);
     rate = close_window();
     $display("FIGURE %s %.4f", figure, rate);
+    records = sb.writebacks_seen - records;
+    $display("walk of region %0d: %0d cycles from DRAIN to CLOSED, %0d records", region,
+             window_cycles, records);
+
+    // A walk takes at most 2,048 cycles at one slot in four, and its records
+    // leave at two a cycle. The count, marker and acknowledgement steps
+    // around it take well under 200 cycles.
+    if (window_cycles > 2048 + records / 2 + 200) begin
+      fail($sformatf("the close of region %0d took %0d cycles after its DRAIN for %0d records",
+                     region, window_cycles, records));
+    end
     if (rate < RANDOM_GOAL) begin
       fail($sformatf("%0.4f notifications a cycle during the walk of region %0d, goal %0.2f",
                      rate, region, RANDOM_GOAL));
@@ -1023,22 +1041,22 @@ module rca_tb;
   task automatic test_close_load();
     max_cycles = 40000;
     start_agent();
-    delegate(1, BASE_8MB_A, 23, 8'hFF);
-    delegate(2, BASE_8MB_B, 23, 8'hFE);
-    add_traffic(1, BASE_8MB_A, 17);
-    add_traffic(2, BASE_8MB_B, 17);
+    delegate(11, BASE_8MB_A, 23, 8'hFF);
+    delegate(30, BASE_8MB_B, 23, 8'hFE);
+    add_traffic(11, BASE_8MB_A, 17);
+    add_traffic(30, BASE_8MB_B, 17);
     set_latency(4, 60);
     set_generators(GEN_RANDOM);
     wait_cycles(600);
 
-    walk_rate(1, 0, "close_walk_ntf_per_cycle");
+    walk_rate(11, 0, "close_walk_ntf_per_cycle");
     wait_cycles(200);
-    walk_rate(2, 1, "revoke_walk_ntf_per_cycle");
+    walk_rate(30, 1, "revoke_walk_ntf_per_cycle");
     wait_cycles(300);
 
     // the freed region comes back with a new epoch
-    delegate(2, BASE_8MB_B, 23, 8'h03);
-    set_traffic(2, 1);
+    delegate(30, BASE_8MB_B, 23, 8'h03);
+    set_traffic(30, 1);
     wait_cycles(400);
 
     final_checks();
@@ -1056,29 +1074,34 @@ module rca_tb;
     logic [31:0] value;
     max_cycles = 40000;
     start_agent();
-    delegate(1, BASE_1GB, 30, 8'h33);
-    delegate(2, BASE_64KB_A, 16, 8'h70);
+    delegate(17, BASE_1GB, 30, 8'h33);
+    delegate(22, BASE_64KB_A, 16, 8'h70);
     set_latency(0, 0);
 
-    // fill bank 0 of slice 0 with conflicting blocks behind a held egress
+    // every slice fills its bank 0 with conflicting blocks behind a held egress
     egress_mode = EG_STALL;
-    for (int i = 0; i < 600; i++) begin
-      item.region = 1;
-      item.epoch  = 8'h33;
-      item.line   = line_at(BASE_1GB, (i / 8) % 64, i % 8, 0, 0, i % 32);
-      ntf_list[0].push_back(item);
+    for (int p = 0; p < SLICES; p++) begin
+      for (int i = 0; i < 600; i++) begin
+        item.region = 17;
+        item.epoch  = 8'h33;
+        item.line   = line_at(BASE_1GB, (i / 8) % 64, i % 8, 0, p, (i + p) % 32);
+        ntf_list[p].push_back(item);
+      end
+      gen_mode[p] = GEN_LIST;
     end
-    gen_mode[0] = GEN_LIST;
     waited = 0;
     while (stall_run[0] < 32) begin
       @(posedge clk);
       waited++;
       if (waited > 4000) fail("port 0 never stalled behind the held egress");
     end
+    for (int p = 1; p < SLICES; p++) begin
+      if (stall_run[p] == 0) fail($sformatf("port %0d is not stalled behind the held egress", p));
+    end
 
     // the notification for the idle region goes next, its completion one cycle later
-    ntf_list[0].delete();
-    item.region = 2;
+    foreach (ntf_list[p]) ntf_list[p].delete();
+    item.region = 22;
     item.epoch  = 8'h70;
     item.line   = line_at(BASE_64KB_A, 0, 0, 0, 0, 17);
     ntf_list[0].push_back(item);
@@ -1096,13 +1119,13 @@ module rca_tb;
     quiesce();
     reg_read(REG_ERR_COUNT, value);
     if (value != 0) fail($sformatf("ERR_COUNT reads %0d after the overtaking completion", value));
-    close_region(2, 0);
+    close_region(22, 0);
 
     // a close waits for every outstanding completion
     set_latency(2, 20);
     cpl_hold[1] = 1;
     for (int i = 0; i < 40; i++) begin
-      item.region = 1;
+      item.region = 17;
       item.epoch  = 8'h33;
       item.line   = line_at(BASE_1GB, 3, i, i % 4, 1, i % 32);
       ntf_list[1].push_back(item);
@@ -1110,8 +1133,8 @@ module rca_tb;
     gen_mode[1] = GEN_LIST;
     while (ntf_list[1].size() > 0 || fab_ntf_valid[1]) @(posedge clk);
     target = sb.closed_seen + 1;
-    start_close(1, 0);
-    drain_close(1);
+    start_close(17, 0);
+    drain_close(17);
     wait_cycles(600);
     if (sb.closed_seen >= target) fail("CLOSED went out with completions outstanding");
     reg_read(REG_STATUS, value);
@@ -1122,7 +1145,7 @@ module rca_tb;
     // the counters throttle the port at 1,021
     cpl_hold[2] = 1;
     traffic_count = 0;
-    add_traffic(1, BASE_1GB, 24);
+    add_traffic(17, BASE_1GB, 24);
     gen_mode[2] = GEN_STREAM;
     waited = 0;
     while (stall_run[2] < 40) begin
@@ -1195,12 +1218,12 @@ module rca_tb;
     real    rate;
     max_cycles = 30000;
     start_agent();
-    delegate(5, BASE_16MB_A, 24, 8'h05);
+    delegate(13, BASE_16MB_A, 24, 8'h05);
     set_latency(4, 20);
     for (int p = 0; p < 4; p++) begin
       for (int set = 0; set < SETS; set++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
-          item.region = 5;
+          item.region = 13;
           item.epoch  = 8'h05;
           item.line   = line_at(BASE_16MB_A, 0, set, bank, p, $urandom_range(31));
           ntf_list[p].push_back(item);
@@ -1213,8 +1236,8 @@ module rca_tb;
     egress_log.delete();
     egress_log_on = 1;
     target = sb.closed_seen + 1;
-    start_close(5, 0);
-    drain_close(5);
+    start_close(13, 0);
+    drain_close(13);
     wait_closed(target, 8000);
     egress_log_on = 0;
 
@@ -1234,6 +1257,7 @@ module rca_tb;
   // ---------------------------------------------------------------------------
   task automatic test_evict();
     ntf_t        item;
+    int          tags [3][8];
     int          set;
     int          bank;
     logic [31:0] value;
@@ -1253,13 +1277,27 @@ module rca_tb;
     ntf_list[0].push_back('{line: line_at(BASE_1GB, 5, 9, 2, 0, 22), region: 6, epoch: 8'hC4});
     ntf_list[0].push_back('{line: line_at(BASE_1GB, 2, 9, 2, 0, 23), region: 6, epoch: 8'hC4});
 
-    // random conflicts on every slice over a few sets
+    // random conflicts on every slice and bank, from two 64 GB regions whose
+    // address, region and parity bits are complements of each other
+    delegate(25, BASE_64GB_LOW, 36, 8'h3B);
+    delegate(10, BASE_64GB_HIGH, 36, 8'h44);
     for (int p = 0; p < SLICES; p++) begin
-      for (int i = 0; i < 140; i++) begin
-        set  = $urandom_range(3) * 37;
-        bank = $urandom_range(1);
-        item = '{line: line_at(BASE_1GB, $urandom_range(7), set, bank, p, $urandom_range(31)),
-                 region: 6, epoch: 8'hC4};
+      for (int s = 0; s < 3; s++) begin
+        for (int t = 0; t < 8; t++) begin
+          tags[s][t] = $urandom_range(12'hFFF);
+        end
+      end
+      for (int i = 0; i < 200; i++) begin
+        set  = $urandom_range(2);
+        bank = $urandom_range(3);
+        if ($urandom_range(1)) begin
+          item = '{line: line_at(BASE_64GB_LOW, tags[set][$urandom_range(7)], 85 * set, bank, p,
+                                 $urandom_range(31)), region: 25, epoch: 8'h3B};
+        end
+        else begin
+          item = '{line: line_at(BASE_64GB_HIGH, tags[set][$urandom_range(7)], 85 * set, bank,
+                                 p, $urandom_range(31)), region: 10, epoch: 8'h44};
+        end
         ntf_list[p].push_back(item);
       end
       ntf_gap[p]  = 12;
@@ -1273,7 +1311,7 @@ module rca_tb;
     end
     reg_read(REG_EV_EVICT, value);
     $display("evict: %0d early evictions", value);
-    if (value < 200) fail($sformatf("only %0d early evictions", value));
+    if (value < 400) fail($sformatf("only %0d early evictions", value));
 
     final_checks();
   endtask
@@ -1323,6 +1361,65 @@ module rca_tb;
     end
   endtask
 
+  // Every in-flight counter of every slice: a notification and its
+  // completion leave it at zero, and a stray completion then finds zero.
+  task automatic counter_sweep();
+    for (int p = 0; p < SLICES; p++) begin
+      for (int r = 0; r < REGIONS; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          ntf_list[p].push_back('{line: line_at(BASE_64KB_B, 0, 0, r % 4, p, r),
+                                  region: 5'(r), epoch: 8'(4 * r + q)});
+        end
+      end
+      gen_mode[p] = GEN_LIST;
+    end
+    quiesce();
+    cpl_zero_allowed = 1;
+    for (int p = 0; p < SLICES; p++) begin
+      for (int r = 0; r < REGIONS; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          cpl_queue[p].push_back('{region: 5'(r), epoch: 8'(4 * r + q + 2), due: 0});
+        end
+      end
+    end
+    quiesce();
+    cpl_zero_allowed = 0;
+    expect_error(ERR_NOT_DELEGATED, 0, 0, 8'd0, 4 * SLICES * REGIONS);
+  endtask
+
+  // Every region size from 64 KB to 64 GB on every port: the highest line
+  // bit inside the region passes the range check, the lowest bit above it
+  // does not.
+  task automatic range_sweep();
+    logic [LINE_W-1:0] base;
+    logic [LINE_W-1:0] pattern;
+    int                size;
+    logic [31:0]       value;
+    int                region;
+    pattern = 40'hA5_96C3_5A69;
+    for (int i = 0; i <= 20; i++) begin
+      region = i < 16 ? 16 + i : (i < 20 ? i - 16 : 5);
+      size   = 16 + i;
+      base   = (pattern ^ (40'(i) << 34)) & ~window_mask(size - 6);
+      delegate(5'(region), base, 6'(size), 8'(i + 100));
+      for (int p = 0; p < SLICES; p++) begin
+        ntf_list[p].push_back('{line: base | (40'd1 << (size - 7)) | (40'(p) << SLICE_LSB),
+                                region: 5'(region), epoch: 8'(i + 99)});
+        ntf_list[p].push_back('{line: (base ^ (40'd1 << (size - 6))) | (40'(p) << SLICE_LSB),
+                                region: 5'(region), epoch: 8'(i + 100)});
+        gen_mode[p] = GEN_LIST;
+      end
+    end
+    quiesce();
+    expect_error(ERR_EPOCH, 0, 16, 8'd99, 2 * 21 * SLICES);
+    for (int r = 0; r < REGIONS; r++) begin
+      reg_write(REG_RT_INDEX, 32'(r));
+      reg_read(REG_RT_STATE, value);
+      reg_read(REG_RT_BASE, value);
+      reg_read(REG_RT_SIZE, value);
+    end
+  endtask
+
   task automatic test_errors();
     logic [31:0] value;
     logic        resp;
@@ -1332,6 +1429,9 @@ module rca_tb;
     errors_expected = 1;
     start_agent();
     set_latency(2, 10);
+    close_empty = 0;
+    counter_sweep();
+    range_sweep();
     reg_write(REG_CTRL, 1);
     reg_write(REG_IRQ_ENABLE, 32'h4);
     delegate(4, BASE_64KB_A, 16, 8'h40);
@@ -1369,9 +1469,15 @@ module rca_tb;
     wait_cycles(30);
     expect_error(ERR_MSG_STATE, 8, 4, 8'h41, 6);
 
-    // DRAIN with no close waiting
+    // DRAIN with no close waiting, every region bit at both values
     reg_write(REG_DRAIN, 7);
     expect_error(ERR_DRAIN, 8, 7, 8'h00, 1);
+    reg_write(REG_DRAIN, 24);
+    expect_error(ERR_DRAIN, 8, 24, 8'h00, 1);
+    reg_write(REG_DRAIN, 0);
+    expect_error(ERR_DRAIN, 8, 0, 8'h00, 1);
+    reg_write(REG_DRAIN, 31);
+    expect_error(ERR_DRAIN, 8, 31, 8'h00, 1);
 
     // two slices in one cycle: the lower source is first
     ntf_list[6].push_back('{line: line_at(BASE_64KB_B, 0, 2, 0, 6, 1), region: 9, epoch: 8'h66});
@@ -1449,6 +1555,13 @@ module rca_tb;
     drain_close(7);
     wait_closed(target + 1, 6000);
 
+    // ACKs of unstamped tags, one for each tag bit
+    for (int b = 5; b < 32; b++) begin
+      send_message(MSG_ACK, 5'(b), 0, 0, 8'(b), (32'd1 << b) | 32'd1);
+      wait_cycles(3);
+    end
+    expect_error(ERR_MSG_STATE, 8, 5, 8'd5, 27);
+
     // the closed and drain interrupts
     reg_write(REG_IRQ_ENABLE, 32'h3);
     wait_cycles(QUIET_CYCLES);
@@ -1512,14 +1625,14 @@ module rca_tb;
     realtime     length;
 
     // a walk in flight, every port busy and AHB reads running
-    delegate(3, BASE_16MB_A, 24, 8'(8'h30 + round));
+    delegate(19, BASE_16MB_A, 24, 8'(8'h30 + round));
     traffic_count = 0;
-    add_traffic(3, BASE_16MB_A, 18);
+    add_traffic(19, BASE_16MB_A, 18);
     set_generators(GEN_RANDOM);
     wait_cycles(400);
     target = sb.records_seen;
-    start_close(3, 0);
-    drain_close(3);
+    start_close(19, 0);
+    drain_close(19);
     while (sb.records_seen < target + 40) @(posedge clk);
     ahb_loop_on = 1;
     fork
@@ -1573,7 +1686,7 @@ module rca_tb;
     expect_read(REG_SEQ_NEXT, 0);
     expect_read(REG_SEQ_ACKED, ACKED_RESET);
     expect_read(REG_CTRL, 0);
-    reg_write(REG_RT_INDEX, 3);
+    reg_write(REG_RT_INDEX, 19);
     expect_read(REG_RT_STATE, 0);
     reg_write(REG_RT_INDEX, 21);
     reg_read(REG_RT_STATE, value);
@@ -1590,9 +1703,9 @@ module rca_tb;
     end
     $display("reset_clk: %0d AHB reads ended with ERROR around the resets", ahb_loop_errors);
 
-    delegate(3, BASE_16MB_A, 24, 8'h77);
+    delegate(19, BASE_16MB_A, 24, 8'h77);
     traffic_count = 0;
-    add_traffic(3, BASE_16MB_A, 18);
+    add_traffic(19, BASE_16MB_A, 18);
     set_generators(GEN_RANDOM);
     wait_cycles(600);
     final_checks();
@@ -1648,8 +1761,8 @@ module rca_tb;
     logic [31:0] value;
     max_cycles = 40000;
     start_agent();
-    delegate(3, BASE_16MB_A, 24, 8'h5A);
-    add_traffic(3, BASE_16MB_A, 18);
+    delegate(26, BASE_16MB_A, 24, 8'h5A);
+    add_traffic(26, BASE_16MB_A, 18);
     set_latency(4, 40);
     foreach (ntf_gap[p]) ntf_gap[p] = 2;
     set_generators(GEN_RANDOM);
@@ -1662,7 +1775,7 @@ module rca_tb;
     // another slave on the bus with wait states around the agent's transfers
     u_ahb.ready_from_bench = 1;
     u_ahb.set_other(0, 2);
-    u_ahb.set_item(1, 1, REG_RT_INDEX, 32'd3);
+    u_ahb.set_item(1, 1, REG_RT_INDEX, 32'd26);
     u_ahb.set_other(2, 1);
     u_ahb.set_item(3, 0, REG_RT_STATE, 0);
     u_ahb.set_item(4, 0, REG_RT_INDEX, 0);
@@ -1670,21 +1783,21 @@ module rca_tb;
     if (u_ahb.item_resp[1] || u_ahb.item_resp[3] || u_ahb.item_resp[4]) begin
       fail("a transfer beside another slave's did not end with OKAY");
     end
-    void'(model.reg_write(REG_RT_INDEX, 32'd3));
-    if (u_ahb.item_rdata[4] != 3) fail("RT_INDEX lost a write made beside another slave's transfer");
-    if (u_ahb.item_rdata[3][1:0] != ST_LIVE[1:0]) fail("RT_STATE of region 3 is not LIVE");
+    void'(model.reg_write(REG_RT_INDEX, 32'd26));
+    if (u_ahb.item_rdata[4] != 26) fail("RT_INDEX lost a write made beside another slave's transfer");
+    if (u_ahb.item_rdata[3][1:0] != ST_LIVE[1:0]) fail("RT_STATE of region 26 is not LIVE");
     u_ahb.ready_from_bench = 0;
 
     // the clk side kept its state
-    reg_write(REG_RT_INDEX, 3);
+    reg_write(REG_RT_INDEX, 26);
     reg_read(REG_RT_STATE, value);
-    if (value[1:0] != ST_LIVE[1:0]) fail("region 3 lost its delegation across ahb_hresetn");
+    if (value[1:0] != ST_LIVE[1:0]) fail("region 26 lost its delegation across ahb_hresetn");
 
     // both resets together
     both_resets(0);
     set_latency(4, 40);
-    delegate(3, BASE_16MB_A, 24, 8'h6A);
-    fabric_epoch[3] = 8'h6A;
+    delegate(26, BASE_16MB_A, 24, 8'h6A);
+    fabric_epoch[26] = 8'h6A;
     set_generators(GEN_RANDOM);
     wait_cycles(300);
     foreach (ntf_gap[p]) ntf_gap[p] = 0;
@@ -1737,8 +1850,8 @@ module rca_tb;
     max_cycles = 60000;
     start_agent();
     set_latency(4, 40);
-    delegate(3, BASE_16MB_A, 24, 8'h11);
-    add_traffic(3, BASE_16MB_A, 18);
+    delegate(12, BASE_16MB_A, 24, 8'h11);
+    add_traffic(12, BASE_16MB_A, 18);
     set_generators(GEN_RANDOM);
     wait_cycles(200);
 
@@ -1767,6 +1880,29 @@ module rca_tb;
       reg_write(REG_RT_INDEX, 32'(k + 7));
       expect_read(REG_RT_INDEX, 32'(k + 7));
     end
+
+    // rst_n from each cycle of a read: OKAY only with the served data
+    for (int k = 0; k <= length; k++) begin
+      u_ahb.set_item(0, 0, REG_ID, 0);
+      fork
+        u_ahb.run(1, 0);
+        begin
+          repeat (k + 1) @(posedge hclk);
+          random_offset();
+          rst_n = 0;
+          #(rst_min_ns());
+          rst_n = 1;
+        end
+      join
+      if (u_ahb.aborted) fail($sformatf("the read hung with rst_n in its cycle %0d", k));
+      if (!u_ahb.item_resp[0] && u_ahb.item_rdata[0] != ID_VALUE) begin
+        fail($sformatf("a read cut by rst_n in its cycle %0d ended OKAY with %h", k,
+                       u_ahb.item_rdata[0]));
+      end
+      wait_initialized();
+      wait_ahb_ready();
+    end
+    reg_write(REG_RT_INDEX, 32'(length + 7));
 
     // ahb_hresetn from each cycle of a transfer
     previous = length + 7;
@@ -1797,8 +1933,8 @@ module rca_tb;
       previous = k + 21;
     end
 
-    delegate(3, BASE_16MB_A, 24, 8'h12);
-    fabric_epoch[3] = 8'h12;
+    delegate(12, BASE_16MB_A, 24, 8'h12);
+    fabric_epoch[12] = 8'h12;
     set_generators(GEN_RANDOM);
     wait_cycles(400);
     final_checks();
