@@ -118,8 +118,8 @@ covers them.
      - minor
      - Stamping stops while the next tag is 2^31 − 1 ahead of the last
        acknowledged one.
-     - +test=seq_wrap, a formal property of the sequence stage and close
-       engine at a reduced tag width, the message model
+     - The formal proof of the sequence stage and close engine at a 4-bit
+       tag (tests/formal), the message model
    * - R11
      - The fabric ready outputs had no stated budget in the ECO revision.
      - minor
@@ -198,5 +198,9 @@ The testbench runs named above are listed below with what each does.
        each of the four cycles after the release, both resets together
    * - +test=errors
      - Every error code, the first-error log, the count and its clear
-   * - +test=seq_wrap
-     - Tags across the 32-bit wrap and into the stall of the tag window
+   * - +test=reset_both
+     - Both resets together, and each reset in each cycle of an AHB
+       transfer between the clocks
+   * - +test=evict
+     - Set conflicts that force early evictions, with each writeback's
+       contents and each slice's order checked

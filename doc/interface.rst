@@ -911,8 +911,10 @@ below. Where the order is free, either outcome listed can happen.
      - Merged into the entry
    * - Notification to a bank that the walker is reading
      - The merge buffer has the bank first. The walker takes idle update
-       slots and at least one in four, so a walk ends within 2,048 cycles
-       while the egress is ready
+       slots and at least one in four, so its reads end within 2,048
+       cycles. Its records then leave at the egress's two a cycle, shared
+       with the other slices, so a whole walk takes up to 2,048 cycles plus
+       half its record count
    * - Notification to a block whose way is being evicted
      - The eviction's WRITEBACK holds the earlier lines, and the new line
        is recorded in a new way and reported in a later WRITEBACK of the

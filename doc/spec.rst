@@ -529,8 +529,10 @@ section 5.2). Eight-bit counters would cap a one-region stream at 0.85
 notifications a cycle at a 300-cycle latency.
 
 A walk visits 256 sets, and the walker gets at least one update slot in
-four, each of two cycles, so a walk ends within 2,048 cycles while the
-egress is ready.
+four, each of two cycles, so its reads end within 2,048 cycles. Its
+writebacks leave through the egress at two records a cycle for the whole
+agent, so with the egress ready a walk ends within 2,048 cycles plus half
+the number of its records.
 
 Port budgets
 ------------
