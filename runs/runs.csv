@@ -4,3 +4,7 @@ first-synthesis-top,2026-12-25,7cf6ff1,rca_top,synthesis,,,,,,3952,26178,own log
 first-place-slice,2026-12-25,6caebdc,rca_slice,placement,24.5,0.0,,,,16131,32502,ideal clocks; 63.0% utilization; RMW loop +50.0 ps
 first-place-top,2026-12-25,6caebdc,rca_top,placement,-212.4,-1420.2,,,,217471,34505,fabric ports to EV_NTF count across the slice row
 top-fabric-events,2026-12-25,bb12230,rca_top,placement,-23.5,-87.5,,,,217471,34505,event register in the fabric strip; worst path now a scan link
+first-route-slice,2026-12-25,8b87ff0,rca_slice,route,32.2,0.0,9.5,0,0,16597,,first clock tree and route; SRAM clocks on the register tree
+first-signoff-slice,2026-12-25,8b87ff0,rca_slice,signoff,32.9,0.0,7.1,0,0,16597,33466,FAIL: port buffers; gatesim and mutants stopped at the first edge from a random start
+route-slice,2026-12-25,f70fb72,rca_slice,route,24.5,0.0,13.3,0,0,16749,34742,every port buffered; count query registered at the slice edge
+route-top,2026-12-25,f70fb72,rca_top,route,1.3,0.0,12.3,0,0,219616,47956,flow budgets of the revision; worst end scan_out[46] in func
