@@ -142,8 +142,12 @@ covers them.
        the fabric moves its writers to the new open epoch and writes DRAIN
        once no more notifications of the closing epoch will come, and both
        epochs are recorded until then.
-     - The message model (drain step), +test=close_load, +test=errors
-       (DRAIN for the wrong region, new epoch before drain_request)
+     - The message model (drain step), +test=close_load (writers on the
+       closing epoch up to drain_request, then on the open epoch from
+       RT_STATE), +test=r1_cpl_overtake (a notification held on port 1
+       past drain_request, a notification completed before DRAIN while it
+       is still in the pipeline), +test=errors (DRAIN for the wrong region,
+       new epoch before drain_request)
    * - R14
      - An early eviction can report a line whose write has not reached
        memory yet. A host that read the line on its WRITEBACK or ACK could
@@ -151,7 +155,9 @@ covers them.
      - serious
      - WRITEBACK and ACK cover the record only, and the host reads a line's
        data only after that epoch's CLOSED.
-     - The message model with line data and early evictions, +test=workload
+     - The message model with line data and early evictions, +test=workload,
+       +test=evict (an early eviction ahead of its line's completion, with
+       CLOSED after that completion and the ACK of the last tag)
 
 Checked and found sound
 =======================
@@ -178,7 +184,13 @@ The testbench runs named above are listed below with what each does.
    * - +test=r1_cpl_overtake
      - Holds the egress until port 0 stalls, sends a notification for an
        idle region with its completion one cycle later, then closes the
-       region and expects CLOSED with the line written back and no error
+       region and expects CLOSED with the line written back and no error.
+       The same is done for a notification of a closing epoch before its
+       DRAIN write. A notification of a closing epoch waits on port 1,
+       throttled by its counter, past drain_request, and no walk may start
+       until DRAIN follows its transfer. A CLOSED that waits for its ACK
+       must take the next tag ahead of writebacks queued behind the held
+       egress
    * - +test=workload
      - Sustained random workload on all eight ports, FIGURE
        random_ntf_per_cycle, activity for power
@@ -187,7 +199,9 @@ The testbench runs named above are listed below with what each does.
        late, FIGURE stream_ntf_per_cycle
    * - +test=close_load
      - Closes and revokes under the full random workload through the drain
-       step, with the accepted rate printed during each walk
+       step, with the accepted rate printed during each walk. The writers
+       keep the closing epoch until drain_request and then take the open
+       epoch read from RT_STATE
    * - +test=egress_half
      - Writebacks from slices 0 to 3 only, expecting two records a cycle
    * - +test=reset_clk
@@ -200,7 +214,10 @@ The testbench runs named above are listed below with what each does.
      - Every error code, the first-error log, the count and its clear
    * - +test=reset_both
      - Both resets together, and each reset in each cycle of an AHB
-       transfer between the clocks
+       transfer between the clocks. Two closes from reset with no record
+       between them, the second held until the ACK of tag 0
    * - +test=evict
      - Set conflicts that force early evictions, with each writeback's
-       contents and each slice's order checked
+       contents and each slice's order checked. A block is evicted while a
+       write to it is still in flight, and its CLOSED must wait for that
+       completion and for the ACK of the last tag

@@ -1161,6 +1161,12 @@ package rca_ref_model_pkg;
       return has_tag ? epochs[ekey].max_tag : 0;
     endfunction
 
+    function int epoch_pending(logic [REGION_W-1:0] region, logic [EPOCH_W-1:0] epoch);
+      logic [12:0] ekey;
+      ekey = epoch_key(region, epoch);
+      return epochs.exists(ekey) ? epochs[ekey].pending_lines : 0;
+    endfunction
+
     function bit open_epoch_has_lines(logic [REGION_W-1:0] region);
       logic [12:0] ekey;
       ekey = epoch_key(region, regions[region].open_epoch);

@@ -20,6 +20,7 @@ package rca_scoreboard_pkg;
     int                  closed_seen;
     logic [REGION_W-1:0] last_closed_region;
     logic [EPOCH_W-1:0]  last_closed_epoch;
+    logic [TAG_W-1:0]    last_closed_tag;
     logic [TAG_W-1:0]    last_tag;
     bit                  any_tag;
     int                  records_seen;
@@ -30,6 +31,17 @@ package rca_scoreboard_pkg;
     // egress occupancy
     longint              busy_cycles;
     longint              double_cycles;
+
+    // lines written back for each region and epoch
+    int                  epoch_lines [logic [12:0]];
+
+    // one line followed to the CLOSED of its epoch
+    bit                  watch_on;
+    logic [LINE_W-1:0]   watch_line;
+    logic [REGION_W-1:0] watch_region;
+    logic [EPOCH_W-1:0]  watch_epoch;
+    bit                  watch_seen;
+    longint              watch_seen_at;
 
     function new(rca_ref_model model);
       this.model = model;
@@ -48,6 +60,20 @@ package rca_scoreboard_pkg;
       busy_cycles     = 0;
       double_cycles   = 0;
       foreach (slice_records[s]) slice_records[s] = 0;
+      epoch_lines.delete();
+      watch_on = 0;
+    endfunction
+
+    // A CLOSED of the line's region and epoch fails until a WRITEBACK has
+    // carried the line.
+    function void watch(logic [LINE_W-1:0] line, logic [REGION_W-1:0] region,
+                        logic [EPOCH_W-1:0] epoch);
+      watch_on      = 1;
+      watch_line    = line;
+      watch_region  = region;
+      watch_epoch   = epoch;
+      watch_seen    = 0;
+      watch_seen_at = -1;
     endfunction
 
     function void clear_occupancy();
@@ -115,16 +141,30 @@ package rca_scoreboard_pkg;
       if (rec.kind == REC_WRITEBACK) begin
         writebacks_seen++;
         slice_records[rec.block[2:0]]++;
+        epoch_lines[{rec.region, rec.epoch}] += $countones(rec.mask);
+        if (watch_on && !watch_seen && rec.region == watch_region && rec.epoch == watch_epoch &&
+            rec.block == watch_line[LINE_W-1:5] && rec.mask[watch_line[4:0]]) begin
+          watch_seen    = 1;
+          watch_seen_at = model.now;
+        end
         return model.writeback(rec.block, rec.mask, rec.region, rec.epoch, rec.tag);
       end
       if (rec.block != 0 || rec.mask != 0) begin
         return $sformatf("CLOSED tag %0d carries block %h mask %h", rec.tag, rec.block, rec.mask);
+      end
+      if (watch_on && rec.region == watch_region && rec.epoch == watch_epoch) begin
+        if (!watch_seen) begin
+          return $sformatf("CLOSED region %0d epoch %0d tag %0d before a WRITEBACK of line %h",
+                           rec.region, rec.epoch, rec.tag, watch_line);
+        end
+        watch_on = 0;
       end
       problem = model.closed(rec.region, rec.epoch, rec.tag);
       if (problem == "") begin
         closed_seen++;
         last_closed_region = rec.region;
         last_closed_epoch  = rec.epoch;
+        last_closed_tag    = rec.tag;
       end
       return problem;
     endfunction

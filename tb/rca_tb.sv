@@ -21,6 +21,7 @@ module rca_tb;
   localparam int  INIT_MAX       = 300;
   localparam int  WAITS_MAX      = 8;
   localparam real RANDOM_GOAL    = 7.84;
+  localparam int  WALK_CYCLES    = 2048 + 200;
 
   string  test_name;
   int     seed;
@@ -261,6 +262,13 @@ module rca_tb;
   bit                  traffic_on [4];
   logic [EPOCH_W-1:0]  fabric_epoch [REGIONS];
 
+  // accepted notifications by region and epoch, with the first and last cycle
+  longint              epoch_ntf_count [logic [12:0]];
+  longint              epoch_ntf_first [logic [12:0]];
+  longint              epoch_ntf_last [logic [12:0]];
+  longint              drain_request_at;
+  longint              epoch_switch_at;
+
   // throughput window
   bit                  window_open;
   longint              window_ntf;
@@ -416,6 +424,12 @@ module rca_tb;
         end
         ntf_accepted[p]++;
         last_accept_at[p] = cycle;
+        if (!epoch_ntf_count.exists({item.region, item.epoch})) begin
+          epoch_ntf_count[{item.region, item.epoch}] = 0;
+          epoch_ntf_first[{item.region, item.epoch}] = cycle;
+        end
+        epoch_ntf_count[{item.region, item.epoch}]++;
+        epoch_ntf_last[{item.region, item.epoch}] = cycle;
         accepted_now++;
         latency = cpl_latency_min[p] == cpl_latency_max[p] ? cpl_latency_min[p] :
                   $urandom_range(cpl_latency_max[p], cpl_latency_min[p]);
@@ -598,6 +612,9 @@ module rca_tb;
     sb.flush();
     foreach (cpl_queue[p]) cpl_queue[p].delete();
     msg_queue.delete();
+    epoch_ntf_count.delete();
+    epoch_ntf_first.delete();
+    epoch_ntf_last.delete();
     ack_queued = 0;
     ack_any    = 0;
     window_open = 0;
@@ -788,7 +805,10 @@ module rca_tb;
     logic [31:0] value;
     for (int tries = 0; tries < 400; tries++) begin
       reg_read(REG_STATUS, value);
-      if (value[2] && value[12:8] == region) return;
+      if (value[2] && value[12:8] == region) begin
+        drain_request_at = cycle;
+        return;
+      end
     end
     fail($sformatf("no drain request for region %0d", region));
   endtask
@@ -827,6 +847,7 @@ module rca_tb;
     closing = model.closing_epoch(region);
     if (model.region_state(region) == ST_REVOKING) set_traffic(region, 0);
     else fabric_epoch[region] = value[15:8];
+    epoch_switch_at = cycle;
     wait_old_epoch_gone(region, closing);
     reg_write(REG_DRAIN, region);
     reg_write(REG_IRQ_STATUS, 32'h2);
@@ -1038,7 +1059,37 @@ module rca_tb;
     end
   endtask
 
+  // The writers keep the closing epoch up to the drain request and take the
+  // open epoch that the region table shows from then on.
+  task automatic steady_writes(logic [REGION_W-1:0] region, logic [EPOCH_W-1:0] old_epoch);
+    logic [EPOCH_W-1:0] new_epoch;
+    logic [12:0]        old_key;
+    logic [12:0]        new_key;
+    new_epoch = old_epoch + 8'd1;
+    old_key   = {region, old_epoch};
+    new_key   = {region, new_epoch};
+    if (fabric_epoch[region] != new_epoch) begin
+      fail($sformatf("RT_STATE gave open epoch %h for region %0d after closing %h",
+                     fabric_epoch[region], region, old_epoch));
+    end
+    if (!epoch_ntf_last.exists(old_key) || epoch_ntf_last[old_key] < drain_request_at) begin
+      fail($sformatf("the writers of region %0d left epoch %h before its drain request", region,
+                     old_epoch));
+    end
+    if (!epoch_ntf_first.exists(new_key) || epoch_ntf_first[new_key] < epoch_switch_at) begin
+      fail($sformatf("no write of region %0d in epoch %h after the switch", region, new_epoch));
+    end
+    if (!sb.epoch_lines.exists(old_key)) begin
+      fail($sformatf("no line of region %0d epoch %h was written back", region, old_epoch));
+    end
+    $display("steady_writes: region %0d on epoch %h %0d cycles past drain_request, then on %h",
+             region, old_epoch, epoch_ntf_last[old_key] - drain_request_at, new_epoch);
+    $display("steady_writes: %0d lines of epoch %h written back before CLOSED, %0d writes of %h",
+             sb.epoch_lines[old_key], old_epoch, epoch_ntf_count[new_key], new_epoch);
+  endtask
+
   task automatic test_close_load();
+    logic [EPOCH_W-1:0] old_epoch;
     max_cycles = 40000;
     start_agent();
     delegate(11, BASE_8MB_A, 23, 8'hFF);
@@ -1049,7 +1100,9 @@ module rca_tb;
     set_generators(GEN_RANDOM);
     wait_cycles(600);
 
+    old_epoch = fabric_epoch[11];
     walk_rate(11, 0, "close_walk_ntf_per_cycle");
+    steady_writes(11, old_epoch);
     wait_cycles(200);
     walk_rate(30, 1, "revoke_walk_ntf_per_cycle");
     wait_cycles(300);
@@ -1165,6 +1218,9 @@ module rca_tb;
     gen_mode[2] = GEN_OFF;
     quiesce();
     last_tag_ack();
+    held_before_drain();
+    ack_at_step4();
+    complete_before_drain();
 
     final_checks();
   endtask
@@ -1205,6 +1261,199 @@ module rca_tb;
     wait_closed(target, 200);
     ack_enable = 1;
     quiesce();
+  endtask
+
+  // A notification of the closing epoch waits on port 1 from before the close
+  // starts until after its drain request. The close must stay at its drain
+  // step, with the egress free, until the DRAIN write that follows the
+  // notification's transfer.
+  task automatic held_before_drain();
+    logic [31:0]       value;
+    logic [LINE_W-1:0] line;
+    longint            accepted;
+    int                target;
+    int                waited;
+    delegate(3, BASE_1MB, 20, 8'hB0);
+    set_latency(2, 20);
+
+    // port 1 throttled by 1,021 writes in flight, with nothing on it
+    cpl_hold[1] = 1;
+    for (int i = 0; i < 1021; i++) begin
+      ntf_list[1].push_back('{line: line_at(BASE_1GB, 5, (i / 4) % SETS, i % 4, 1, i % 32),
+                              region: 17, epoch: fabric_epoch[17]});
+    end
+    gen_mode[1] = GEN_LIST;
+    waited = 0;
+    while (ntf_list[1].size() > 0 || fab_ntf_valid[1]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail("port 1 did not take 1,021 notifications");
+    end
+    wait_cycles(4);
+    if (fab_ntf_ready[1]) fail("port 1 is ready with 1,021 writes in flight");
+
+    // the notification goes on the port, then the close starts
+    line     = line_at(BASE_1MB, 0, 12, 2, 1, 6);
+    accepted = ntf_accepted[1];
+    ntf_list[1].push_back('{line: line, region: 3, epoch: 8'hB0});
+    sb.watch(line, 3, 8'hB0);
+    wait_cycles(4);
+    if (!fab_ntf_valid[1]) fail("the notification of region 3 is not on port 1");
+    target = sb.closed_seen + 1;
+    start_close(3, 0);
+    wait_drain_request(3);
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_DRAIN]) fail("IRQ_STATUS.drain_request is low at the drain step of region 3");
+    reg_write(REG_RT_INDEX, 3);
+    reg_read(REG_RT_STATE, value);
+    if (value[2:0] != 3'b101 || value[15:8] != 8'hB1 || value[23:16] != 8'hB0) begin
+      fail($sformatf("RT_STATE of region 3 reads %h at its drain step", value));
+    end
+    fabric_epoch[3] = value[15:8];
+
+    // no walk and no late error while the DRAIN write is missing
+    wait_cycles(400);
+    reg_read(REG_STATUS, value);
+    if (value[2:1] != 2'b11 || value[12:8] != 5'd3) begin
+      fail($sformatf("STATUS reads %h with the DRAIN of region 3 not written", value));
+    end
+    if (sb.closed_seen >= target) fail("CLOSED of region 3 went out before its DRAIN write");
+    if (ntf_accepted[1] != accepted) fail("port 1 took a notification while throttled");
+    expect_read(REG_ERR_COUNT, 0);
+
+    // the completions free the port, and DRAIN follows the transfer
+    cpl_hold[1] = 0;
+    wait_old_epoch_gone(3, 8'hB0);
+    reg_write(REG_DRAIN, 3);
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    wait_closed(target, 6000);
+    quiesce();
+    expect_read(REG_ERR_COUNT, 0);
+    $display("held_before_drain: line %h of region 3 epoch b0 written back at cycle %0d, before CLOSED",
+             line, sb.watch_seen_at);
+  endtask
+
+  // Every slice fills bank 0 with conflicting blocks of region 17 behind a
+  // held egress, until port 0 stalls.
+  task automatic stall_behind_egress();
+    int waited;
+    egress_mode = EG_STALL;
+    for (int p = 0; p < SLICES; p++) begin
+      for (int i = 0; i < 600; i++) begin
+        ntf_list[p].push_back('{line: line_at(BASE_1GB, (i / 8) % 64, i % 8, 0, p, (i + p) % 32),
+                                region: 17, epoch: fabric_epoch[17]});
+      end
+      gen_mode[p] = GEN_LIST;
+    end
+    waited = 0;
+    while (stall_run[0] < 32) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) fail("port 0 never stalled behind the held egress");
+    end
+  endtask
+
+  // A close waits at its acknowledgement step while early evictions queue
+  // behind the held egress. Its CLOSED must take the first tag stamped
+  // after the ACK, ahead of every waiting WRITEBACK.
+  task automatic ack_at_step4();
+    logic [TAG_W-1:0] last;
+    logic [31:0]      next;
+    int               target;
+    int               writebacks;
+    delegate(8, BASE_8MB_A, 23, 8'h5C);
+    for (int i = 0; i < 16; i++) begin
+      ntf_list[i % SLICES].push_back('{line: line_at(BASE_8MB_A, 0, 3 * i, i % 4, i % SLICES, i),
+                                       region: 8, epoch: 8'h5C});
+      gen_mode[i % SLICES] = GEN_LIST;
+    end
+    quiesce();
+
+    // the walk ends with its last tag unacknowledged
+    ack_enable = 0;
+    target = sb.closed_seen + 1;
+    start_close(8, 0);
+    drain_close(8);
+    wait_cycles(WALK_CYCLES);
+    if (model.epoch_pending(8, 8'h5C) != 0) fail("the walk of region 8 left lines unreported");
+    if (sb.closed_seen >= target) fail("CLOSED of region 8 went out before its ACK");
+    last = sb.last_tag;
+    expect_read(REG_SEQ_NEXT, last + 1);
+
+    // writebacks of region 17 wait behind the held egress
+    stall_behind_egress();
+    wait_cycles(8);
+    reg_read(REG_SEQ_NEXT, next);
+    send_message(MSG_ACK, 0, 0, 0, 0, last);
+    wait_cycles(40);
+    if (sb.closed_seen >= target) fail("CLOSED of region 8 went out through a held egress");
+    writebacks  = sb.writebacks_seen;
+    egress_mode = EG_READY;
+    wait_closed(target, 400);
+    if (sb.last_closed_tag != next) begin
+      fail($sformatf("CLOSED of region 8 has tag %0d, the first tag after its ACK was %0d",
+                     sb.last_closed_tag, next));
+    end
+    wait_cycles(100);
+    if (sb.writebacks_seen - writebacks < 16) begin
+      fail("no writebacks were waiting behind the CLOSED of region 8");
+    end
+    foreach (ntf_list[p]) ntf_list[p].delete();
+    ack_enable = 1;
+    quiesce();
+    $display("ack_at_step4: CLOSED of region 8 took tag %0d ahead of waiting writebacks, last tag %0d",
+             next, last);
+  endtask
+
+  // A notification of the closing epoch is taken behind the held egress and
+  // completed in the next cycle, so the count reads zero while it is still in
+  // the pipeline when DRAIN is written. It must be recorded and written back.
+  task automatic complete_before_drain();
+    logic [31:0]        value;
+    logic [LINE_W-1:0]  line;
+    logic [EPOCH_W-1:0] closing;
+    int                 target;
+    int                 waited;
+    closing = fabric_epoch[22];
+    target  = sb.closed_seen + 1;
+    start_close(22, 0);
+    wait_drain_request(22);
+    reg_write(REG_RT_INDEX, 22);
+    reg_read(REG_RT_STATE, value);
+    fabric_epoch[22] = value[15:8];
+    stall_behind_egress();
+
+    // the notification next on port 0, its completion one cycle behind it
+    foreach (ntf_list[p]) ntf_list[p].delete();
+    set_latency(0, 0);
+    line = line_at(BASE_64KB_A, 0, 0, 1, 0, 9);
+    sb.watch(line, 22, closing);
+    ntf_list[0].push_back('{line: line, region: 22, epoch: closing});
+    trickle_period = 8;
+    egress_mode    = EG_TRICKLE;
+    waited = 0;
+    while (ntf_list[0].size() > 0 || (fab_ntf_valid[0] && ntf_current[0].region == 22)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) fail("the notification of region 22 was never taken");
+    end
+    egress_mode = EG_STALL;
+    wait_cycles(2);
+    if (model.outstanding(0, 22, closing[0]) != 0) begin
+      fail("the completion of region 22 was not taken in the cycle after its notification");
+    end
+
+    // DRAIN while the pipeline is held, then the walk
+    reg_write(REG_DRAIN, 22);
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    wait_cycles(100);
+    egress_mode = EG_READY;
+    set_latency(2, 20);
+    wait_closed(target, 6000);
+    quiesce();
+    expect_read(REG_ERR_COUNT, 0);
+    $display("complete_before_drain: line %h of region 22 epoch %h written back before CLOSED",
+             line, closing);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1312,8 +1561,77 @@ module rca_tb;
     reg_read(REG_EV_EVICT, value);
     $display("evict: %0d early evictions", value);
     if (value < 400) fail($sformatf("only %0d early evictions", value));
+    evict_before_completion();
 
     final_checks();
+  endtask
+
+  // A block is evicted while the completion of one of its lines is held. The
+  // WRITEBACK may go first, but the CLOSED of the epoch must wait for that
+  // completion and for the ACK of the epoch's last tag.
+  task automatic evict_before_completion();
+    cpl_t              held;
+    logic [LINE_W-1:0] line;
+    logic [TAG_W-1:0]  last;
+    logic [31:0]       value;
+    longint            completed_at;
+    int                target;
+    int                waited;
+    line = line_at(BASE_1GB, 40, 40, 1, 3, 11);
+    sb.watch(line, 6, 8'hC4);
+    cpl_hold[3] = 1;
+    send_one(3, line, 6, 8'hC4);
+    held = cpl_queue[3].pop_back();
+    cpl_hold[3] = 0;
+
+    // four newer blocks of the set push it out
+    for (int t = 41; t < 45; t++) begin
+      ntf_list[3].push_back('{line: line_at(BASE_1GB, t, 40, 1, 3, t % 32), region: 6,
+                              epoch: 8'hC4});
+    end
+    waited = 0;
+    while (!sb.watch_seen) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail("the block with a write in flight was not evicted");
+    end
+
+    // the close waits for the held completion, with every tag acknowledged
+    target = sb.closed_seen + 1;
+    start_close(6, 0);
+    drain_close(6);
+    wait_cycles(WALK_CYCLES);
+    if (sb.closed_seen >= target) fail("CLOSED of region 6 went out with a write in flight");
+    reg_read(REG_STATUS, value);
+    if (value[2:1] != 2'b01) begin
+      fail($sformatf("STATUS reads %h while region 6 waits for its count", value));
+    end
+    ack_enable = 0;
+    held.due   = cycle;
+    cpl_queue[3].push_back(held);
+    waited = 0;
+    while (model.outstanding(3, 6, 0) != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100) fail("the held completion was not taken");
+    end
+    completed_at = cycle;
+
+    // and for the ACK of its last tag
+    wait_cycles(WALK_CYCLES);
+    if (model.epoch_pending(6, 8'hC4) != 0) fail("the walk of region 6 left lines unreported");
+    if (sb.closed_seen >= target) fail("CLOSED of region 6 went out before its ACK");
+    last = sb.last_tag;
+    send_message(MSG_ACK, 0, 0, 0, 0, last - 1);
+    wait_cycles(300);
+    if (sb.closed_seen >= target) fail("CLOSED of region 6 went out one tag before its last");
+    send_message(MSG_ACK, 0, 0, 0, 0, last);
+    wait_closed(target, 300);
+    ack_enable = 1;
+    quiesce();
+    $display("evict_before_completion: line %h written back at cycle %0d, completed at cycle %0d",
+             line, sb.watch_seen_at, completed_at);
+    $display("evict_before_completion: CLOSED of region 6 after the ACK of its last tag %0d", last);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1835,6 +2153,47 @@ module rca_tb;
     expect_read(REG_SEQ_ACKED, ACKED_RESET);
   endtask
 
+  // The first CLOSED after reset is covered by the reset value of SEQ_ACKED,
+  // and a second one with no record between them waits for the ACK of the
+  // first one's tag.
+  task automatic closes_from_reset();
+    int     target;
+    longint started;
+    longint span;
+    ack_enable = 0;
+    expect_read(REG_SEQ_NEXT, 0);
+    expect_read(REG_SEQ_ACKED, ACKED_RESET);
+    delegate(2, BASE_64KB_A, 16, 8'h2E);
+    delegate(5, BASE_64KB_B, 16, 8'h5E);
+    target = sb.closed_seen + 1;
+    start_close(2, 0);
+    drain_close(2);
+    started = cycle;
+    wait_closed(target, 4000);
+    span = cycle - started;
+    if (sb.last_closed_tag != 0) begin
+      fail($sformatf("the first CLOSED after reset has tag %0d", sb.last_closed_tag));
+    end
+
+    start_close(5, 0);
+    drain_close(5);
+    wait_cycles(2 * span + 200);
+    if (sb.closed_seen > target) begin
+      fail("the second CLOSED after reset went out before tag 0 was acknowledged");
+    end
+    expect_read(REG_SEQ_NEXT, 1);
+    expect_read(REG_SEQ_ACKED, ACKED_RESET);
+    send_message(MSG_ACK, 0, 0, 0, 0, 32'd0);
+    wait_closed(target + 1, 200);
+    if (sb.last_closed_tag != 1) begin
+      fail($sformatf("the second CLOSED after reset has tag %0d", sb.last_closed_tag));
+    end
+    expect_read(REG_SEQ_ACKED, 0);
+    ack_enable = 1;
+    $display("closes_from_reset: CLOSED tags 0 and 1, the second held %0d cycles until ACK 0",
+             2 * span + 200);
+  endtask
+
   task automatic transfer_length(output int length);
     u_ahb.set_item(0, 1, REG_IRQ_ENABLE, 32'h2);
     u_ahb.run(1, 0);
@@ -1857,6 +2216,7 @@ module rca_tb;
 
     both_resets(0);
     both_resets(1);
+    closes_from_reset();
     transfer_length(length);
     $display("reset_both: a register write takes %0d hclk cycles", length);
 
