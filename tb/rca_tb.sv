@@ -32,9 +32,11 @@ module rca_tb;
   // ===========================================================================
   // Clocks and resets
   // ===========================================================================
+  // rst_n and scan_mode start high and fall at time 0, so that every reset
+  // flop of the agent sees a falling edge from any start state.
   logic    clk;
   logic    hclk;
-  logic    rst_n;
+  logic    rst_n       = 1'b1;
   logic    ahb_hresetn;
   realtime clk_rise_at;
 
@@ -42,7 +44,7 @@ module rca_tb;
   // Agent ports
   // ===========================================================================
   logic                       scan_en;
-  logic                       scan_mode;
+  logic                       scan_mode = 1'b1;
   logic [SCAN_CHAINS-1:0]     scan_in;
   logic [SCAN_CHAINS-1:0]     scan_out;
 
