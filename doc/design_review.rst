@@ -190,7 +190,8 @@ The testbench runs named above are listed below with what each does.
        throttled by its counter, past drain_request, and no walk may start
        until DRAIN follows its transfer. A CLOSED that waits for its ACK
        must take the next tag ahead of writebacks queued behind the held
-       egress
+       egress. Port 0 keeps its ready with 1,020 writes of one counter in
+       flight and drops it by 1,023
    * - +test=workload
      - Sustained random workload on all eight ports, FIGURE
        random_ntf_per_cycle, activity for power
@@ -211,7 +212,12 @@ The testbench runs named above are listed below with what each does.
      - ahb_hresetn alone in mid-traffic at its minimum length, a write in
        each of the four cycles after the release, both resets together
    * - +test=errors
-     - Every error code, the first-error log, the count and its clear
+     - Every error code, the first-error log, the count and its clear.
+       Every region is closed and then revoked, with a write of the closing
+       epoch on each port at the drain step that must be written back and
+       one after the walk began that must be refused as late. Writes of a
+       closing epoch held in port 0's register and skid entry across the
+       walk command are written back with no error
    * - +test=reset_both
      - Both resets together, and each reset in each cycle of an AHB
        transfer between the clocks. Two closes from reset with no record

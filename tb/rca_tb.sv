@@ -970,6 +970,8 @@ module rca_tb;
   localparam logic [LINE_W-1:0] BASE_1MB    = 40'h00_7710_4000;
   localparam logic [LINE_W-1:0] BASE_64GB_LOW  = 40'h40_0000_0000;
   localparam logic [LINE_W-1:0] BASE_64GB_HIGH = 40'hBF_C000_0000;
+  localparam logic [LINE_W-1:0] BASE_16MB_B = 40'h00_6C00_0000;
+  localparam logic [LINE_W-1:0] BASE_SWEEP  = 40'h00_6E00_0000;
 
   function automatic logic [LINE_W-1:0] line_at(logic [LINE_W-1:0] base, int tag, int set,
                                                 int bank, int slice, int line);
@@ -1219,12 +1221,59 @@ module rca_tb;
     if (ntf_accepted[2] < accepted + 1000) fail("port 2 did not resume after its completions");
     gen_mode[2] = GEN_OFF;
     quiesce();
+    throttle_boundary();
     last_tag_ack();
     held_before_drain();
     ack_at_step4();
     complete_before_drain();
 
     final_checks();
+  endtask
+
+  // Port 0 keeps its ready high with 1,020 writes of one counter in flight
+  // and drops it by 1,023.
+  task automatic throttle_boundary();
+    int waited;
+    int most;
+    delegate(0, BASE_16MB_B, 24, 8'h2C);
+    cpl_hold[0] = 1;
+    for (int i = 0; i < 1020; i++) begin
+      ntf_list[0].push_back('{line: line_at(BASE_16MB_B, 0, (i / 4) % SETS, i % 4, 0, i % 32),
+                              region: 0, epoch: 8'h2C});
+    end
+    gen_mode[0] = GEN_LIST;
+    waited = 0;
+    while (ntf_list[0].size() > 0 || fab_ntf_valid[0]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("port 0 stopped at %0d writes in flight", model.outstanding(0, 0, 0)));
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      @(posedge clk);
+      if (!fab_ntf_ready[0]) fail("port 0 dropped its ready with 1,020 writes in flight");
+    end
+
+    // three more, of which at least one is taken
+    for (int i = 1020; i < 1023; i++) begin
+      ntf_list[0].push_back('{line: line_at(BASE_16MB_B, 0, (i / 4) % SETS, i % 4, 0, i % 32),
+                              region: 0, epoch: 8'h2C});
+    end
+    wait_cycles(12);
+    for (int i = 0; i < 32; i++) begin
+      @(posedge clk);
+      if (fab_ntf_ready[0]) begin
+        fail($sformatf("port 0 is ready with %0d writes in flight", model.outstanding(0, 0, 0)));
+      end
+    end
+    most = model.outstanding(0, 0, 0);
+    if (most < 1021 || most > 1023) begin
+      fail($sformatf("port 0 throttled at %0d writes in flight, expected 1,021 to 1,023", most));
+    end
+    cpl_hold[0] = 0;
+    quiesce();
+    $display("throttle_boundary: port 0 ready at 1,020 writes in flight, throttled at %0d", most);
   endtask
 
   // CLOSED goes out once the host acknowledges the epoch's last tag, and not
@@ -1707,6 +1756,110 @@ module rca_tb;
     expect_error(ERR_NOT_DELEGATED, 0, 0, 8'd0, 4 * SLICES * REGIONS);
   endtask
 
+  // Every region goes through a close and then a revoke. Each slice takes a
+  // write of the closing epoch at the drain step, which must be written back,
+  // and one once the walk has begun, which must be refused as late.
+  task automatic region_sweep();
+    logic [LINE_W-1:0]  base;
+    logic [EPOCH_W-1:0] epoch;
+    logic [EPOCH_W-1:0] first;
+    int                 target;
+    int                 waited;
+    for (int r = 0; r < REGIONS; r++) begin
+      if (model.region_state(5'(r)) == ST_FREE) begin
+        base  = BASE_SWEEP | (40'(r) << SET_LSB);
+        epoch = 8'(8 * r + 3);
+        delegate(5'(r), base, 16, epoch);
+      end
+      else begin
+        base  = {model.regions[r].base, 10'd0};
+        epoch = model.open_epoch(5'(r));
+      end
+      if (r == 0) first = epoch;
+      for (int pass = 0; pass < 2; pass++) begin
+        target = sb.closed_seen + 1;
+        start_close(5'(r), pass[0]);
+        wait_drain_request(5'(r));
+
+        // writes of the closing epoch before DRAIN
+        for (int p = 0; p < SLICES; p++) begin
+          ntf_list[p].push_back('{line: line_at(base, 0, 0, (r + p) % 4, p, r), region: 5'(r),
+                                  epoch: epoch});
+          gen_mode[p] = GEN_LIST;
+        end
+        wait_old_epoch_gone(5'(r), epoch);
+        egress_mode = EG_STALL;
+        reg_write(REG_DRAIN, 32'(r));
+
+        // late ones while the walk's records wait behind the held egress
+        waited = 0;
+        while (!model.walk_begun(5'(r))) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 400) fail($sformatf("the walk of region %0d did not begin", r));
+        end
+        for (int p = 0; p < SLICES; p++) begin
+          ntf_list[p].push_back('{line: line_at(base, 0, 0, (r + p + 1) % 4, p, 31 - r),
+                                  region: 5'(r), epoch: epoch});
+        end
+        wait_old_epoch_gone(5'(r), epoch);
+        egress_mode = EG_READY;
+        wait_closed(target, 6000);
+        epoch = epoch + 8'd1;
+      end
+    end
+    quiesce();
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    expect_error(ERR_LATE, 0, 0, first, 2 * SLICES * REGIONS);
+  endtask
+
+  // Writes of a closing epoch are taken on port 0 just as the held egress
+  // stalls it, and sit in its register and skid entry while DRAIN and the
+  // walk command pass. They were taken before the walk, so they must be
+  // written back with no error. The write that waits on the port is taken
+  // after the walk began and is the only late one.
+  task automatic held_across_walk();
+    logic [31:0] value;
+    int          target;
+    int          waited;
+    set_latency(0, 0);
+    target = sb.closed_seen + 1;
+    start_close(15, 0);
+    wait_drain_request(15);
+    reg_write(REG_RT_INDEX, 15);
+    reg_read(REG_RT_STATE, value);
+    fabric_epoch[15] = value[15:8];
+
+    egress_mode = EG_STALL;
+    for (int i = 0; i < 300; i++) begin
+      ntf_list[0].push_back('{line: line_at(40'hC0_0000_0000, i, 7, 1, 0, i % 32), region: 15,
+                              epoch: 8'h0F});
+    end
+    gen_mode[0] = GEN_LIST;
+    waited = 0;
+    while (stall_run[0] < 32) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) fail("port 0 never stalled behind the held egress");
+    end
+    ntf_list[0].delete();
+
+    reg_write(REG_DRAIN, 15);
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    waited = 0;
+    while (!model.walk_begun(15)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 400) fail("the walk of region 15 did not begin");
+    end
+    wait_cycles(40);
+    egress_mode = EG_READY;
+    set_latency(2, 10);
+    wait_closed(target, 6000);
+    quiesce();
+    expect_error(ERR_LATE, 0, 15, 8'h0F, 1);
+  endtask
+
   // Every region size from 64 KB to 64 GB on every port: the highest line
   // bit inside the region passes the range check, the lowest bit above it
   // does not.
@@ -1745,7 +1898,7 @@ module rca_tb;
     logic        resp;
     int          target;
     logic [7:0]  open4;
-    max_cycles = 40000;
+    max_cycles = 160000;
     errors_expected = 1;
     start_agent();
     set_latency(2, 10);
@@ -1828,7 +1981,7 @@ module rca_tb;
     send_message(MSG_ACK, 0, 0, 0, 0, 32'hFFFF_FFF0);
     wait_cycles(QUIET_CYCLES);
     expect_read(REG_ERR_COUNT, 0);
-    expect_read(REG_SEQ_ACKED, ACKED_RESET);
+    expect_read(REG_SEQ_ACKED, model.acked);
 
     // a close of region 4 with region 7 queued behind it
     for (int i = 0; i < 12; i++) begin
@@ -1917,6 +2070,8 @@ module rca_tb;
     expect_read(REG_DRAIN, 0);
     expect_read(REG_ERR_CLEAR, 0);
 
+    held_across_walk();
+    region_sweep();
     final_checks();
   endtask
 
