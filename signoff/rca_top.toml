@@ -104,6 +104,22 @@ modes  = ["shift"]
 reason = "scan_mode holds the synchronizer's output released, so rst_n reaches no register in shift"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# CLOSED always takes lane 0, so lane 1 carries WRITEBACK records only
+[[allow]]
+what   = "constant_output"
+names  = ["hl_wb_kind[1]"]
+reason = "CLOSED is stamped first and always takes lane 0, so lane 1's record kind is WRITEBACK"
+
+# AHB-Lite inputs that no register reads
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "accesses are 32-bit and word-aligned, SEQ and NONSEQ are served alike, and no writable register field lies above bit 4"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
