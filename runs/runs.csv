@@ -8,3 +8,5 @@ first-route-slice,2026-12-25,8b87ff0,rca_slice,route,32.2,0.0,9.5,0,0,16597,,fir
 first-signoff-slice,2026-12-25,8b87ff0,rca_slice,signoff,32.9,0.0,7.1,0,0,16597,33466,FAIL: port buffers; gatesim and mutants stopped at the first edge from a random start
 route-slice,2026-12-25,f70fb72,rca_slice,route,24.5,0.0,13.3,0,0,16749,34742,every port buffered; count query registered at the slice edge
 route-top,2026-12-25,f70fb72,rca_top,route,1.3,0.0,12.3,0,0,219616,47956,flow budgets of the revision; worst end scan_out[46] in func
+signoff-slice-2,2026-12-25,8397cbb,rca_slice,signoff,22.9,0.0,12.4,0,0,16749,34742,FAIL: gatesim from seed2 at the first edge; mutants 23 of 30 (closed later by 25519d4); IR 0.48%
+signoff-top-1,2026-12-25,224339f,rca_top,signoff,13.8,0.0,10.4,0,0,219616,47391,FAIL: gatesim on the synthesized netlist; stale pending rows and two structure items since listed; IR 1.36%; DRC 0

@@ -1,0 +1,36 @@
+name,figure,value
+rca_slice,bench_close_walk_ntf_per_cycle,7.9964
+rca_slice,bench_egress_half_records_per_cycle,2
+rca_slice,bench_random_ntf_per_cycle,8
+rca_slice,bench_revoke_walk_ntf_per_cycle,7.9897
+rca_slice,bench_stream_ntf_per_cycle,8
+rca_slice,cell_area_um2,5408.8
+rca_slice,core_area_um2,25585.6
+rca_slice,die_area_um2,26555.4
+rca_slice,excepted_endpoints,0
+rca_slice,exceptions,4
+rca_slice,hold_slack_ns,0.012393
+rca_slice,period_ns,0.8333
+rca_slice,power_mw,67.1842
+rca_slice,setup_slack_ns,0.022894
+rca_slice,synth_cells,27259
+rca_slice,timed_endpoints,29114
+rca_slice,wire_length_um,301703
+rca_top,bench_close_walk_ntf_per_cycle,7.9964
+rca_top,bench_egress_half_records_per_cycle,2
+rca_top,bench_random_ntf_per_cycle,8
+rca_top,bench_revoke_walk_ntf_per_cycle,7.9897
+rca_top,bench_stream_ntf_per_cycle,8
+rca_top,cell_area_um2,6450.83
+rca_top,core_area_um2,293412
+rca_top,die_area_um2,295783
+rca_top,excepted_endpoints,228
+rca_top,exceptions,16
+rca_top,hold_slack_ns,0.010351
+rca_top,max_delays_ns,14.1663
+rca_top,period_ns,0.8333
+rca_top,power_mw,554.968
+rca_top,setup_slack_ns,0.013828
+rca_top,synth_cells,26310
+rca_top,timed_endpoints,30578
+rca_top,wire_length_um,539750
