@@ -437,7 +437,8 @@ Slice outline
 -------------
 
 The slice outline is about 68 × 395 um. The four banks are stacked north to
-south, each an 84 um row. A bank's tag SRAM (16.72 × 84 um) is placed on
+south, each an 84.5 um row (the SRAM's 84 um and a gap that keeps the lowest
+pins of the next SRAM reachable). A bank's tag SRAM (16.72 × 84 um) is placed on
 the slice's west edge, mirrored so that its pins face east, its mask SRAM on
 the east edge with its pins facing west, and its logic in the 34 um channel
 between. The front end (E0 and E1, counters, region shadow) forms a strip
@@ -614,7 +615,10 @@ core of 68 × 395 um is 26,860 um², of which the eight SRAMs take 11,236 um²
 (41.8%). At the specification's 62%, counted as standard-cell and macro
 area over the core, the standard cells may take 5,417 um², or 0.155 um² an
 instance at 35,000 instances. The outline's height is set from the first
-synthesis to meet 62%.
+synthesis to meet 62%. The first synthesis gave 27,436 cells, so the
+outline came to 69.6 × 381.5 um with a core of 67.4 × 379.4 um, and the
+placed slice stands at 63.0% (run first-place-slice). The top came to
+631.0 × 468.7 um.
 
 The top's width is eight slices of 68 um, seven channels of 10 um and 10 um
 at each side, 634 um. Its height is the 10 um fabric strip, the 395 um
