@@ -9,7 +9,7 @@ mkdir -p build/ci
 logs=build/ci
 
 # Function checks on the sources, at both levels
-function_checks="lock,design,bench,mutants"
+function_checks="lock,design,bench,coverage,mutants"
 
 # Each step is a name and a command; its log is kept under build/ci.
 run_step() {
