@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 62% utilization of the frozen RTL's placed area
+[[goal]]
+figure = "die_area_um2"
+max = 27000

@@ -74,3 +74,9 @@ min = 7.99
 [[goal]]
 figure = "bench_random_ntf_per_cycle"
 min = 7.84
+
+# outline at RTL freeze: eight slices at their outline, channels of at most
+# 12 um, the spine and the keep-out band
+[[goal]]
+figure = "die_area_um2"
+max = 300000
