@@ -32,12 +32,13 @@ module rca_tb;
   // ===========================================================================
   // Clocks and resets
   // ===========================================================================
-  // rst_n and scan_mode start high and fall at time 0, so that every reset
-  // flop of the agent sees a falling edge from any start state.
+  // rst_n, ahb_hresetn and scan_mode start high and fall 1 ps after time 0
+  // (see the start of the run), so that every reset flop of the agent sees a
+  // falling edge from any start state.
   logic    clk;
   logic    hclk;
   logic    rst_n       = 1'b1;
-  logic    ahb_hresetn;
+  logic    ahb_hresetn = 1'b1;
   realtime clk_rise_at;
 
   // ===========================================================================
@@ -2476,11 +2477,8 @@ module rca_tb;
     cycle              = 0;
     clk                = 0;
     hclk               = 0;
-    rst_n              = 0;
-    ahb_hresetn        = 0;
     clk_rise_at        = -1.0;
     scan_en            = 0;
-    scan_mode          = 0;
     scan_in            = '0;
     fab_ntf_valid      = '0;
     fab_ntf_addr       = '0;
@@ -2548,6 +2546,17 @@ module rca_tb;
         fail("watchdog: 200 us passed");
       end
     join_none
+
+    // The random start state is set in the first time step, and the nets
+    // that follow from rst_n and scan_mode (the synchronizer's output, the
+    // slices' reset inputs) are first computed in it, so a fall in that step
+    // is no edge for the registers that they clear. rst_n, ahb_hresetn and
+    // scan_mode therefore fall 1 ps later, before the first edge of either
+    // clock.
+    #1ps;
+    rst_n       = 0;
+    ahb_hresetn = 0;
+    scan_mode   = 0;
 
     $display("rca_tb: test %s, seed %0d, clk %.4f ns", test_name, seed, clk_period_ns);
     case (test_name)
