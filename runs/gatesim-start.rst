@@ -33,6 +33,19 @@ synchronously. At that edge the assertions sampled the copies before the
 edge, so ``disable iff (rst_n !== 1'b1)`` did not hold them off, and they
 judged random register contents.
 
+A probe in a copy of the old bench (RTL at both levels, the same random
+start) printed the reset chain after the first time step and just before the
+first clock edge. Seed 2 starts with the second stage at 0, and top_rst_n
+keeps its random value into the edge, where the east head queue's count
+starts at 12 of its 8 entries; seeds 1 and 3 start with the stage at 1 and
+pass::
+
+  seed 1  probe t0: rst_n=0 scan_mode=0 stage2=1 rst_sync_n=1 top_rst_n=1010
+          probe edge1 (preponed): top_rst_n=0000 rst_sync_n=0 east_queue.rst_n=0 count_q=3
+  seed 2  probe t0: rst_n=0 scan_mode=0 stage2=0 rst_sync_n=0 top_rst_n=1011
+          probe edge1 (preponed): top_rst_n=1011 rst_sync_n=0 east_queue.rst_n=1 count_q=12
+          [0] %Error: rca_head_queue.sv:92: Assertion failed in rca_tb.dut.u_east_queue
+
 The failure followed the RTL side only because the netlists' reset flops are
 cell models whose clear acts on the level, while an RTL ``always_ff`` with
 ``negedge`` in its list acts on the edge. The two reset-chain changes of
