@@ -466,7 +466,7 @@ signoff-slice: $(BUILD)/rca_slice/7_final.gds $(SLICE_VIEWS)
 signoff-top: $(BUILD)/rca_top/7_final.gds
 	$(SIGNOFF) run signoff/rca_top.toml
 
-own-checks: four-state scan-shift flat-timing equiv
+own-checks: four-state scan-shift flat-timing equiv check-floorplan
 
 # Each own check must fail on its kept bad input
 check-cases: check-floorplan-case four-state-case scan-shift-case flat-timing-case equiv-case
