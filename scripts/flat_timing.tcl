@@ -109,6 +109,12 @@ proc check_path {name args} {
 check_path "setup, worst" -path_delay max
 check_path "hold, worst" -path_delay min
 
+# Five worst endpoints each way, for the run records
+sta::redirect_file_begin [file rootname $result].paths
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout}
+sta::redirect_file_end
+
 # Registers by level
 set top_clock_pins   {}
 set top_data_pins    {}
