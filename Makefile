@@ -499,3 +499,78 @@ doc-picture: $(BUILD)/rca_top/images/route.png $(BUILD)/rca_slice/images/route.p
 .PHONY: power-sources
 power-sources: $(BUILD)/rca_top/3_pdn.odb
 	python3 scripts/power_sources.py $(BUILD)/rca_top/reports/bump_points.txt signoff/rca_top_power.toml
+
+# ============================================================================
+# ECO revision of the top
+# ============================================================================
+
+# The revision is a script on the base's final database and writes its own
+# folder. The base's RTL, scripts and database stay as they are, and the
+# slice goes into the revision unchanged. It is always timed at the
+# revision's budgets and runs at four threads, routing included.
+ECO          := $(BUILD)/rca_top_eco
+ECO_SCRIPT   := eco/rca_top_eco.tcl
+ECO_THREADS  ?= 4
+ECO_SOURCES  := $(BUILD)/rca_top/7_final.odb $(BUILD)/rca_top/7_final_slow.spef $(SDC_rca_top) \
+                $(SHIFT_SDC_rca_top) flow/common.tcl flow/config/common.tcl flow/config/rca_top.tcl \
+                $(PNR_HOOK_LOAD) $(SLICE_VIEWS)
+
+eco_env = FLOW_LEVEL=rca_top FLOW_BUILD=$(ECO) ECO_BASE=$(BUILD)/rca_top RCA_BUDGET=eco THREADS=$(ECO_THREADS) \
+          FLOW_SDC=$(SDC_rca_top) FLOW_SHIFT_SDC=$(SHIFT_SDC_rca_top) FLOW_BANKS=$(BANKS) \
+          FLOW_HOOK_LOAD=$(PNR_HOOK_LOAD) FLOW_SLICE_LEF=$(word 1,$(SLICE_VIEWS)) \
+          FLOW_BLOCK_LIBS=$(word 2,$(SLICE_VIEWS)) FLOW_BLOCK_LIBS_FAST=$(word 4,$(SLICE_VIEWS))
+
+# One step of the revision with its log and wall time: $(call run_eco,NAME,SCRIPT)
+run_eco = @mkdir -p $(ECO)/logs; echo "rca_top_eco $(1)"; \
+          start=$$(date +%s.%N); \
+          $(eco_env) $(PNR) $(2) > $(ECO)/logs/$(1).log 2>&1 \
+            || { tail -20 $(ECO)/logs/$(1).log; exit 1; }; \
+          echo "$$(date +%s.%N) $$start" | awk '{printf "%.0f s\n", $$1 - $$2}' > $(ECO)/logs/$(1).time
+
+$(ECO)/stamps/eco.sum: $(ECO_SOURCES) $(ECO_SCRIPT) FORCE
+	$(call stamp,rca_top_eco eco $(ECO_THREADS))
+
+$(ECO)/6_route.odb: THREADS = $(ECO_THREADS)
+$(ECO)/6_route.odb: $(ECO)/stamps/eco.sum
+	$(call run_eco,eco,$(ECO_SCRIPT))
+
+$(ECO)/stamps/final.sum: $(ECO)/6_route.odb $(ECO_SOURCES) flow/final.tcl FORCE
+	$(call stamp,rca_top_eco final)
+
+$(ECO)/7_final.odb: THREADS = $(ECO_THREADS)
+$(ECO)/7_final.odb: $(ECO)/stamps/final.sum
+	$(call run_eco,final,flow/final.tcl)
+
+$(ECO)/7_final.gds: $(ECO)/7_final.odb flow/gds.py $(GDS_CELLS_rca_top)
+	@echo "rca_top_eco gds"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO)/7_final.def -rd gds_file=$@ -rd top=rca_top \
+	  -rd tech=$(GDS_TECH) -rd lefs="$(GDS_LEFS_rca_top)" -rd cells="$(GDS_CELLS_rca_top)" \
+	  > $(ECO)/logs/gds.log 2>&1 || { tail -20 $(ECO)/logs/gds.log; exit 1; }
+
+.PHONY: top-eco top-eco-equiv
+
+top-eco: $(ECO)/7_final.gds
+
+# The revision's netlist against the same RTL as the base's
+top-eco-equiv: $(BUILD)/rca_top/synth.v
+	@$(call equiv_env,rca_top) $(EQUIV_RUN) rca_top $(ECO)/7_final.v $(EQUIV_DIR)/rca_top_eco
+
+# Hand-off of the revision beside the base's: the top's views with its pin
+# list, and the slice's, which the revision takes unchanged
+HANDOFF_ECO := $(BUILD)/handoff_eco
+
+.PHONY: handoff-eco
+handoff-eco: HANDOFF := $(HANDOFF_ECO)
+handoff-eco: $(ECO)/7_final.gds $(BUILD)/rca_slice/7_final.gds $(SLICE_VIEWS)
+	@rm -rf $(HANDOFF_ECO)
+	@mkdir -p $(HANDOFF_ECO)/rca_top
+	@cp $(ECO)/7_final.gds $(HANDOFF_ECO)/rca_top/rca_top.gds
+	@cp $(ECO)/7_final.v $(HANDOFF_ECO)/rca_top/rca_top.v
+	@cp $(ECO)/7_final.def $(HANDOFF_ECO)/rca_top/rca_top.def
+	@cp $(ECO)/reports/eco_pins.txt $(HANDOFF_ECO)/rca_top/rca_top_pins.txt
+	@$(foreach corner,$(CORNERS),cp $(ECO)/7_final_$(corner).spef $(HANDOFF_ECO)/rca_top/rca_top_$(corner).spef;)
+	@cp $(SDC_rca_top) $(SHIFT_SDC_rca_top) $(HANDOFF_ECO)/rca_top/
+	$(call handoff_level,rca_slice)
+	@cp $(SLICE_VIEWS) $(HANDOFF_ECO)/rca_slice/
+	@cd $(HANDOFF_ECO) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff-eco: $$(find $(HANDOFF_ECO) -type f | wc -l) files in $(HANDOFF_ECO)"
