@@ -547,7 +547,7 @@ $(ECO)/7_final.gds: $(ECO)/7_final.odb flow/gds.py $(GDS_CELLS_rca_top)
 	  -rd tech=$(GDS_TECH) -rd lefs="$(GDS_LEFS_rca_top)" -rd cells="$(GDS_CELLS_rca_top)" \
 	  > $(ECO)/logs/gds.log 2>&1 || { tail -20 $(ECO)/logs/gds.log; exit 1; }
 
-.PHONY: top-eco top-eco-equiv
+.PHONY: top-eco top-eco-equiv check-eco check-eco-case
 
 top-eco: $(ECO)/7_final.gds
 
@@ -574,3 +574,33 @@ handoff-eco: $(ECO)/7_final.gds $(BUILD)/rca_slice/7_final.gds $(SLICE_VIEWS)
 	@cp $(SLICE_VIEWS) $(HANDOFF_ECO)/rca_slice/
 	@cd $(HANDOFF_ECO) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff-eco: $$(find $(HANDOFF_ECO) -type f | wc -l) files in $(HANDOFF_ECO)"
+
+# ----------------------------------------------------------------------------
+# Revision against the base
+# ----------------------------------------------------------------------------
+
+# Clock tree, registers and disturbed instances of each level against the
+# base's final database, and the revision's pin sides. The slice level is
+# the base's own layout.
+ECO_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(word 1,$(SLICE_VIEWS))
+
+check_eco = python3 scripts/check_eco.py --lef $(ECO_LEFS) \
+            --level rca_slice $(BUILD)/rca_slice/7_final.def $(BUILD)/rca_slice/7_final.def \
+            --level rca_top $(BUILD)/rca_top/7_final.def $(1) \
+            --south-pins $(HOST_LINK_PINS) --pins-level rca_top
+
+# The moved ports, as the top's settings name them
+HOST_LINK_PINS := $(shell sed -n 's/^set pins_east *{\(.*\)}/\1/p' flow/config/rca_top.tcl)
+
+check-eco: $(ECO)/7_final.odb
+	@$(call check_eco,$(ECO)/7_final.def)
+
+# The revision with one clock buffer moved must fail the clock tree check
+check-eco-case: $(ECO)/7_final.odb
+	@mkdir -p $(CHECKS)/check_eco_case
+	@bash tests/cases/check_eco_moved_clock_buffer.sh $(ECO)/7_final.def $(CHECKS)/check_eco_case/7_final.def
+	@$(call check_eco,$(CHECKS)/check_eco_case/7_final.def) > $(CHECKS)/check_eco_case/result.txt; \
+	code=$$?; grep '^FAIL' $(CHECKS)/check_eco_case/result.txt; \
+	if [ $$code -ne 0 ] && grep -q '^FAIL  rca_top_clock_tree' $(CHECKS)/check_eco_case/result.txt; then \
+	  echo "check-eco-case: the moved clock buffer failed the check, as it must"; \
+	else echo "check-eco-case: the bad input passed the clock tree check"; exit 1; fi
