@@ -547,7 +547,7 @@ $(ECO)/7_final.gds: $(ECO)/7_final.odb flow/gds.py $(GDS_CELLS_rca_top)
 	  -rd tech=$(GDS_TECH) -rd lefs="$(GDS_LEFS_rca_top)" -rd cells="$(GDS_CELLS_rca_top)" \
 	  > $(ECO)/logs/gds.log 2>&1 || { tail -20 $(ECO)/logs/gds.log; exit 1; }
 
-.PHONY: top-eco top-eco-equiv check-eco check-eco-case
+.PHONY: top-eco top-eco-equiv check-eco check-eco-case check-floorplan-eco check-floorplan-eco-case
 
 top-eco: $(ECO)/7_final.gds
 
@@ -604,3 +604,18 @@ check-eco-case: $(ECO)/7_final.odb
 	if [ $$code -ne 0 ] && grep -q '^FAIL  rca_top_clock_tree' $(CHECKS)/check_eco_case/result.txt; then \
 	  echo "check-eco-case: the moved clock buffer failed the check, as it must"; \
 	else echo "check-eco-case: the bad input passed the clock tree check"; exit 1; fi
+
+# The revision's floorplan, with the host-link pins held to the south edge
+check-floorplan-eco: $(ECO)/7_final.odb
+	@FLOW_REVISION=eco $(call check_floorplan,rca_top,$(ECO)/7_final.def)
+
+# One host-link pin west of the keep-out must fail it
+check-floorplan-eco-case: $(ECO)/7_final.odb
+	@mkdir -p $(CHECKS)/check_floorplan_eco_case
+	@bash tests/cases/check_floorplan_eco_west_pin.sh $(ECO)/7_final.def $(CHECKS)/check_floorplan_eco_case/7_final.def
+	@FLOW_REVISION=eco $(call check_floorplan,rca_top,$(CHECKS)/check_floorplan_eco_case/7_final.def) \
+	  > $(CHECKS)/check_floorplan_eco_case/result.txt 2>&1; \
+	code=$$?; grep '^FAIL' $(CHECKS)/check_floorplan_eco_case/result.txt; \
+	if [ $$code -ne 0 ] && grep -q '^FAIL  host_link_south' $(CHECKS)/check_floorplan_eco_case/result.txt; then \
+	  echo "check-floorplan-eco-case: the pin west of the keep-out failed the check, as it must"; \
+	else echo "check-floorplan-eco-case: the bad input passed the pin side check"; exit 1; fi

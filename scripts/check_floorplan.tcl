@@ -41,6 +41,9 @@ if {$level eq "rca_top"} {
 }
 read_def $::env(FLOW_DEF)
 
+# The ECO revision moves the host-link pins to the south edge
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
+
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDefUnits]
@@ -303,7 +306,11 @@ if {$level eq "rca_top"} {
     check_side fabric_pins_$index $names north [um [$box xMin]] [um [$box xMax]]
   }
   set south_end [expr {$die_bottom + 0.25 * ($die_top - $die_bottom)}]
-  check_side host_link_east $pins_east east $die_bottom $south_end
+  switch -- $revision {
+    base    { check_side host_link_east $pins_east east $die_bottom $south_end }
+    eco     { check_side host_link_south $pins_east south $keepout_x2 $die_right }
+    default { result 0 revision "FLOW_REVISION is $revision, expected base or eco" }
+  }
   check_side ahb_west $pins_west west $die_bottom $south_end
   check_side hclk_west hclk west
   check_side scan_south $pins_scan south $die_left $keepout_x1
