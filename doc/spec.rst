@@ -680,6 +680,37 @@ egress outputs at the revision's budgets, while the sign-off constraints
 state the base budgets. Placement density stays low near the host-link
 block, so new port buffers legalize without moving registers.
 
+The slice goes into the revision unchanged, because its own port budgets
+(section 9.3) already cover the revision's fabric budgets. The terms are
+given below, counted from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - Fabric input
+     - Fabric ready
+   * - Revision's budget at the top's pin
+     - 442 ps
+     - 375 ps
+   * - Port buffer and its wire in the fabric strip
+     - 35 ps
+     - 35 ps
+   * - Balance of the top's registers to the slices' mean
+     - 40 ps
+     - 40 ps
+   * - Needed at the slice's pin
+     - 517 ps
+     - 450 ps
+   * - Slice's own budget
+     - 517 ps
+     - 517 ps
+
+The fabric inputs need exactly the slice's 517 ps, and the ready outputs
+need 67 ps less than it gives them, so neither changes in the revision
+(Seward-RCA Design Review, finding R11).
+
 Verification
 ============
 
