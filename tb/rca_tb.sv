@@ -243,6 +243,7 @@ module rca_tb;
   ntf_t                ntf_list [SLICES][$];
   ntf_t                ntf_current [SLICES];
   int                  ntf_gap [SLICES];
+  int                  ntf_burst [SLICES];
   int                  gap_left [SLICES];
   longint              stream_position [SLICES];
   longint              ntf_accepted [SLICES];
@@ -437,7 +438,8 @@ module rca_tb;
         latency = cpl_latency_min[p] == cpl_latency_max[p] ? cpl_latency_min[p] :
                   $urandom_range(cpl_latency_max[p], cpl_latency_min[p]);
         cpl_queue[p].push_back('{region: item.region, epoch: item.epoch, due: cycle + latency});
-        gap_left[p] = ntf_gap[p];
+        // with a burst length set, the gap follows only every burst's last
+        gap_left[p] = (ntf_burst[p] == 0 || ntf_accepted[p] % ntf_burst[p] == 0) ? ntf_gap[p] : 0;
       end
       if (!fab_ntf_valid[p] || taken) begin
         if (gap_left[p] > 0) begin
@@ -1093,6 +1095,84 @@ module rca_tb;
              sb.epoch_lines[old_key], old_epoch, epoch_ntf_count[new_key], new_epoch);
   endtask
 
+  // A close under a saturating load on one bank of every slice. Slice p
+  // loads bank p % 4 in bursts of 12 notifications with 4 idle cycles after
+  // each, on 64 blocks that hit in the table and never meet in the merge
+  // buffer, so the bank's merge buffer and entry register stay full while the
+  // port register empties between bursts. Slices 0 to 3 write the closing
+  // region's new open epoch, slices 4 to 7 a region whose open epoch has the
+  // closing epoch's parity. The walker takes one update slot in four on the
+  // loaded bank, so the close ends within 2,048 cycles of its DRAIN plus half
+  // its records and the steps around the walk, with the load still running.
+  task automatic bank_load_walk();
+    logic [31:0]        value;
+    logic [EPOCH_W-1:0] open;
+    int                 target;
+    int                 records;
+    longint             started;
+    delegate(20, BASE_16MB_A, 24, 8'h40);
+    delegate(21, BASE_16MB_B, 24, 8'h52);
+    set_latency(4, 40);
+
+    // lines of the closing epoch, outside the banks that will be loaded
+    for (int p = 0; p < SLICES; p++) begin
+      for (int i = 0; i < 8; i++) begin
+        ntf_list[p].push_back('{line: line_at(BASE_16MB_A, 0, 100 + 7 * i, (p + 1 + i % 3) % 4, p,
+                                              (3 * i + p) % 32),
+                                region: 20, epoch: 8'h40});
+      end
+      gen_mode[p] = GEN_LIST;
+    end
+    quiesce();
+
+    target = sb.closed_seen + 1;
+    start_close(20, 0);
+    wait_drain_request(20);
+    reg_write(REG_RT_INDEX, 20);
+    reg_read(REG_RT_STATE, value);
+    open            = value[15:8];
+    fabric_epoch[20] = open;
+    for (int p = 0; p < SLICES; p++) begin
+      for (int i = 0; i < 2000; i++) begin
+        if (p < 4) begin
+          ntf_list[p].push_back('{line: line_at(BASE_16MB_A, 0, i % 64, p % 4, p, (i / 64) % 32),
+                                  region: 20, epoch: open});
+        end
+        else begin
+          ntf_list[p].push_back('{line: line_at(BASE_16MB_B, 0, i % 64, p % 4, p, (i / 64) % 32),
+                                  region: 21, epoch: 8'h52});
+        end
+      end
+      ntf_burst[p] = 12;
+      ntf_gap[p]   = 4;
+      gen_mode[p]  = GEN_LIST;
+    end
+    wait_cycles(100);
+    reg_write(REG_DRAIN, 20);
+    reg_write(REG_IRQ_STATUS, 32'h2);
+
+    records = sb.writebacks_seen;
+    started = cycle;
+    while (sb.closed_seen < target) begin
+      @(posedge clk);
+      if (cycle - started > 2048 + (sb.writebacks_seen - records) / 2 + 200) begin
+        fail($sformatf("the close of region 20 under a load on one bank of each slice took over %0d cycles after its DRAIN for %0d records",
+                       cycle - started, sb.writebacks_seen - records));
+      end
+      foreach (ntf_list[p]) begin
+        if (ntf_list[p].size() == 0) fail($sformatf("the load on port %0d ran out during the walk", p));
+      end
+    end
+    $display("bank_load_walk: CLOSED of region 20 %0d cycles after its DRAIN under a load on one bank of each slice, %0d records",
+             cycle - started, sb.writebacks_seen - records);
+    foreach (ntf_list[p]) begin
+      ntf_list[p].delete();
+      ntf_burst[p] = 0;
+      ntf_gap[p]   = 0;
+    end
+    quiesce();
+  endtask
+
   task automatic test_close_load();
     logic [EPOCH_W-1:0] old_epoch;
     max_cycles = 40000;
@@ -1116,6 +1196,7 @@ module rca_tb;
     delegate(30, BASE_8MB_B, 23, 8'h03);
     set_traffic(30, 1);
     wait_cycles(400);
+    bank_load_walk();
 
     final_checks();
   endtask
@@ -1614,6 +1695,10 @@ module rca_tb;
     $display("evict: %0d early evictions", value);
     if (value < 400) fail($sformatf("only %0d early evictions", value));
     evict_before_completion();
+    evict_held_egress();
+    stopped_bank_walk();
+    stopped_bank_open_walk(16, BASE_16MB_B, 8'h81, 2, 2, 220);
+    stopped_bank_open_walk(18, BASE_SWEEP, 8'h90, 5, 3, 230);
 
     final_checks();
   endtask
@@ -1684,6 +1769,200 @@ module rca_tb;
     $display("evict_before_completion: line %h written back at cycle %0d, completed at cycle %0d",
              line, sb.watch_seen_at, completed_at);
     $display("evict_before_completion: CLOSED of region 6 after the ACK of its last tag %0d", last);
+  endtask
+
+  // Early evictions of two regions, alternating, wait two deep in bank 1's
+  // writeback queue of every slice behind the held egress, and each leaves
+  // with its own region once the egress moves.
+  task automatic evict_held_egress();
+    int waited;
+    bit busy;
+    egress_mode = EG_STALL;
+    for (int p = 0; p < SLICES; p++) begin
+      for (int i = 0; i < 14; i++) begin
+        if (i % 2 == 0) begin
+          ntf_list[p].push_back('{line: line_at(BASE_64GB_LOW, 12'h900 + i, 200, 1, p, i), region: 25,
+                                  epoch: 8'h3B});
+        end
+        else begin
+          ntf_list[p].push_back('{line: line_at(BASE_64GB_HIGH, 12'h900 + i, 200, 1, p, i), region: 10,
+                                  epoch: 8'h44});
+        end
+      end
+      gen_mode[p] = GEN_LIST;
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      busy = fab_ntf_valid != 0;
+      foreach (ntf_list[p]) if (ntf_list[p].size() > 0) busy = 1;
+      waited++;
+      if (waited > 3000) fail("the ports did not take the evicting notifications behind the held egress");
+    end while (busy);
+    wait_cycles(50);
+    egress_mode = EG_READY;
+    quiesce();
+    for (int p = 0; p < SLICES; p++) begin
+      if (model.pending_evictions(p) != 0) begin
+        fail($sformatf("slice %0d still owes %0d early evictions", p, model.pending_evictions(p)));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A bank stopped behind the held egress
+  // ---------------------------------------------------------------------------
+  // A new block of one set of the bank, of regions 25 and 10 in turn, each of
+  // which evicts a block once the set is full.
+  function automatic ntf_t set_filler(int port, int bank, int set, int i);
+    if (i % 2 == 0) begin
+      return '{line: line_at(BASE_64GB_LOW, 12'hA00 + i, set, bank, port, i % 32), region: 25,
+               epoch: 8'h3B};
+    end
+    return '{line: line_at(BASE_64GB_HIGH, 12'hA00 + i, set, bank, port, i % 32), region: 10,
+             epoch: 8'h44};
+  endfunction
+
+  // With the egress held, the bank stops at the eviction that finds its
+  // writeback queue full. The port then takes nine more notifications: four
+  // for the merge buffer, the bank's entry register and skid entry, E1, and
+  // the port register and its skid entry, and stalls. This finds how many
+  // the port takes from an idle agent, filling a fresh set.
+  task automatic stop_count(int port, int bank, int set, output int taken);
+    longint taken_from;
+    int     waited;
+    set_latency(3, 30);
+    ntf_gap[port]  = 0;
+    taken_from         = ntf_accepted[port];
+    egress_mode    = EG_STALL;
+    for (int i = 0; i < 64; i++) ntf_list[port].push_back(set_filler(port, bank, set, i));
+    gen_mode[port] = GEN_LIST;
+    waited = 0;
+    while (stall_run[port] < 32) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail($sformatf("port %0d never stalled behind the held egress", port));
+    end
+    taken = int'(ntf_accepted[port] - taken_from);
+    ntf_list[port].delete();
+    egress_mode = EG_READY;
+    quiesce();
+    if (taken < 14 || taken > 60) fail($sformatf("port %0d stalled after %0d notifications", port, taken));
+  endtask
+
+  // The same from an idle agent on a fresh set, with the last nine given:
+  // tail[0] to tail[3] end in the merge buffer, tail[4] in the bank's entry
+  // register, tail[5] in its skid entry, tail[6] in E1, tail[7] in the port
+  // register and tail[8] in its skid entry. The port must take them all and
+  // then stay not ready.
+  task automatic stop_bank(int port, int bank, int set, int taken, ntf_t tail [9]);
+    int waited;
+    egress_mode    = EG_STALL;
+    for (int i = 0; i < taken - 9; i++) ntf_list[port].push_back(set_filler(port, bank, set, i));
+    for (int i = 0; i < 9; i++) ntf_list[port].push_back(tail[i]);
+    gen_mode[port] = GEN_LIST;
+    waited = 0;
+    while (ntf_list[port].size() > 0 || fab_ntf_valid[port]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail($sformatf("port %0d did not take %0d notifications behind the held egress", port, taken));
+    end
+    for (int i = 0; i < 64; i++) begin
+      @(posedge clk);
+      if (fab_ntf_ready[port]) begin
+        fail($sformatf("port %0d is ready after %0d notifications behind the held egress", port, taken));
+      end
+    end
+  endtask
+
+  // A notification of the closing epoch waits in the skid entry of a stopped
+  // bank (slice 0, bank 3) when the walk begins, accepted and completed
+  // before the DRAIN write, while the bank's merge buffer, entry register and
+  // E1 hold blocks of other regions. The walk must wait for it, so that it is
+  // written back before CLOSED.
+  task automatic stopped_bank_walk();
+    ntf_t        tail [9];
+    logic [LINE_W-1:0] line;
+    int          taken;
+    int          target;
+    delegate(14, BASE_16MB_A, 24, 8'h70);
+    stop_count(0, 3, 210, taken);
+    line = line_at(BASE_16MB_A, 0, 1, 3, 0, 5);
+    for (int i = 0; i < 9; i++) tail[i] = set_filler(0, 3, 2 + i, 40 + i);
+    tail[5] = '{line: line, region: 14, epoch: 8'h70};
+    sb.watch(line, 14, 8'h70);
+    stop_bank(0, 3, 211, taken, tail);
+    while (model.outstanding(0, 14, 0) != 0) @(posedge clk);
+
+    target = sb.closed_seen + 1;
+    start_close(14, 1);
+    drain_close(14);
+    wait_cycles(WALK_START_MAX + 200);
+    egress_mode = EG_READY;
+    wait_closed(target, 6000);
+    quiesce();
+    $display("stopped_bank_walk: line %h of region 14 from a stopped bank's skid entry written back at cycle %0d",
+             line, sb.watch_seen_at);
+  endtask
+
+  // A close starts while a stopped bank holds the closing region's new open
+  // epoch in all four merge-buffer entries, its skid entry and the port
+  // register, and its entry register holds another region with the closing
+  // epoch's parity. None of these belongs to the walk, which reads that bank
+  // in its idle slots and ends its reads within 2,048 cycles. With the egress
+  // held that long after the DRAIN write, CLOSED must follow the release
+  // within half the waiting records and the steps after the walk.
+  task automatic stopped_bank_open_walk(logic [REGION_W-1:0] region, logic [LINE_W-1:0] base,
+                                        logic [EPOCH_W-1:0] epoch, int port, int bank, int set);
+    ntf_t               tail [9];
+    logic [31:0]        value;
+    logic [EPOCH_W-1:0] open;
+    int                 taken;
+    int                 target;
+    int                 records;
+    longint             released;
+    delegate(region, base, 24, epoch);
+    stop_count(port, bank, set, taken);
+    target = sb.closed_seen + 1;
+    start_close(region, 0);
+    wait_drain_request(region);
+    reg_write(REG_RT_INDEX, region);
+    reg_read(REG_RT_STATE, value);
+    open                 = value[15:8];
+    fabric_epoch[region] = open;
+    for (int i = 0; i < 9; i++) begin
+      if (i == 4) begin
+        tail[i] = epoch[0] ? '{line: line_at(BASE_64GB_LOW, 12'hB00, 2 + i, bank, port, i), region: 25,
+                               epoch: 8'h3B}
+                           : '{line: line_at(BASE_64GB_HIGH, 12'hB00, 2 + i, bank, port, i), region: 10,
+                               epoch: 8'h44};
+      end
+      else if (i == 6 || i == 8) begin
+        tail[i] = set_filler(port, bank, 2 + i, 40 + i);
+      end
+      else begin
+        tail[i] = '{line: line_at(base, 0, 2 + i, bank, port, i), region: region, epoch: open};
+      end
+    end
+    stop_bank(port, bank, set + 1, taken, tail);
+
+    reg_write(REG_DRAIN, 32'(region));
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    wait_cycles(2048 + WALK_START_MAX + 100);
+    if (sb.closed_seen >= target) fail($sformatf("CLOSED of region %0d went out through a held egress", region));
+    records     = sb.writebacks_seen;
+    released    = cycle;
+    egress_mode = EG_READY;
+    while (sb.closed_seen < target) begin
+      @(posedge clk);
+      if (cycle - released > (sb.writebacks_seen - records) / 2 + 200) begin
+        fail($sformatf("CLOSED of region %0d took over %0d cycles after the egress moved, %0d records, %0d cycles after its DRAIN",
+                       region, cycle - released, sb.writebacks_seen - records, 2048 + WALK_START_MAX + 100));
+      end
+    end
+    $display("stopped_bank_open_walk: CLOSED of region %0d %0d cycles after the egress moved, %0d records (slice %0d bank %0d stopped)",
+             region, cycle - released, sb.writebacks_seen - records, port, bank);
+    quiesce();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2233,6 +2512,39 @@ module rca_tb;
     expect_read(REG_RT_INDEX, 32'(index_value));
   endtask
 
+  // Register accesses with the crossing idle before each. A read's request
+  // rises at its address phase and passes two clk synchronizer stages; the
+  // clk side reads the register in the next cycle and raises its
+  // acknowledge in the one after, which the hclk side sees through two
+  // stages, and HREADYOUT rises at the next edge: three wait states, four
+  // when a clk edge meets an hclk edge. A write first takes its data, one
+  // more. The accesses step through the phases of the two clocks.
+  task automatic idle_access_waits();
+    int          waits [2][8];
+    logic [31:0] value;
+    for (int i = 0; i < 40; i++) begin
+      repeat (13) @(posedge hclk);
+      if (i % 2 == 0) begin
+        reg_read(REG_RT_INDEX, value);
+      end
+      else begin
+        reg_write(REG_RT_INDEX, 32'(i % 32));
+      end
+      waits[i % 2][u_ahb.item_waits[0] < 7 ? u_ahb.item_waits[0] : 7]++;
+    end
+    $display("idle_access_waits: reads %0d %0d %0d %0d %0d, writes %0d %0d %0d %0d %0d with 2 to 6 wait states",
+             waits[0][2], waits[0][3], waits[0][4], waits[0][5], waits[0][6],
+             waits[1][2], waits[1][3], waits[1][4], waits[1][5], waits[1][6]);
+    if (waits[0][3] < 16 || waits[0][3] + waits[0][4] != 20) begin
+      fail($sformatf("%0d of 20 reads with the crossing idle took three wait states, %0d four",
+                     waits[0][3], waits[0][4]));
+    end
+    if (waits[1][4] < 16 || waits[1][4] + waits[1][5] != 20) begin
+      fail($sformatf("%0d of 20 writes with the crossing idle took four wait states, %0d five",
+                     waits[1][4], waits[1][5]));
+    end
+  endtask
+
   task automatic test_reset_ahb();
     logic [31:0] value;
     max_cycles = 40000;
@@ -2277,6 +2589,7 @@ module rca_tb;
     set_generators(GEN_RANDOM);
     wait_cycles(300);
     foreach (ntf_gap[p]) ntf_gap[p] = 0;
+    idle_access_waits();
     final_checks();
   endtask
 
@@ -2510,6 +2823,7 @@ module rca_tb;
     foreach (gen_mode[p]) begin
       gen_mode[p]        = GEN_OFF;
       ntf_gap[p]         = 0;
+      ntf_burst[p]       = 0;
       gap_left[p]        = 0;
       stream_position[p] = 0;
       ntf_accepted[p]    = 0;
