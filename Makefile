@@ -456,17 +456,24 @@ equiv-case: $(BUILD)/rca_slice/synth.v
 # Each level is built to GDS and judged by the sign-off command, the slice
 # first because the top's run reads the slice's own verdict. The project's
 # own checks follow. Every step runs, and the target fails if any failed.
-SIGNOFF ?= signoff
+# The pin revision follows the base, whose layouts it starts from.
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-slice signoff-top own-checks check-cases
+.PHONY: signoff signoff-slice signoff-top signoff-top-eco own-checks eco-checks check-cases
 
 signoff-slice: $(BUILD)/rca_slice/7_final.gds $(SLICE_VIEWS)
-	$(SIGNOFF) run signoff/rca_slice.toml
+	$(SIGNOFF) run signoff/rca_slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: $(BUILD)/rca_top/7_final.gds
-	$(SIGNOFF) run signoff/rca_top.toml
+	$(SIGNOFF) run signoff/rca_top.toml -j $(SIGNOFF_JOBS)
+
+signoff-top-eco: $(BUILD)/rca_top_eco/7_final.gds
+	$(SIGNOFF) run signoff/rca_top_eco.toml -j $(SIGNOFF_JOBS)
 
 own-checks: four-state scan-shift flat-timing equiv check-floorplan
+
+eco-checks: check-eco check-floorplan-eco top-eco-equiv
 
 # Each own check must fail on its kept bad input
 check-cases: check-floorplan-case four-state-case scan-shift-case flat-timing-case equiv-case
@@ -475,7 +482,9 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # ============================================================================
