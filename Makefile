@@ -476,7 +476,8 @@ own-checks: four-state scan-shift flat-timing equiv check-floorplan
 eco-checks: check-eco check-floorplan-eco top-eco-equiv
 
 # Each own check must fail on its kept bad input
-check-cases: check-floorplan-case four-state-case scan-shift-case flat-timing-case equiv-case
+check-cases: check-floorplan-case four-state-case scan-shift-case flat-timing-case equiv-case \
+             check-eco-case check-floorplan-eco-case
 
 signoff:
 	@status=0; \

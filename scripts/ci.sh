@@ -48,11 +48,15 @@ run_step equivalence timeout 3600 make equiv
 # Floorplan and scan targets
 run_step floorplan timeout 600 make check-floorplan
 
+# ECO revision on the routed base, against the base, and its netlist against
+# the RTL
+run_step eco_revision timeout 1800 make top-eco check-eco check-floorplan-eco top-eco-equiv
+
 wait
 
 passed=0
 failed=0
-for step in slice_function top_function slice_flow top_flow slice_early top_early slice_layout top_layout equivalence floorplan; do
+for step in slice_function top_function slice_flow top_flow slice_early top_early slice_layout top_layout equivalence floorplan eco_revision; do
   if [ ! -f "$logs/$step.result" ]; then
     echo "FAIL $step (no result)"
     failed=$((failed + 1))
