@@ -55,8 +55,11 @@ port i above slice i. The AHB-Lite port with hclk and ahb_hresetn is at the
 south end of the west edge. clk, rst_n and the scan ports are on the south
 edge west of the keep-out. In the base revision the delegation and egress
 ports (hl_dlg_*, hl_wb_*) are at the south end of the east edge, and in the
-ECO revision they are on the south edge east of the keep-out. Budgets and
-the port list are given in the Seward-RCA Interface, section 2.
+ECO revision they are on the south edge east of the keep-out. There they are
+spread over the x range of the host-link registers that they connect to, in
+the order of those registers, on M5 and M7 in turn. The revision's pin list
+is handed over with its views. Budgets and the port list are given in the
+Seward-RCA Interface, section 2.
 
 Clocks and resets
 =================
