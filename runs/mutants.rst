@@ -2,10 +2,10 @@
 Run record: mutant checks
 =========================
 
-The sign-off command's mutant check was run on the bench of commit d54afd2
-and again after the tests of commit 25519d4 (runs in build/try/slice_mut and
-build/mut2). It draws 30 mutants over all modules and 20 more in control
-logic at each level.
+The sign-off command's mutant check was run on the bench of commit d54afd2,
+again after the tests of commit 25519d4 (runs in build/try/slice_mut and
+build/mut2), and again after the tests of commit ab59939. It draws 30
+mutants over all modules and 20 more in control logic at each level.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -30,6 +30,14 @@ logic at each level.
      - 25519d4
      - 28
      - 17
+   * - rca_slice
+     - ab59939
+     - 30
+     - 20
+   * - rca_top
+     - ab59939
+     - 29
+     - 19
 
 The tests added for the slice check the in-flight counter's near-full
 boundary on port 0 (ready high with 1,020 writes of one counter in flight,
@@ -38,17 +46,108 @@ closing epoch on every port at the drain step and a late one after the walk
 began, and hold closing-epoch writes in the port register and its skid entry
 across the walk command.
 
-These survivors have no test yet and stay listed as weaknesses of the bench:
+The survivors of the mutant check of commit 25519d4 were answered as
+follows, with the level whose draw holds each. Each test named is a step of
+the run given, and "caught" gives the run in which the mutant check of
+commit ab59939 saw the first failure.
 
-- rca_slice_bank.sv:197, the walker's forced slot in four (a walk under a
-  saturating load on one bank).
-- rca_slice_merge.sv:166, which merge-buffer entries belong to the walk.
-- rca_slice_bank.sv:540 and 541, the walker's pending compare on region and
-  parity.
-- rca_slice_wbq.sv:76, the writeback queue's region reset value (caught at
-  the top, not at the slice).
-- rca_ahb_slave.sv:133, ack_ok in the slave's ready register, not yet
-  examined for a difference at the ports.
-- rca_slice_check.sv:79, one bit of the region size in the range check.
-- rca_slice_bank.sv:260, init_active in the mask SRAM's enable.
-- rca_slice_front.sv:68, head_valid in the port register's load.
+.. list-table:: Survivors of 25519d4
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Mutant
+     - Change
+     - Answer
+   * - rca_slice_bank.sv:197 (slice)
+     - The walker's forced slot in four lost: it takes idle slots only
+     - close_load, bank_load_walk: slice p loads bank p % 4 at its full
+       rate in bursts while region 20 is walked, and CLOSED must follow the
+       DRAIN write within 2,048 cycles plus half the records and 200 (2,036
+       measured). The mutant's walker gets no slot on the loaded bank.
+       Caught (close_load, seed 3).
+   * - rca_slice_merge.sv:166 (slice)
+     - One merge-buffer entry's parity compare inverted: that entry holds
+       the walk for the open epoch and not for the closing one
+     - evict, stopped_bank_open_walk (region 18): bank 3 of slice 5 is
+       stopped behind the held egress with the closing region's new open
+       epoch in all four merge-buffer entries; with the egress held 2,212
+       cycles past the DRAIN write, CLOSED must follow the release within
+       half the waiting records and 200 (30 measured). Caught (evict).
+       bank_load_walk does not catch it, since the one entry is free for a
+       cycle in each round.
+   * - rca_slice_bank.sv:540 (slice)
+     - The entry register's region compare inverted
+     - close_load, bank_load_walk: slices 4 to 7 load their bank with
+       region 21, whose open epoch has the closing epoch's parity, so the
+       mutant holds the walker in its drain step while the load runs.
+       Caught (close_load, seed 3).
+   * - rca_slice_bank.sv:541 (slice, region compare stuck at 0)
+     - The bank's skid entry no longer holds the walk
+     - evict, stopped_bank_walk: a write of region 14's closing epoch is
+       taken and completed before DRAIN and waits in the skid entry of bank
+       3 of slice 0, stopped behind the held egress under merge-buffer,
+       entry-register and E1 entries of other regions. It must be written
+       back before CLOSED; the mutant's walk passes its set first. Caught
+       (evict).
+   * - rca_slice_bank.sv:541 (top, parity compare stuck at 1)
+     - The skid entry holds the walk for the open epoch too
+     - evict, stopped_bank_open_walk (region 16): bank 2 of slice 2 stopped
+       with the new open epoch in its skid entry (28 cycles from release to
+       CLOSED measured). Caught (evict).
+   * - rca_slice_wbq.sv:76 (slice)
+     - Entry 0's region of bank 1's queue no longer loads when the queue
+       moves, so a record takes the region of the one before it
+     - evict, evict_held_egress: 14 evicting notifications of regions 25
+       and 10 in turn go to bank 1 of every slice behind the held egress,
+       and each WRITEBACK must carry its own region. Caught (evict).
+   * - rca_ahb_slave.sv:133 (top)
+     - HREADYOUT stays low one hclk cycle after the acknowledge returns:
+       one more wait state on every OKAY access
+     - reset_ahb, idle_access_waits: 20 reads and 20 writes, each with the
+       crossing idle, stepping through the phases of the two clocks. A read
+       must take three wait states and a write four (one more allowed in 4
+       of 20 where a clk edge meets an hclk edge); all 40 were exact.
+       Caught (reset_ahb).
+   * - rca_slice_check.sv:79 (top)
+     - here_size[0] inverted in care[27], the compare with 43
+     - Equivalent: 43 is odd, so a size and the size with bit 0 inverted
+       lie on the same side of it, and care[27] never changes.
+       tests/formal/run_check_care.sh proves that the slice's check and the
+       mutated copy give the same outputs in every cycle (k-induction,
+       PASS); the same harness fails at care[26] and care[20], where bit 0
+       matters. Kept listed as proved, not caught.
+   * - rca_slice_bank.sv:260 (top)
+     - init_active dropped from the mask SRAM's enable: the mask words are
+       not cleared after rst_n
+     - Equivalent, by the argument below. Kept listed, not caught.
+   * - rca_slice_front.sv:68 (top)
+     - The port register loads only when the check does not hold it, so a
+       notification taken while the register is empty and E1 waits is lost
+     - close_load, bank_load_walk: the bursts leave the port register empty
+       while E1 waits for the loaded bank, and the next notification is
+       taken into it. The mutant drops it, so a WRITEBACK lacks its line.
+       Caught (close_load).
+
+rca_slice_bank.sv:260 changes no output. With init_active out of mask_ce,
+the mask SRAM is not enabled while the tags are cleared (read_go and
+upd_valid stay low during the clear), so its words keep what they held;
+outside the clear mask_ce is unchanged. A mask word's way reaches an output
+only while the way is valid: a hit merges into it, an eviction record is
+kept only for a full set (evict_valid follows evict = !any_hit & full, so
+first_old names a valid way), and a walk record takes only the ways of
+walk_match, which are valid. Every way is invalid after the clear, and a
+way becomes valid only through a fill at E5, which writes the way's whole
+mask (upd_mask) into the mask SRAM in the same cycle as its tag; a walk
+clears valid bits only and writes no mask. So every mask that an output
+can read was written after the clear, and the cleared contents are never
+read. The tool's proof does not finish at the top level, where the mutant
+stays a survivor; at the slice level the same line's '!upd_walk' mutant is
+set aside by rule.
+
+The mutant check of commit ab59939 caught every drawn mutant at the slice
+(30 of 30 and 20 of 20, besides those proved equivalent or set aside by the
+tool). At the top its only survivors are rca_slice_check.sv:79 and
+rca_slice_bank.sv:260, both shown equivalent above (29 of 30 and 19 of 20).
+The added steps lengthen the bench from about 156,000 to 179,000 cycles
+(close_load 14,465, evict 19,714, reset_ahb 9,824); its twelve runs took
+14.1 s together in the sign-off bench of commit ab59939.
