@@ -11,7 +11,7 @@ rca_slice,excepted_endpoints,0
 rca_slice,exceptions,4
 rca_slice,hold_slack_ns,0.012393
 rca_slice,period_ns,0.8333
-rca_slice,power_mw,67.1842
+rca_slice,power_mw,67.1848
 rca_slice,setup_slack_ns,0.022894
 rca_slice,synth_cells,27259
 rca_slice,timed_endpoints,29114
@@ -29,7 +29,7 @@ rca_top,exceptions,16
 rca_top,hold_slack_ns,0.010351
 rca_top,max_delays_ns,14.1663
 rca_top,period_ns,0.8333
-rca_top,power_mw,554.968
+rca_top,power_mw,554.973
 rca_top,setup_slack_ns,0.013828
 rca_top,synth_cells,26310
 rca_top,timed_endpoints,30578
