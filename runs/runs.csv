@@ -10,3 +10,4 @@ route-slice,2026-12-25,f70fb72,rca_slice,route,24.5,0.0,13.3,0,0,16749,34742,eve
 route-top,2026-12-25,f70fb72,rca_top,route,1.3,0.0,12.3,0,0,219616,47956,flow budgets of the revision; worst end scan_out[46] in func
 signoff-slice-2,2026-12-25,8397cbb,rca_slice,signoff,22.9,0.0,12.4,0,0,16749,34742,FAIL: gatesim from seed2 at the first edge; mutants 23 of 30 (closed later by 25519d4); IR 0.48%
 signoff-top-1,2026-12-25,224339f,rca_top,signoff,13.8,0.0,10.4,0,0,219616,47391,FAIL: gatesim on the synthesized netlist; stale pending rows and two structure items since listed; IR 1.36%; DRC 0
+eco-revision,2026-12-25,5dcd979,rca_top,eco,4.9,0.0,10.4,0,0,219603,47391,host-link pins to the south edge; 8 resized and 3 of them moved (11 of 1421 allowed); clock tree unchanged; timing logic layout and DRC (602 of 3008 windows) pass
