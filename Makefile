@@ -234,10 +234,14 @@ define handoff_level
 	@cp $(BUILD)/$(1)/7_final.def $(HANDOFF)/$(1)/$(1).def
 	@$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/7_final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
 	@cp $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(HANDOFF)/$(1)/
+	@python3 scripts/pin_table.py $(BUILD)/$(1)/7_final.def $(HANDOFF)/$(1)/$(1)_pins.txt --title "$(1) pins"
 endef
 
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_final.gds) $(SLICE_VIEWS)
+# The base in build/handoff, then the pin revision in build/handoff_eco
+.PHONY: handoff handoff-base
+handoff: handoff-base handoff-eco
+
+handoff-base: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_final.gds) $(SLICE_VIEWS)
 	@rm -rf $(HANDOFF)
 	$(call handoff_level,rca_slice)
 	$(call handoff_level,rca_top)
@@ -577,7 +581,8 @@ handoff-eco: $(ECO)/7_final.gds $(BUILD)/rca_slice/7_final.gds $(SLICE_VIEWS)
 	@cp $(ECO)/7_final.gds $(HANDOFF_ECO)/rca_top/rca_top.gds
 	@cp $(ECO)/7_final.v $(HANDOFF_ECO)/rca_top/rca_top.v
 	@cp $(ECO)/7_final.def $(HANDOFF_ECO)/rca_top/rca_top.def
-	@cp $(ECO)/reports/eco_pins.txt $(HANDOFF_ECO)/rca_top/rca_top_pins.txt
+	@cp $(ECO)/reports/eco_pins.txt $(HANDOFF_ECO)/rca_top/rca_top_pin_order.txt
+	@python3 scripts/pin_table.py $(ECO)/7_final.def $(HANDOFF_ECO)/rca_top/rca_top_pins.txt --title "rca_top pins of the pin revision"
 	@$(foreach corner,$(CORNERS),cp $(ECO)/7_final_$(corner).spef $(HANDOFF_ECO)/rca_top/rca_top_$(corner).spef;)
 	@cp $(SDC_rca_top) $(SHIFT_SDC_rca_top) $(HANDOFF_ECO)/rca_top/
 	$(call handoff_level,rca_slice)

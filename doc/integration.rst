@@ -19,33 +19,46 @@ Seward-RCA Interface.
 Hand-off views
 ==============
 
-The Makefile builds the views below for both revisions from a clean
-checkout. Each comes from the routed database of its revision.
+``make handoff`` builds the views of both revisions from the routed
+databases, the base in build/handoff and the pin revision in
+build/handoff_eco. Each folder holds a SHA256SUMS list of its files. The
+slice is the same in both revisions.
 
-.. list-table::
+.. list-table:: Hand-off views by level
    :header-rows: 1
    :widths: 22 78
 
    * - View
      - Content
    * - GDS
-     - Merged layout of rca_top with the slices and SRAMs in place
-   * - LEF
-     - Abstract with pins, the keep-out blockage, routing blockages on M1
-       to M7 and the supply pins on M9
-   * - Liberty
-     - Timing model of rca_top at the slow (SS) and fast (FF) corners,
-       both modes
+     - rca_top merged with the eight slices and the cells (rca_top.gds), and
+       the slice alone (rca_slice.gds). The SRAMs are empty cells of their
+       own name, to be replaced by the chip's SRAM layout.
    * - Netlist
-     - Routed, scan-stitched Verilog netlist of rca_top and rca_slice
+     - Routed, scan-stitched Verilog netlist of each level
+   * - DEF
+     - Final placed and routed database of each level
    * - SPEF
-     - Extracted parasitics of the top and of the slice at each corner
+     - Extracted parasitics of each level at the slow, typical and fast
+       corners
    * - SDC
-     - Constraints of the top by mode (func and shift) with the
-       specification's budgets
+     - Constraints of each level by mode (func and shift). The top's
+       functional constraints read RCA_BUDGET: base (the default) for the
+       base revision and eco for the pin revision.
+   * - LEF and Liberty
+     - The slice's abstract and its timing model at SS, TT and FF, each
+       written in a session with that corner alone (the partition timing
+       abstract)
+   * - Pin table
+     - Every signal pin of each level with its direction, edge, layer and
+       location in um, written from the final DEF (rca_top_pins.txt,
+       rca_slice_pins.txt). The revision also carries the order in which
+       its host-link pins were placed (rca_top_pin_order.txt).
 
-The slice's own timing abstract and pin placement are handed over with the
-top, so that its copies can be timed flat.
+The base's views come from the layouts judged in the whole sign-off runs of
+commits 36bb75f (slice) and 2aa9b4f (top), and the revision's from the ECO
+run of runs/eco-revision.rst on that base. The top's own timing is given by
+its netlist, SPEF and SDC, and no Liberty model of the top is delivered.
 
 Pins
 ====
