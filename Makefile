@@ -237,6 +237,14 @@ define handoff_level
 	@python3 scripts/pin_table.py $(BUILD)/$(1)/7_final.def $(HANDOFF)/$(1)/$(1)_pins.txt --title "$(1) pins"
 endef
 
+# A pin in the middle of the die must stop the pin table
+.PHONY: pin-table-case
+pin-table-case:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/pin_table.py tests/cases/pin_table_inside.def $(CHECKS)/pin_table_case.txt; then \
+	  echo "pin-table-case: the bad input passed"; exit 1; \
+	else echo "pin-table-case: the bad input failed, as it must"; fi
+
 # The base in build/handoff, then the pin revision in build/handoff_eco
 .PHONY: handoff handoff-base
 handoff: handoff-base handoff-eco
@@ -481,7 +489,7 @@ eco-checks: check-eco check-floorplan-eco top-eco-equiv
 
 # Each own check must fail on its kept bad input
 check-cases: check-floorplan-case four-state-case scan-shift-case flat-timing-case equiv-case \
-             check-eco-case check-floorplan-eco-case
+             check-eco-case check-floorplan-eco-case pin-table-case
 
 signoff:
 	@status=0; \
