@@ -11,3 +11,5 @@ route-top,2026-12-25,f70fb72,rca_top,route,1.3,0.0,12.3,0,0,219616,47956,flow bu
 signoff-slice-2,2026-12-25,8397cbb,rca_slice,signoff,22.9,0.0,12.4,0,0,16749,34742,FAIL: gatesim from seed2 at the first edge; mutants 23 of 30 (closed later by 25519d4); IR 0.48%
 signoff-top-1,2026-12-25,224339f,rca_top,signoff,13.8,0.0,10.4,0,0,219616,47391,FAIL: gatesim on the synthesized netlist; stale pending rows and two structure items since listed; IR 1.36%; DRC 0
 eco-revision,2026-12-25,5dcd979,rca_top,eco,4.9,0.0,10.4,0,0,219603,47391,host-link pins to the south edge; 8 resized and 3 of them moved (11 of 1421 allowed); clock tree unchanged; timing logic layout and DRC (602 of 3008 windows) pass
+signoff-slice-4,2026-12-25,36bb75f,rca_slice,signoff,22.9,0.0,12.4,0,0,16749,34742,SIGNOFF PASS (28 checks); gatesim 24 of 24 after the bench's start-up fix; layout of slice run 2
+signoff-top-2,2026-12-25,2aa9b4f,rca_top,signoff,13.8,0.0,10.4,0,0,219616,47391,every check passes; failed only on the stale levels row under which nothing failed; gatesim 24 of 24; layout of top run 1
