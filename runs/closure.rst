@@ -78,6 +78,18 @@ above judged. Its verdicts::
 
   SIGNOFF PASS rca_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS rca_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF FAIL rca_top_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+  ERROR record: runs/signoff.csv has no row for rca_top_eco: run once with --record, and commit it
+
+Every check of the pin revision passed but record, which had no figures of
+the revision to compare with yet. They were written afterwards by a run of
+the figure checks with --record (see the release record), and a second
+clean run was not made. The project's own checks all passed in the same
+run: four-state reset check (three starts), scan shift through 8 and 71
+chains, flat timing in four corner and mode runs, equivalence of both
+levels' and the revision's final netlists, the floorplan check of both
+levels and of the revision, and the revision's comparison with its base.
+The run took 124 minutes.
 
 The bench of that commit holds the new mutant tests, so bench, gate-level
 runs, coverage and mutants passed with them at both levels there.

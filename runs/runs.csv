@@ -13,3 +13,6 @@ signoff-top-1,2026-12-25,224339f,rca_top,signoff,13.8,0.0,10.4,0,0,219616,47391,
 eco-revision,2026-12-25,5dcd979,rca_top,eco,4.9,0.0,10.4,0,0,219603,47391,host-link pins to the south edge; 8 resized and 3 of them moved (11 of 1421 allowed); clock tree unchanged; timing logic layout and DRC (602 of 3008 windows) pass
 signoff-slice-4,2026-12-25,36bb75f,rca_slice,signoff,22.9,0.0,12.4,0,0,16749,34742,SIGNOFF PASS (28 checks); gatesim 24 of 24 after the bench's start-up fix; layout of slice run 2
 signoff-top-2,2026-12-25,2aa9b4f,rca_top,signoff,13.8,0.0,10.4,0,0,219616,47391,every check passes; failed only on the stale levels row under which nothing failed; gatesim 24 of 24; layout of top run 1
+clean-signoff,2026-12-25,450e619,all,signoff,,,,0,0,,,make signoff from a fresh clone: SIGNOFF PASS rca_slice and rca_top; rca_top_eco 30 checks pass and record errors (no rows yet); every own check passes; DEFs equal to the judged ones; 124 min
+release-slice,2026-12-25,41da8a6,rca_slice,release,22.9,0.0,12.4,0,0,16749,34742,SIGNOFF PASS at the release bars (29 checks)
+release-top,2026-12-25,4f7a039,rca_top,release,13.8,0.0,10.4,0,0,219616,47391,SIGNOFF PASS at the release bars (30 checks)

@@ -13,6 +13,7 @@ once and placed eight times, and the top level `rca_top` with the region
 table, close engine, writeback merge, host-link ports and AHB-Lite registers.
 
 ![Routed top level: eight slices under the north edge, the spine and the keep-out on the south edge](doc/images/rca_top.png)
+![Routed slice: the four tag SRAMs on the west side, the four mask SRAMs on the east side and the logic between them](doc/images/rca_slice.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the plan review's findings in
@@ -22,61 +23,86 @@ integration in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The targets of the requirements are listed below with the figure measured for
-each, the run that made it (the run table is `runs/runs.csv`, the sign-off
-command's figures are in `runs/signoff.csv`) and whether it is met. "Slice
-run 2" is the whole sign-off run of the slice at commit 8397cbb and "top run
-1" that of the top at commit 224339f, both on layouts of the RTL as frozen
-(the slice's RTL did not change between them); "flat" is `make flat-timing`
-on the same layouts. Every SRAM figure
-rests on the typical-only SRAM Liberty view and is an estimate.
+each and the run that made it. The run table is `runs/runs.csv` and the sign-off
+command's figures are in `runs/signoff.csv`. "Slice run 4" is the whole
+sign-off run of the slice at commit 36bb75f (SIGNOFF PASS), "top run 2" that
+of the top at commit 2aa9b4f, "clean run" is `make signoff` in a fresh clone of
+commit 450e619 with an empty build folder, "ECO run" is `make top-eco` with the
+revision's sign-off (runs/eco-revision.rst), and "flat" is `make flat-timing`
+on the layouts of slice run 4 and top run 2. The layouts did not change
+between these runs. Every SRAM figure rests on the typical-only SRAM Liberty
+view and is an estimate.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
-| Clock at SS (0.63 V, 100 C) | 833.3 ps | slice setup +22.9 ps, hold +12.4 ps; top setup +13.8 ps, hold +10.4 ps; flat setup +5.7 ps, hold +10.5 ps | slice run 2, top run 1, flat | yes |
-| Setup and hold uncertainty | 25 ps, 8 ps | in every SDC; sign-off `sdc` passes | slice run 2, top run 1 | yes |
-| SLVT share of cells | at most 35% | slice 10.4%, top 8.0% | floorplan check after placement | yes |
-| Fabric notification and completion input delay | 375 ps (flow 442 ps) | constrained at 375 ps, sign-off `sdc` and `slack` pass | top run 1 | yes |
-| Delegation input delay | 333 ps | constrained, `slack` passes | top run 1 | yes |
-| Egress output delay | 350 ps (flow 433 ps) | constrained, `slack` passes | top run 1 | yes |
-| AHB-Lite input and output delay | 1.67 ns | constrained, `slack` passes | top run 1 | yes |
-| Fabric ready outputs | 375 ps | +90.2 ps at 375 ps, +23.2 ps at 442 ps | flat | yes |
+| Clock at SS (0.63 V, 100 C) | 833.3 ps | slice setup +22.9 ps, hold +12.4 ps; top setup +13.8 ps, hold +10.4 ps; flat setup +5.7 ps, hold +10.5 ps | slice run 4, top run 2, flat | yes |
+| Setup and hold uncertainty | 25 ps, 8 ps | in every SDC; sign-off `sdc` passes | slice run 4, top run 2 | yes |
+| SLVT share of cells | at most 35% | slice 10.2%, top 5.8% after placement; revision 15.9% of its final cells | floorplan check in the clean run | yes |
+| Fabric notification and completion input delay | 375 ps (revision 442 ps) | constrained at 375 ps, `sdc` and `slack` pass; revision +4.95 ps at 442 ps | top run 2, ECO run | yes |
+| Delegation input delay | 333 ps | constrained, `slack` passes | top run 2 | yes |
+| Egress output delay | 350 ps (revision 433 ps) | constrained, `slack` passes; revision egress +17.0 ps at 433 ps | top run 2, ECO run | yes |
+| AHB-Lite input and output delay | 1.67 ns | constrained, `slack` passes | top run 2 | yes |
+| Fabric ready outputs | 375 ps in both revisions | +90.2 ps at 375 ps, +23.2 ps at 442 ps | flat | yes |
 | Clock insertion delay, flat | at most 650 ps | 540 ps at SS, 334 ps at FF | flat | yes |
 | Clock skew, flat | at most 120 ps | 84 ps at SS, 73 ps at FF | flat | yes |
-| Static IR drop | 3% (1% slice, 2% top), SRAM 4 mW | slice 0.48%, top 1.36% | slice run 2, top run 1 | yes |
+| Static IR drop | 3% (1% slice, 2% top), SRAM 4 mW | slice 0.48%, top 1.36% | slice run 4, top run 2 | yes |
+| Die area at RTL freeze | slice 27,000 um2, top 300,000 um2 | 26,555 and 295,783 um2 | slice run 4, top run 2 | yes |
 | Streaming notifications | 7.99 a cycle | 8.00 | bench +test=stream | yes |
 | Random notifications | 7.84 a cycle | 8.00 | bench +test=workload | yes |
-| Slice utilization | 62% | 63.0% placed, 65.5% final with taps and repair | route-slice, slice run 2 | yes |
+| Slice utilization | 62% | 63.0% placed, 65.5% final with taps and repair | floorplan check, slice run 4 | yes |
 | Channels between slices | at most 12 um | 10 um | floorplan check | yes |
-| Cells | about 35,000 a slice, 25,000 top | 27,259 and 26,318 synthesized; 34,742 and 47,956 placed; about 326,000 placed in the agent | slice run 2, route-top | estimate corrected |
-| Coverage | 90% lines and branches | slice 99.6% lines, 98.7% branches; top passes | slice run 2, top run 1 | yes |
-| Mutants | 26 of 30, 14 of 20 | slice 28 and 17, top 28 and 17 | mutant runs after commit 25519d4 | yes |
-| Gate-level runs | every run from every start | final netlists pass from every start at the top; one random start fails at the first edge | slice run 2, top run 1 | open |
+| Cells | about 35,000 a slice, 25,000 top | 27,259 and 26,310 synthesized; 34,742 and 47,391 placed; about 325,000 placed in the agent | slice run 4, top run 2 | estimate corrected |
+| Coverage | 90% lines and branches | slice 99.6% lines, 98.7% branches; top passes | slice run 4, top run 2 | yes |
+| Mutants | 26 of 30, 14 of 20 | slice 30 and 20, top 29 and 19 (the two survivors shown equivalent) | mutant check of commit ab59939 | yes |
+| Gate-level runs | every run from every start | 24 of 24 at each level | slice run 4, top run 2 | yes |
+| ECO clock tree | no clock cell or flop changed | 0 of 498 clock cells, 0 of 6,877 registers | ECO run | yes |
+| ECO disturbed instances | at most 3% a level | top 11 of 1,421 allowed (212 with fill), slice 0 | ECO run | yes |
 
 ## Status
 
-The design is **not signed off**. Both levels have been laid out to GDS at
-full size and through a whole sign-off run; every check passes but the
-items listed in `signoff/pending`:
+Both levels are signed off. The slice and the top give SIGNOFF PASS in
+`make signoff` from a clean checkout (clean run, runs/closure.rst) and at the
+release bars, and `signoff/pending` is empty. In the clean run the pin
+revision passed every check but `record`, because runs/signoff.csv had no
+figures of the revision yet; they were recorded afterwards, and a second
+clean run was not made. The project's own checks (four-state reset check,
+scan shift through all 71 chains, flat timing at SS and FF in both modes,
+equivalence of both levels' and the revision's final netlists with the RTL,
+the floorplan and scan target check of both levels and of the revision, and
+the revision's comparison with its base) all pass in the clean run. The two
+protocol models and the formal tag-window proof pass.
 
-- Gate-level runs from one random start state (seed 2 at the slice, seeds 1
-  and 2 on the top's synthesized netlist) fail at the first clock edge on an
-  RTL assertion of the other level, before reset has acted. The final
-  netlists of the top pass from every start. The cause is not found yet.
-- The top's `levels` check stays open until the slice's own run passes.
+Not run on the pin revision: flat timing across both levels and the scan
+shift simulation. Its netlist differs from the base's only by eight resized
+cells, and its equivalence with the RTL is proved.
 
-Both mutant bars are met, but eight survivors have no test yet (walker slot
-rule and walk membership, the mask SRAM's initialization enable, a bit of the
-range check, among others); `runs/mutants.rst` lists them.
-
-The project's own checks (four-state reset check, scan shift through all 71
-chains, flat timing at SS and FF in both modes, equivalence of both final
-netlists with the RTL) pass on the same layouts. The two protocol models and
-the formal tag-window proof pass. The pin revision (ECO), the hand-off
-release and the release bars of the sign-off command are not done.
+The remaining margins and the worst paths of each level are in
+runs/closure.rst. The worst setup paths of the top and of flat timing are the
+32-bit event counters of the register block (+13.8 ps and +5.7 ps).
 
 RTL freeze is declared at commit 079ca41. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, given in its commit
 message.
+
+## Release 1.0
+
+Release 1.0 is the design of commit a208722, with the records that follow
+it. The sign-off command's release bars were run on each configuration
+(runs/release-1.0.rst):
+
+| Configuration | Revision | Verdict | Setup at SS, hold at FF | Run |
+|---|---|---|---|---|
+| `rca_slice` | both | SIGNOFF PASS | +22.9 ps, +12.4 ps | release run at 41da8a6 |
+| `rca_top` | base | SIGNOFF PASS | +13.8 ps, +10.4 ps | release run at 4f7a039 |
+| `rca_top_eco` | pin revision | release run not finished; whole-run checks pass in the clean run but record | +4.95 ps, +10.35 ps at 442 and 433 ps budgets | clean run, release run at a208722 |
+
+The revision moves the 314 host-link pins (hl_dlg_*, hl_wb_*) to the south
+edge east of the keep-out, and raises the fabric input budget to 442 ps and
+the egress output budget to 433 ps. Its clock tree is the base's (0 of 498
+clock cells and 0 of 6,877 registers changed), and it disturbs 11 cells
+against the 1,421 (3%) allowed. The slice goes into it unchanged. `make
+handoff` writes both revisions' views (GDS, netlists, DEF, SPEF, SDC, the
+slice's LEF and Liberty at three corners, and pin tables).
 
 ## Building and checking
 
@@ -84,14 +110,15 @@ The repository builds from its own checkout with the installed tools.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check. It ends with a line `N passed, N failed`. |
+| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check, then the pin revision with its checks. It ends with a line `N passed, N failed`. |
 | `make route` | Both levels from RTL to detailed routing (`make slice-place`, `top-gds` and the other stage targets build part of it). |
-| `make signoff` | Both levels to GDS, the sign-off command on `rca_slice` and then `rca_top`, and the project's own checks. |
+| `make signoff` | Both levels to GDS and the pin revision, the sign-off command on `rca_slice`, `rca_top` and `rca_top_eco`, and the project's own checks with the revision's. |
 | `make own-checks` | The four-state reset check, the scan shift simulation of all 71 chains, the flat timing of both levels at SS and FF in both modes, and the equivalence proof. |
 | `make check-cases` | Each own check on its kept bad input, where it must fail. |
 | `make model` | The two protocol models (Murphi, checked with Rumur; outside CI). |
 | `bash tests/formal/run.sh` | The tag-window and CLOSED-ordering proof at a 4-bit tag. |
-| `make handoff` | The hand-off views of both levels in build/handoff/: GDS, LEF, Liberty per corner, netlist, SPEF and SDC. |
+| `make handoff` | The hand-off views of both levels and both revisions in build/handoff/ and build/handoff_eco/: GDS, netlist, DEF, SPEF per corner, SDC by mode, the slice's LEF and Liberty at SS, TT and FF, and a pin table of each level. |
+| `make top-eco` | The pin revision from the base's routed top, in build/rca_top_eco/ (`make check-eco` compares it with the base). |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
 is run again only when the content of its inputs changes.
@@ -117,6 +144,7 @@ used as installed.
 | `model/` | The transaction-level reference model and the two Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts, one a stage, and their settings by level |
+| `eco/` | The pin revision's script, run on the base's routed top |
 | `tools/` | Everything that names the team's tools: make include, synthesis script, hooks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `scripts/` | Landing checks, floorplan check, flat timing |
