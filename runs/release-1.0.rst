@@ -27,7 +27,7 @@ compares its figures with runs/signoff.csv. signoff/pending is empty.
      - 602 of 3,008
    * - rca_top_eco
      - a208722
-     - not finished when this record was written
+     - SIGNOFF PASS, 31 checks
      - +4.95 ps, +10.35 ps
      - 602 of 3,008
 
@@ -38,6 +38,7 @@ layouts. The verdict lines::
 
   SIGNOFF PASS rca_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS rca_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS rca_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 What the runs leave out
 =======================

@@ -16,3 +16,4 @@ signoff-top-2,2026-12-25,2aa9b4f,rca_top,signoff,13.8,0.0,10.4,0,0,219616,47391,
 clean-signoff,2026-12-25,450e619,all,signoff,,,,0,0,,,make signoff from a fresh clone: SIGNOFF PASS rca_slice and rca_top; rca_top_eco 30 checks pass and record errors (no rows yet); every own check passes; DEFs equal to the judged ones; 124 min
 release-slice,2026-12-25,41da8a6,rca_slice,release,22.9,0.0,12.4,0,0,16749,34742,SIGNOFF PASS at the release bars (29 checks)
 release-top,2026-12-25,4f7a039,rca_top,release,13.8,0.0,10.4,0,0,219616,47391,SIGNOFF PASS at the release bars (30 checks)
+release-top-eco,2026-12-25,a208722,rca_top,release,4.95,0.0,10.35,0,0,219603,47391,pin revision: SIGNOFF PASS at the release bars (31 checks); frozen and goals pass (11 disturbed cells)

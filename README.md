@@ -60,12 +60,13 @@ view and is an estimate.
 
 ## Status
 
-Both levels are signed off. The slice and the top give SIGNOFF PASS in
+Both levels and the pin revision are signed off. The slice and the top give SIGNOFF PASS in
 `make signoff` from a clean checkout (clean run, runs/closure.rst) and at the
 release bars, and `signoff/pending` is empty. In the clean run the pin
 revision passed every check but `record`, because runs/signoff.csv had no
-figures of the revision yet; they were recorded afterwards, and a second
-clean run was not made. The project's own checks (four-state reset check,
+figures of the revision yet. They were recorded afterwards, and the
+revision's release run then gave SIGNOFF PASS with 31 checks. A second clean
+run was not made. The project's own checks (four-state reset check,
 scan shift through all 71 chains, flat timing at SS and FF in both modes,
 equivalence of both levels' and the revision's final netlists with the RTL,
 the floorplan and scan target check of both levels and of the revision, and
@@ -94,7 +95,7 @@ it. The sign-off command's release bars were run on each configuration
 |---|---|---|---|---|
 | `rca_slice` | both | SIGNOFF PASS | +22.9 ps, +12.4 ps | release run at 41da8a6 |
 | `rca_top` | base | SIGNOFF PASS | +13.8 ps, +10.4 ps | release run at 4f7a039 |
-| `rca_top_eco` | pin revision | release run not finished; whole-run checks pass in the clean run but record | +4.95 ps, +10.35 ps at 442 and 433 ps budgets | clean run, release run at a208722 |
+| `rca_top_eco` | pin revision | SIGNOFF PASS | +4.95 ps, +10.35 ps at 442 and 433 ps budgets | release run at a208722 |
 
 The revision moves the 314 host-link pins (hl_dlg_*, hl_wb_*) to the south
 edge east of the keep-out, and raises the fabric input budget to 442 ps and
