@@ -31,6 +31,11 @@ compares its figures with runs/signoff.csv. signoff/pending is empty.
      - +4.95 ps, +10.35 ps
      - 602 of 3,008
 
+The pin revision's figures were first written to runs/signoff.csv by two
+runs of its figure checks with --record (bench, size, placement, routing,
+power, slack, sdc, exceptions and frozen, then constrained, goals and
+frozen), because a release run compares and can't record (commit a208722).
+
 The commits between 41da8a6 and a208722 change only the Makefile's hand-off
 targets, the integration notes, a pin table writer and its case, and the
 run records, so each run judged the same RTL, bench, constraints and
