@@ -651,3 +651,34 @@ check-floorplan-eco-case: $(ECO)/7_final.odb
 	if [ $$code -ne 0 ] && grep -q '^FAIL  host_link_south' $(CHECKS)/check_floorplan_eco_case/result.txt; then \
 	  echo "check-floorplan-eco-case: the pin west of the keep-out failed the check, as it must"; \
 	else echo "check-floorplan-eco-case: the bad input passed the pin side check"; exit 1; fi
+
+# ============================================================================
+# Released layouts
+# ============================================================================
+
+# Release 1.0.1 hands off release 1.0's layouts unchanged. The list holds the
+# final DEFs' checksums, and a fresh build must give the same files.
+RELEASED_LAYOUTS := runs/release-1.0-layouts.sha256
+LAYOUT_FILES     := rca_slice/7_final.def rca_top/7_final.def rca_top_eco/7_final.def
+LAYOUT_DATABASES := $(foreach file,$(LAYOUT_FILES),$(BUILD)/$(dir $(file))7_final.odb)
+
+# Each listed file against its checksum: $(call check_layouts,LIST)
+check_layouts = grep -v '^\#' $(1) | (cd $(BUILD) && sha256sum --check --strict)
+
+.PHONY: check-layouts check-layouts-case released-layouts
+
+check-layouts: $(LAYOUT_DATABASES)
+	@$(call check_layouts,$(RELEASED_LAYOUTS)) && echo "check-layouts: PASS, the final DEFs are release 1.0's"
+
+# A list with one checksum changed must fail
+check-layouts-case: $(LAYOUT_DATABASES)
+	@mkdir -p $(CHECKS)
+	@awk '$$2 == "rca_top/7_final.def" { $$0 = substr($$1, 2) substr($$1, 1, 1) "  " $$2 } { print }' $(RELEASED_LAYOUTS) > $(CHECKS)/released_layouts_case.sha256
+	@if $(call check_layouts,$(CHECKS)/released_layouts_case.sha256) > $(CHECKS)/released_layouts_case.log 2>&1; then \
+	  echo "check-layouts-case: the bad input passed"; exit 1; \
+	else echo "check-layouts-case: the changed checksum failed, as it must"; fi
+
+# Writes the list again from the layouts in the build folder
+released-layouts: $(LAYOUT_DATABASES)
+	@{ echo "# Final DEFs of release 1.0, written by make released-layouts"; \
+	   cd $(BUILD) && sha256sum $(LAYOUT_FILES); } > $(RELEASED_LAYOUTS)
