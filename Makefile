@@ -258,6 +258,131 @@ handoff-base: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_final.gds) $(SLICE_V
 	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
 # ----------------------------------------------------------------------------
+# Top abstract
+# ----------------------------------------------------------------------------
+
+# The chip places the top as a block. Its abstract is written from each
+# revision's final database and left open over the keep-out on every layer.
+TOP_LEF          := $(BUILD)/rca_top/views/rca_top.lef
+TOP_ECO_LEF      := $(BUILD)/rca_top_eco/views/rca_top.lef
+TOP_LEF_SCRIPTS  := flow/top_abstract.tcl flow/lef_opening.py flow/common.tcl flow/config/common.tcl \
+                    flow/config/rca_top.tcl
+
+# One revision's abstract: $(call top_abstract,FOLDER)
+top_abstract = @mkdir -p $(1)/logs; echo "$(notdir $(1)) abstract"; \
+               FLOW_LEVEL=rca_top FLOW_BUILD=$(1) FLOW_SDC=$(SDC_rca_top) \
+               FLOW_SLICE_LEF=$(word 1,$(SLICE_VIEWS)) \
+               $(PNR) flow/top_abstract.tcl > $(1)/logs/top_abstract.log 2>&1 \
+                 || { tail -20 $(1)/logs/top_abstract.log; exit 1; }
+
+$(TOP_LEF): $(BUILD)/rca_top/7_final.odb $(BUILD)/rca_top/7_final.def $(TOP_LEF_SCRIPTS)
+	$(call top_abstract,$(BUILD)/rca_top)
+
+$(TOP_ECO_LEF): $(BUILD)/rca_top_eco/7_final.odb $(BUILD)/rca_top_eco/7_final.def $(TOP_LEF_SCRIPTS)
+	$(call top_abstract,$(BUILD)/rca_top_eco)
+
+.PHONY: top-lef top-eco-lef check-lef check-lef-case
+top-lef:     $(TOP_LEF)
+top-eco-lef: $(TOP_ECO_LEF)
+
+# Each abstract against its own final DEF
+check-lef: $(TOP_LEF) $(TOP_ECO_LEF)
+	@status=0; \
+	python3 scripts/check_lef.py $(TOP_LEF) $(BUILD)/rca_top/7_final.def || status=1; \
+	python3 scripts/check_lef.py $(TOP_ECO_LEF) $(BUILD)/rca_top_eco/7_final.def || status=1; \
+	exit $$status
+
+# One damaged copy of the base's abstract, which must fail that check
+# alone: $(call check_lef_case,CASE,CHECK,DAMAGE)
+define check_lef_case
+	@bash tests/cases/check_lef_$(1).sh $(TOP_LEF) $(CHECKS)/check_lef_case/$(1).lef
+	@python3 scripts/check_lef.py $(CHECKS)/check_lef_case/$(1).lef $(BUILD)/rca_top/7_final.def \
+	  > $(CHECKS)/check_lef_case/$(1).txt; \
+	code=$$?; grep '^FAIL' $(CHECKS)/check_lef_case/$(1).txt; \
+	if [ $$code -ne 0 ] && grep -q '^FAIL  $(2) ' $(CHECKS)/check_lef_case/$(1).txt \
+	   && ! grep '^FAIL' $(CHECKS)/check_lef_case/$(1).txt | grep -qv '^FAIL  $(2) '; then \
+	  echo "check-lef-case: $(3) failed the $(2) check, as it must"; \
+	else echo "check-lef-case: $(3) did not fail the $(2) check alone"; exit 1; fi
+endef
+
+# A moved signal pin, and obstructions over the whole block
+check-lef-case: $(TOP_LEF)
+	@mkdir -p $(CHECKS)/check_lef_case
+	$(call check_lef_case,moved_pin,pin_shape,a moved signal pin)
+	$(call check_lef_case,closed_keepout,keepout,obstructions over the whole block)
+
+# ----------------------------------------------------------------------------
+# Top timing model
+# ----------------------------------------------------------------------------
+
+# The chip times the top by its own Liberty. Each corner is written in a
+# session of its own, from the flat design of both levels with their
+# extracted parasitics, and each revision at its own budgets.
+TOP_MODELS       := $(foreach corner,$(CORNERS),$(BUILD)/rca_top/views/rca_top_$(corner).lib)
+TOP_ECO_MODELS   := $(foreach corner,$(CORNERS),$(BUILD)/rca_top_eco/views/rca_top_$(corner).lib)
+TOP_MODEL_INPUTS := $(BUILD)/rca_slice/7_final.odb $(BUILD)/rca_slice/7_final.v $(SDC_rca_top) \
+                    flow/top_model.tcl flow/config/common.tcl
+TOP_MODEL_ARCS   := scripts/top_model_arcs.txt
+
+# One corner of one revision, with its log and wall time: $(call top_model,FOLDER,BUDGET)
+top_model = @mkdir -p $(1)/logs; echo "$(notdir $(1)) model $*"; \
+            start=$$(date +%s.%N); \
+            FLOW_LEVEL=rca_top FLOW_BUILD=$(1) FLOW_SDC=$(SDC_rca_top) MODEL_CORNER=$* MODEL_BUDGET=$(2) \
+            MODEL_SLICE=$(BUILD)/rca_slice/7_final \
+            $(PNR) flow/top_model.tcl > $(1)/logs/top_model_$*.log 2>&1 \
+              || { tail -20 $(1)/logs/top_model_$*.log; exit 1; }; \
+            echo "$$(date +%s.%N) $$start" | awk '{printf "%.0f s\n", $$1 - $$2}' > $(1)/logs/top_model_$*.time
+
+$(BUILD)/rca_top/views/rca_top_%.lib: $(BUILD)/rca_top/7_final.odb $(BUILD)/rca_top/7_final.v \
+                                      $(BUILD)/rca_top/7_final_%.spef $(BUILD)/rca_slice/7_final_%.spef \
+                                      $(TOP_MODEL_INPUTS)
+	$(call top_model,$(BUILD)/rca_top,base)
+
+$(BUILD)/rca_top_eco/views/rca_top_%.lib: $(BUILD)/rca_top_eco/7_final.odb $(BUILD)/rca_top_eco/7_final.v \
+                                          $(BUILD)/rca_top_eco/7_final_%.spef $(BUILD)/rca_slice/7_final_%.spef \
+                                          $(TOP_MODEL_INPUTS)
+	$(call top_model,$(BUILD)/rca_top_eco,eco)
+
+.PHONY: top-models top-eco-models check-model check-model-eco check-model-case
+top-models:     $(TOP_MODELS)
+top-eco-models: $(TOP_ECO_MODELS)
+
+# One model against flat timing of its revision at that corner:
+# $(call check_model,FOLDER,MODEL,CORNER,WORK)
+check_model = CHECK_PNR="$(PNR)" python3 scripts/check_model.py --arcs $(TOP_MODEL_ARCS) --model $(2) \
+              --corner $(3) --top $(1)/7_final --slice $(BUILD)/rca_slice/7_final --work $(4)
+
+# Every corner of one revision: $(call check_models,FOLDER,NAME)
+define check_models
+	@status=0; \
+	for corner in $(CORNERS); do \
+	  $(call check_model,$(1),$(1)/views/rca_top_$$corner.lib,$$corner,$(CHECKS)/check_model/$(2)_$$corner) \
+	    || status=1; \
+	done; \
+	exit $$status
+endef
+
+check-model: $(TOP_MODELS)
+	$(call check_models,$(BUILD)/rca_top,rca_top)
+
+check-model-eco: $(TOP_ECO_MODELS)
+	$(call check_models,$(BUILD)/rca_top_eco,rca_top_eco)
+
+# The base's slow model with its longest arc 10 ps faster must fail on that
+# arc alone
+check-model-case: $(BUILD)/rca_top/views/rca_top_slow.lib
+	@mkdir -p $(CHECKS)/check_model_case
+	@pin=$$(python3 tests/cases/check_model_longest_arc.py $< $(CHECKS)/check_model_case/rca_top_slow.lib) \
+	  || exit 1; \
+	$(call check_model,$(BUILD)/rca_top,$(CHECKS)/check_model_case/rca_top_slow.lib,slow,$(CHECKS)/check_model_case) \
+	  > $(CHECKS)/check_model_case/check.txt; \
+	code=$$?; grep '^FAIL' $(CHECKS)/check_model_case/check.txt; \
+	if [ $$code -ne 0 ] && grep -qF "FAIL  $$pin output_max to clk:" $(CHECKS)/check_model_case/check.txt \
+	   && ! grep '^FAIL' $(CHECKS)/check_model_case/check.txt | grep -qvF "FAIL  $$pin "; then \
+	  echo "check-model-case: the moved arc of $$pin failed the check, as it must"; \
+	else echo "check-model-case: the bad input did not fail the check on the moved arc alone"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 
