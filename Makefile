@@ -552,6 +552,28 @@ flat-timing-case:
 	  echo "flat-timing-case: hclk skew fails on the bad input, as it must"; \
 	else echo "flat-timing-case: the bad input passed hclk skew"; exit 1; fi
 
+# ----------------------------------------------------------------------------
+# Flat timing and scan shift of the pin revision
+# ----------------------------------------------------------------------------
+
+.PHONY: flat-timing-eco scan-shift-eco
+
+# The revision's top with the base's slices, at the revision's budgets
+flat-timing-eco:
+	@FLAT_TOP=rca_top_eco FLAT_BUDGET=eco $(call flat_timing,run,$(CHECKS)/flat_timing_eco)
+
+# The revision has no stitching report of its own. Its ECO moved ports and
+# resized cells in place and left every flop and scan link of the base's
+# top as it was, so the base's report gives its chain lengths.
+scan-shift-eco:
+	@SCAN_MODELS=$(CELL_MODELS) PLATFORM_DIR=$(PLATFORM_DIR) SCAN_PNR="$(PNR)" \
+	  SCAN_SLICE_LAYOUT=$(BUILD)/rca_slice/7_final.def SCAN_TOP_LAYOUT=$(BUILD)/rca_top_eco/7_final.def \
+	  SCAN_SLICE_REPORT=$(BUILD)/rca_slice/reports/scan_chains.txt \
+	  SCAN_TOP_REPORT=$(BUILD)/rca_top/reports/scan_chains.txt SCAN_SLICE_LEF=$(SLICE_LEF) \
+	  SCAN_SIM_SLICE="$(call SIM_GATE,$(CHECKS)/scan_shift_eco/slice.f,rca_scan_shift_slice_tb)" \
+	  SCAN_SIM_TOP="$(call SIM_GATE,$(CHECKS)/scan_shift_eco/top.f,rca_scan_shift_top_tb)" \
+	  bash scripts/scan_shift.sh $(CHECKS)/scan_shift_eco
+
 # ============================================================================
 # Equivalence of the final netlists
 # ============================================================================

@@ -18,6 +18,15 @@ fail() {
   exit 1
 }
 
+# Top build and its port budget set: rca_top at base, or rca_top_eco at eco
+top=${FLAT_TOP:-rca_top}
+budget=${FLAT_BUDGET:-base}
+case $budget in
+  base|eco) ;;
+  *) fail "budget set $budget, expected base or eco" ;;
+esac
+declare -A folder=([rca_slice]=rca_slice [rca_top]=$top)
+
 libraries() {
   local corner=$1 vt group
   for vt in LVT SLVT; do
@@ -36,20 +45,20 @@ libraries() {
 declare -A netlist spef_slow spef_fast
 description=""
 for level in rca_slice rca_top; do
-  final=$FLAT_BUILD/$level/7_final
+  final=$FLAT_BUILD/${folder[$level]}/7_final
   if [ -f "$final.v" ] && [ -f "${final}_slow.spef" ] && [ -f "${final}_fast.spef" ]; then
     netlist[$level]=$final.v
     spef_slow[$level]=${final}_slow.spef
     spef_fast[$level]=${final}_fast.spef
-    description="$description, $level 7_final extracted"
+    description="$description, ${folder[$level]} 7_final extracted"
     continue
   fi
-  [ "$kind" = dry ] || fail "no final netlist and slow and fast parasitics of $level (${final}.v, ${final}_slow.spef, ${final}_fast.spef)"
+  [ "$kind" = dry ] || fail "no final netlist and slow and fast parasitics of ${folder[$level]} (${final}.v, ${final}_slow.spef, ${final}_fast.spef)"
 
   # The newest layout, so that a later stage left from an earlier run is
   # not taken
-  layout=$(ls -t "$FLAT_BUILD/$level"/{6_route,5_cts,4_place}.def 2>/dev/null | head -1)
-  [ -n "$layout" ] || fail "no layout of $level"
+  layout=$(ls -t "$FLAT_BUILD/${folder[$level]}"/{6_route,5_cts,4_place}.def 2>/dev/null | head -1)
+  [ -n "$layout" ] || fail "no layout of ${folder[$level]}"
   FLAT_LEVEL=$level FLAT_LAYOUT=$layout FLAT_OUT=$out FLAT_SLICE_LEF=$FLAT_SLICE_LEF \
   FLAT_LIBS="$(libraries SS) $FLAT_SLICE_LIB" \
     timeout 600 $FLAT_PNR scripts/placed_parasitics.tcl > "$out/${level}_parasitics.log" 2>&1 \
@@ -57,9 +66,10 @@ for level in rca_slice rca_top; do
   netlist[$level]=$out/$level.v
   spef_slow[$level]=$out/$level.spef
   spef_fast[$level]=$out/$level.spef
-  description="$description, $level $(basename "$layout" .def) estimated"
+  description="$description, ${folder[$level]} $(basename "$layout" .def) estimated"
 done
 description=${description#, }
+[ "$budget" = base ] || description="$description, $budget budgets"
 
 # ----------------------------------------------------------------------------
 # Timing runs
@@ -72,7 +82,7 @@ for run in $runs; do
   if [ $corner = slow ]; then libs=$(libraries SS); else libs=$(libraries FF); fi
   declare -n spef=spef_$corner
   FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_RESULT=$out/${corner}_$mode.result \
-  FLAT_DRY=$([ "$kind" = dry ] && echo 1 || echo 0) FLAT_LIBS="$libs" FLAT_DAMAGE=$damage \
+  FLAT_DRY=$([ "$kind" = dry ] && echo 1 || echo 0) FLAT_LIBS="$libs" FLAT_DAMAGE=$damage FLAT_BUDGET=$budget \
   FLAT_SLICE_NETLIST=${netlist[rca_slice]} FLAT_TOP_NETLIST=${netlist[rca_top]} \
   FLAT_SLICE_SPEF=${spef[rca_slice]} FLAT_TOP_SPEF=${spef[rca_top]} \
   FLAT_SDC=constraints/rca_top_$mode.sdc \

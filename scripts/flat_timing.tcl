@@ -38,8 +38,9 @@ if {[info exists ::env(FLAT_DAMAGE)] && $::env(FLAT_DAMAGE) ne ""} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The top's constraints at the base budgets, with propagated clocks
-set ::RCA_BUDGET base
+# The top's constraints with propagated clocks
+set budget $::env(FLAT_BUDGET)
+set ::RCA_BUDGET $budget
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
@@ -47,6 +48,42 @@ read_sdc $::env(FLAT_SDC)
 # as at the slice. The top's constraints have no SRAM of their own.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Functional port budgets in ps
+switch -- $budget {
+  base {
+    set fabric_in    375
+    set fabric_ready 375
+    set egress_out   350
+  }
+  eco {
+    set fabric_in    442
+    set fabric_ready 375
+    set egress_out   433
+  }
+  default {
+    error "budget set $budget, expected base or eco"
+  }
+}
+set fabric_inputs  [get_ports {fab_ntf_valid* fab_ntf_addr* fab_ntf_region* fab_ntf_epoch*
+                               fab_cpl_valid* fab_cpl_region* fab_cpl_epoch*}]
+set ready_ports    [get_ports {fab_ntf_ready* fab_cpl_ready*}]
+set egress_outputs [get_ports {hl_wb_valid* hl_wb_kind* hl_wb_block* hl_wb_mask*
+                               hl_wb_region* hl_wb_epoch* hl_wb_tag*}]
+
+# The SDC's eco set is the layout flow's and times the ready outputs at
+# 442 ps, but the revision keeps them at 375 ps. The max delay is stated
+# again against the reference register the SDC chose, so that the SDC's
+# output delay is changed in place and not joined by a second one. The
+# worst ready slack must then rise by exactly the difference.
+set ready_restated ""
+if {$budget eq "eco" && $mode eq "func"} {
+  source /opt/signoff/sdc.tcl
+  set before [get_property [lindex [find_timing_paths -path_delay max -to $ready_ports] 0] slack]
+  set_output_delay {*}[at_mean_arrival clk] -max $fabric_ready $ready_ports
+  set after [get_property [lindex [find_timing_paths -path_delay max -to $ready_ports] 0] slack]
+  set ready_restated [expr {$after - $before}]
+}
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -62,7 +99,8 @@ proc record {name value relation limit} {
   if {![string is double -strict $value]} {
     set verdict FAIL
     set value "none"
-  } elseif {($relation eq ">=" && $value >= $limit) || ($relation eq "<=" && $value <= $limit)} {
+  } elseif {($relation eq ">=" && $value >= $limit) || ($relation eq "<=" && $value <= $limit)
+            || ($relation eq "=" && abs($value - $limit) < 0.05)} {
     set verdict PASS
   } else {
     set verdict FAIL
@@ -141,14 +179,19 @@ note "registers and SRAMs, slices" [llength $slice_clock_pins]
 check_path "hold, top to slices" -path_delay min -from $top_clock_pins -to $slice_data_pins
 check_path "hold, slices to top" -path_delay min -from $slice_clock_pins -to $top_data_pins
 
-# Fabric ready outputs. The base budget is 375 ps. The ECO revision's 442 ps
-# moves the required time by the difference, so its slack is derived.
+# Fabric ports and egress. Both sets hold the ready outputs to 375 ps. The
+# layout flow's 442 ps moves the required time by the difference, so its
+# slack is derived.
 if {$mode eq "func"} {
-  set ready_ports [get_ports {fab_ntf_ready* fab_cpl_ready*}]
-  set ready_slack [check_path "setup, fabric ready at 375 ps" -path_delay max -to $ready_ports]
-  if {[string is double -strict $ready_slack]} {
-    note "setup, fabric ready at 442 ps" [format %.1f [expr {$ready_slack - (442 - 375)}]]
+  check_path "setup, fabric inputs at $fabric_in ps" -path_delay max -from $fabric_inputs
+  if {$budget eq "eco"} {
+    record "fabric ready restated, slack change" $ready_restated = [expr {442 - $fabric_ready}]
   }
+  set ready_slack [check_path "setup, fabric ready at $fabric_ready ps" -path_delay max -to $ready_ports]
+  if {[string is double -strict $ready_slack]} {
+    note "setup, fabric ready at 442 ps" [format %.1f [expr {$ready_slack - (442 - $fabric_ready)}]]
+  }
+  check_path "setup, egress at $egress_out ps" -path_delay max -to $egress_outputs
 }
 
 # Clock arrival at every register and SRAM clock pin, late and derated

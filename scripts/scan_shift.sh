@@ -79,7 +79,11 @@ for level in rca_slice rca_top; do
   fi
 done
 
-stages="rca_slice $(basename "$SCAN_SLICE_LAYOUT" .def), rca_top $(basename "$SCAN_TOP_LAYOUT" .def)"
+stages=""
+for layout in "$SCAN_SLICE_LAYOUT" "$SCAN_TOP_LAYOUT"; do
+  stages="$stages, $(basename "$(dirname "$layout")") $(basename "$layout" .def)"
+done
+stages=${stages#, }
 if [ $failed -ne 0 ]; then
   fail "on $stages"
 fi
