@@ -803,9 +803,11 @@ check-floorplan-eco-case: $(ECO)/7_final.odb
 # Released layouts
 # ============================================================================
 
-# Release 1.0.1 hands off release 1.0's layouts unchanged. The list holds the
-# final DEFs' checksums, and a fresh build must give the same files.
-RELEASED_LAYOUTS := runs/release-1.0-layouts.sha256
+# The list holds the released final DEFs' checksums: the base's of release
+# 1.0, which release 1.0.1 hands off unchanged, and the pin revision's of
+# release 1.0.1, whose ports' buffer chains were moved onto their way. A
+# fresh build must give the same files.
+RELEASED_LAYOUTS := runs/released-layouts.sha256
 LAYOUT_FILES     := rca_slice/7_final.def rca_top/7_final.def rca_top_eco/7_final.def
 LAYOUT_DATABASES := $(foreach file,$(LAYOUT_FILES),$(BUILD)/$(dir $(file))7_final.odb)
 
@@ -815,7 +817,7 @@ check_layouts = grep -v '^\#' $(1) | (cd $(BUILD) && sha256sum --check --strict)
 .PHONY: check-layouts check-layouts-case released-layouts
 
 check-layouts: $(LAYOUT_DATABASES)
-	@$(call check_layouts,$(RELEASED_LAYOUTS)) && echo "check-layouts: PASS, the final DEFs are release 1.0's"
+	@$(call check_layouts,$(RELEASED_LAYOUTS)) && echo "check-layouts: PASS, the final DEFs are the released ones"
 
 # A list with one checksum changed must fail
 check-layouts-case: $(LAYOUT_DATABASES)
@@ -827,5 +829,6 @@ check-layouts-case: $(LAYOUT_DATABASES)
 
 # Writes the list again from the layouts in the build folder
 released-layouts: $(LAYOUT_DATABASES)
-	@{ echo "# Final DEFs of release 1.0, written by make released-layouts"; \
+	@{ echo "# Released final DEFs (base of release 1.0, pin revision of release 1.0.1),"; \
+	   echo "# written by make released-layouts"; \
 	   cd $(BUILD) && sha256sum $(LAYOUT_FILES); } > $(RELEASED_LAYOUTS)

@@ -229,9 +229,251 @@ foreach entry $host_link_ports {
 close $order
 puts "eco: $count host-link pins on the south edge, $span_left to $span_right um"
 
-# The port nets lose their old wires and are routed again
+# ----------------------------------------------------------------------------
+# Port chains onto the way
+# ----------------------------------------------------------------------------
+
+# The base's buffer chains still run to the old pins on the east edge, so a
+# port's signal goes out there and comes back. Each chain cell that lies more
+# than way_tolerance outside the box of its port's registers and new pin is
+# moved into that box, grown by way_room. Cells within 60 um stay, because
+# every move also displaces fill, which counts against the revision's
+# disturbed cells, and the detour that they keep costs the egress little.
+set way_room      5.0
+set way_tolerance 60.0
+
+proc signal_pins {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Buffers and inverters from a port toward its registers, port side first.
+# The walk ends at a register, a gate, or a net that other cells share.
+proc port_chain {bterm} {
+  set net [$bterm getNet]
+  set from "NULL"
+  set chain {}
+  while {[$net getSigType] eq "SIGNAL"} {
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $from} {
+        lappend iterms $iterm
+      }
+    }
+    if {[llength $iterms] != 1 || ($from ne "NULL" && [llength [$net getBTerms]] > 0)} {
+      break
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set far [far_nets [lindex $iterms 0]]
+    if {[[$inst getMaster] isSequential] || [signal_pins $inst] != 2 || [llength $far] != 1} {
+      break
+    }
+    lappend chain $inst
+    set net [lindex $far 0]
+    set from $inst
+  }
+  return $chain
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Box of a port's registers and pin, grown by a margin in um
+proc way_box {points margin} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set margin [to_dbu $margin]
+  return [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {max(0, [tcl::mathfunc::min {*}$ys] - $margin)}] \
+               [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+
+proc inside {point box} {
+  lassign $point x y
+  lassign $box x1 y1 x2 y2
+  return [expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}]
+}
+
+# Moves, each as port, cell, target point and way box. A run of cells that
+# leave is spread evenly between the cells or ends that stay.
+set moves {}
 foreach entry $host_link_ports {
-  set wire [[[lindex $entry 0] getNet] getWire]
+  set bterm [lindex $entry 0]
+  set registers [port_registers $bterm]
+  set chain [port_chain $bterm]
+  if {[llength $registers] == 0 || [llength $chain] == 0} {
+    continue
+  }
+  set pin [centre [[lindex [$bterm getBPins] 0] getBBox]]
+  set points [lmap inst $registers {centre [$inst getBBox]}]
+  set home [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+                 [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+  lappend points $pin
+  set room [way_box $points $way_room]
+  set reach [way_box $points $way_tolerance]
+
+  set anchors [list $pin]
+  foreach inst $chain {
+    lappend anchors [expr {[inside [centre [$inst getBBox]] $reach] ? [centre [$inst getBBox]] : ""}]
+  }
+  lappend anchors $home
+  set last 0
+  for {set index 1} {$index < [llength $anchors]} {incr index} {
+    if {[lindex $anchors $index] eq ""} {
+      continue
+    }
+    lassign [lindex $anchors $last] x1 y1
+    lassign [lindex $anchors $index] x2 y2
+    set steps [expr {$index - $last}]
+    for {set step 1} {$step < $steps} {incr step} {
+      set target [list [expr {$x1 + ($x2 - $x1) * $step / $steps}] [expr {$y1 + ($y2 - $y1) * $step / $steps}]]
+      lappend moves [list [$bterm getName] [lindex $chain [expr {$last + $step - 1}]] $target $room]
+    }
+    set last $index
+  }
+}
+
+# Fill of the host-link block by row, in x order, as x, width and cell
+set fill_left [to_dbu [expr {$die_width - $core_margin - $host_region_width}]]
+set fill_top 0
+foreach move $moves {
+  set fill_top [expr {max($fill_top, [lindex $move 3 3])}]
+}
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= $fill_left && $y <= $fill_top} {
+    dict lappend fill $y [list $x [[$inst getMaster] getWidth] $inst]
+  }
+}
+dict for {y cells} $fill {
+  dict set fill $y [lsort -integer -index 0 $cells]
+}
+
+# Nearest run of abutting fill in a box that is exactly as wide as a cell,
+# as row, first index and count. Fill that has moved already is taken first,
+# because it counts as disturbed once however often it moves.
+set moved_fill {}
+proc fill_run {width box target} {
+  lassign $box x1 y1 x2 y2
+  lassign $target x y
+  set best {}
+  dict for {row cells} $::fill {
+    if {$row < $y1 || $row > $y2} {
+      continue
+    }
+    set count [llength $cells]
+    set first [expr {max(0, [lsearch -sorted -integer -index 0 -bisect $cells $x1])}]
+    for {} {$first < $count} {incr first} {
+      set start [lindex $cells $first 0]
+      if {$start < $x1} {
+        continue
+      }
+      if {$start + $width > $x2} {
+        break
+      }
+      set end $start
+      set cost 0
+      for {set next $first} {$next < $count && $end - $start < $width} {incr next} {
+        lassign [lindex $cells $next] fill_x fill_width inst
+        if {$fill_x != $end} {
+          break
+        }
+        set end [expr {$end + $fill_width}]
+        if {![dict exists $::moved_fill $inst]} {
+          incr cost
+        }
+      }
+      if {$end - $start != $width} {
+        continue
+      }
+      set distance [expr {abs($start + $width / 2 - $x) + abs($row - $y)}]
+      if {$best eq "" || $cost < [lindex $best 0] || ($cost == [lindex $best 0] && $distance < [lindex $best 1])} {
+        set best [list $cost $distance $row $first [expr {$next - $first}]]
+      }
+    }
+  }
+  return [lrange $best 2 end]
+}
+
+# The cell takes the place of the run, and the run the cell's, each in the
+# orientation of its new row
+proc swap_with_fill {inst row first count} {
+  set cells [dict get $::fill $row]
+  set last [expr {$first + $count - 1}]
+  set run [lrange $cells $first $last]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  $inst setOrient [[lindex $run 0 2] getOrient]
+  $inst setLocation [lindex $run 0 0] $row
+  dict set ::fill $row [lreplace $cells $first $last]
+
+  set placed {}
+  foreach entry $run {
+    lassign $entry fill_x fill_width filler
+    $filler setOrient $orient
+    $filler setLocation $x $y
+    dict set ::moved_fill $filler 1
+    lappend placed [list $x $fill_width $filler]
+    incr x $fill_width
+  }
+  set cells [expr {[dict exists $::fill $y] ? [dict get $::fill $y] : {}}]
+  dict set ::fill $y [lsort -integer -index 0 [concat $cells $placed]]
+}
+
+# The search starts within 5 um of the target, then 20 um, then the whole box
+set moved_cells {}
+set log [open $report_dir/eco_chain_moves.txt w]
+foreach move $moves {
+  lassign $move name inst target room
+  lassign $target x y
+  lassign $room x1 y1 x2 y2
+  set width [[$inst getMaster] getWidth]
+  set from [$inst getLocation]
+  set run {}
+  foreach radius [list [to_dbu 5.0] [to_dbu 20.0] [expr {$x2 - $x1 + $y2 - $y1}]] {
+    set window [list [expr {max($x1, $x - $radius)}] [expr {max($y1, $y - $radius)}] \
+                     [expr {min($x2, $x + $radius)}] [expr {min($y2, $y + $radius)}]]
+    set run [fill_run $width $window $target]
+    if {$run ne ""} {
+      break
+    }
+  }
+  if {$run eq ""} {
+    error "eco: no fill as wide as [$inst getName] on the way of $name"
+  }
+  swap_with_fill $inst {*}$run
+  lappend moved_cells $inst
+  puts $log [format "%-20s %-24s %-22s %9.3f %8.3f  to %9.3f %8.3f" $name [$inst getName] \
+    [[$inst getMaster] getName] [um [lindex $from 0]] [um [lindex $from 1]] {*}[lmap value [$inst getLocation] {um $value}]]
+}
+close $log
+puts "eco: [llength $moved_cells] chain cells moved onto their way, [dict size $moved_fill] fill cells moved"
+
+# The port nets and the nets of the moved cells lose their old wires and
+# are routed again
+set rerouted {}
+foreach entry $host_link_ports {
+  dict set rerouted [[lindex $entry 0] getNet] 1
+}
+foreach inst $moved_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted $net 1
+    }
+  }
+}
+foreach net [dict keys $rerouted] {
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
@@ -330,6 +572,9 @@ proc short_path_cells {} {
   }
   return [dict keys $cells]
 }
+
+# Reports of an earlier run's repair would outlast a run that needs none
+file delete $report_dir/eco_congestion_repair.rpt $report_dir/eco_repaired_timing.txt
 
 set changed {}
 if {$setup_misses + $hold_misses > 0} {
