@@ -222,7 +222,7 @@ $(BUILD)/%/images/route.png: $(BUILD)/%/7_final.odb flow/images.tcl
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# GDS, netlist, parasitics and constraints of both levels, with the slice's
+# GDS, netlist, parasitics and constraints of both levels, with each level's
 # abstract and timing views
 HANDOFF := $(BUILD)/handoff
 
@@ -249,11 +249,12 @@ pin-table-case:
 .PHONY: handoff handoff-base
 handoff: handoff-base handoff-eco
 
-handoff-base: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_final.gds) $(SLICE_VIEWS)
+handoff-base: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_final.gds) $(SLICE_VIEWS) $$(TOP_LEF) $$(TOP_MODELS)
 	@rm -rf $(HANDOFF)
 	$(call handoff_level,rca_slice)
 	$(call handoff_level,rca_top)
 	@cp $(SLICE_VIEWS) $(HANDOFF)/rca_slice/
+	@cp $(TOP_LEF) $(TOP_MODELS) $(HANDOFF)/rca_top/
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
@@ -612,40 +613,73 @@ equiv-case: $(BUILD)/rca_slice/synth.v
 # Sign-off
 # ============================================================================
 
-# Each level is built to GDS and judged by the sign-off command, the slice
-# first because the top's run reads the slice's own verdict. The project's
-# own checks follow. Every step runs, and the target fails if any failed.
-# The pin revision follows the base, whose layouts it starts from.
-SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 8
+# Each level is built to GDS and judged by the sign-off command. The top's
+# run reads the slice's own verdict, and the pin revision starts from the
+# base's layouts. Everything else runs side by side: the slice's judgment
+# beside the top's layouts, then the top, the revision and the project's own
+# checks together. Every step runs, and the target fails if any failed.
+# SIGNOFF_FLAGS=--release applies the release bars (make signoff-release).
+SIGNOFF       ?= signoff
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+SIDE_JOBS     ?= 6
+SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 
-.PHONY: signoff signoff-slice signoff-top signoff-top-eco own-checks eco-checks check-cases
+# One configuration: $(call signoff_run,NAME,JOBS)
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS)
+
+# A step in the background with its own log and exit code: $(call side,NAME,COMMAND)
+side = ( $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).code ) &
+
+# The logs of finished steps, in order, and whether each passed
+side_results = for step in $(1); do \
+                 echo "==== $$step"; cat $(SIGNOFF_LOGS)/$$step.log; \
+                 code=$$(cat $(SIGNOFF_LOGS)/$$step.code 2>/dev/null || echo none); \
+                 echo "==== $$step: exit $$code"; [ "$$code" = 0 ] || status=1; \
+               done
+
+.PHONY: signoff signoff-release signoff-slice signoff-top signoff-top-eco
+.PHONY: own-checks eco-checks view-checks check-cases
 
 signoff-slice: $(BUILD)/rca_slice/7_final.gds $(SLICE_VIEWS)
-	$(SIGNOFF) run signoff/rca_slice.toml -j $(SIGNOFF_JOBS)
+	$(call signoff_run,rca_slice,$(SIGNOFF_JOBS))
 
 signoff-top: $(BUILD)/rca_top/7_final.gds
-	$(SIGNOFF) run signoff/rca_top.toml -j $(SIGNOFF_JOBS)
+	$(call signoff_run,rca_top,$(SIGNOFF_JOBS))
 
 signoff-top-eco: $(BUILD)/rca_top_eco/7_final.gds
-	$(SIGNOFF) run signoff/rca_top_eco.toml -j $(SIGNOFF_JOBS)
+	$(call signoff_run,rca_top_eco,$(SIGNOFF_JOBS))
 
 own-checks: four-state scan-shift flat-timing equiv check-floorplan
 
-eco-checks: check-eco check-floorplan-eco top-eco-equiv
+eco-checks: check-eco check-floorplan-eco top-eco-equiv flat-timing-eco scan-shift-eco
+
+# The top's abstract and timing models of both revisions against their layouts
+view-checks: check-lef check-model check-model-eco
 
 # Each own check must fail on its kept bad input
 check-cases: check-floorplan-case four-state-case scan-shift-case flat-timing-case equiv-case \
-             check-eco-case check-floorplan-eco-case pin-table-case
+             check-eco-case check-floorplan-eco-case pin-table-case check-floorplan-keepout-case \
+             check-lef-case check-model-case check-layouts-case
 
+# The sign-off command is called directly in the side steps, so that only
+# one make at a time walks the layout stages' stamps.
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory slice-gds slice-views || status=1; \
+	$(call side,slice,$(call signoff_run,rca_slice,$(SIDE_JOBS))) \
+	$(call side,layouts,$(MAKE) --no-print-directory top-gds top-eco) \
+	wait; \
+	$(call side_results,slice layouts); \
+	$(call side,top,$(call signoff_run,rca_top,$(SIDE_JOBS))) \
+	$(call side,top_eco,$(call signoff_run,rca_top_eco,$(SIDE_JOBS))) \
+	$(call side,checks,$(MAKE) --no-print-directory -k check-layouts own-checks eco-checks handoff view-checks check-cases) \
+	wait; \
+	$(call side_results,top top_eco checks); \
 	exit $$status
+
+signoff-release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # ============================================================================
 # Documentation picture
@@ -739,10 +773,11 @@ HANDOFF_ECO := $(BUILD)/handoff_eco
 
 .PHONY: handoff-eco
 handoff-eco: HANDOFF := $(HANDOFF_ECO)
-handoff-eco: $(ECO)/7_final.gds $(BUILD)/rca_slice/7_final.gds $(SLICE_VIEWS)
+handoff-eco: $(ECO)/7_final.gds $(BUILD)/rca_slice/7_final.gds $(SLICE_VIEWS) $(TOP_ECO_LEF) $(TOP_ECO_MODELS)
 	@rm -rf $(HANDOFF_ECO)
 	@mkdir -p $(HANDOFF_ECO)/rca_top
 	@cp $(ECO)/7_final.gds $(HANDOFF_ECO)/rca_top/rca_top.gds
+	@cp $(TOP_ECO_LEF) $(TOP_ECO_MODELS) $(HANDOFF_ECO)/rca_top/
 	@cp $(ECO)/7_final.v $(HANDOFF_ECO)/rca_top/rca_top.v
 	@cp $(ECO)/7_final.def $(HANDOFF_ECO)/rca_top/rca_top.def
 	@cp $(ECO)/reports/eco_pins.txt $(HANDOFF_ECO)/rca_top/rca_top_pin_order.txt
