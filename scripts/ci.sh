@@ -48,15 +48,23 @@ run_step equivalence timeout 3600 make equiv
 # Floorplan and scan targets
 run_step floorplan timeout 600 make check-floorplan
 
-# ECO revision on the routed base, against the base, and its netlist against
-# the RTL
-run_step eco_revision timeout 1800 make top-eco check-eco check-floorplan-eco top-eco-equiv
+# ECO revision on the routed base, against the base, its netlist against
+# the RTL, and its flat timing and scan shift
+run_step eco_revision timeout 1800 make top-eco check-eco check-floorplan-eco top-eco-equiv \
+  flat-timing-eco scan-shift-eco
+
+# The rebuilt layouts against the released ones
+run_step released_layouts timeout 300 make check-layouts
+
+# The top's abstract and timing models of both revisions against their layouts
+run_step views timeout 1800 make top-lef top-eco-lef check-lef top-models top-eco-models check-model check-model-eco
 
 wait
 
 passed=0
 failed=0
-for step in slice_function top_function slice_flow top_flow slice_early top_early slice_layout top_layout equivalence floorplan eco_revision; do
+for step in slice_function top_function slice_flow top_flow slice_early top_early slice_layout top_layout equivalence floorplan \
+            eco_revision released_layouts views; do
   if [ ! -f "$logs/$step.result" ]; then
     echo "FAIL $step (no result)"
     failed=$((failed + 1))
