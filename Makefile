@@ -387,20 +387,36 @@ check-model-case: $(BUILD)/rca_top/views/rca_top_slow.lib
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 
-check_floorplan = FLOW_LEVEL=$(1) FLOW_DEF=$(2) FLOW_BUILD=$(BUILD)/$(1) FLOW_BANKS=$(BANKS) \
+# One level's final layout: $(call check_floorplan,LEVEL,FINAL_DEF[,PLACEMENT_DEF])
+# The slice's utilization is taken from its placement DEF.
+check_floorplan = FLOW_LEVEL=$(1) FLOW_DEF=$(2) FLOW_PLACE_DEF=$(3) FLOW_BUILD=$(BUILD)/$(1) FLOW_BANKS=$(BANKS) \
                   FLOW_SLICE_LEF=$(word 1,$(SLICE_VIEWS)) \
                   $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan check-floorplan-case
-check-floorplan: $(BUILD)/rca_slice/4_place.odb $(BUILD)/rca_top/4_place.odb
-	@$(call check_floorplan,rca_slice,$(BUILD)/rca_slice/4_place.def)
-	@$(call check_floorplan,rca_top,$(BUILD)/rca_top/4_place.def)
+.PHONY: check-floorplan check-floorplan-case check-floorplan-keepout-case
+check-floorplan: $(BUILD)/rca_slice/4_place.odb $(BUILD)/rca_slice/7_final.odb $(BUILD)/rca_top/7_final.odb
+	@$(call check_floorplan,rca_slice,$(BUILD)/rca_slice/7_final.def,$(BUILD)/rca_slice/4_place.def)
+	@$(call check_floorplan,rca_top,$(BUILD)/rca_top/7_final.def)
 
 # The kept bad slice must fail the check
 check-floorplan-case:
-	@if $(call check_floorplan,rca_slice,tests/cases/check_floorplan_bad.def); then \
+	@if $(call check_floorplan,rca_slice,tests/cases/check_floorplan_bad.def,tests/cases/check_floorplan_bad.def); then \
 	  echo "check-floorplan-case: the bad input passed"; exit 1; \
 	else echo "check-floorplan-case: the bad input failed, as it must"; fi
+
+# One signal wire across the keep-out of the base top must fail the keep-out
+# item, and no other
+check-floorplan-keepout-case: $(BUILD)/rca_top/7_final.odb
+	@mkdir -p $(CHECKS)/check_floorplan_keepout_case
+	@bash tests/cases/check_floorplan_keepout_wire.sh $(BUILD)/rca_top/7_final.def \
+	  $(CHECKS)/check_floorplan_keepout_case/7_final.def
+	@$(call check_floorplan,rca_top,$(CHECKS)/check_floorplan_keepout_case/7_final.def) \
+	  > $(CHECKS)/check_floorplan_keepout_case/result.txt 2>&1; \
+	code=$$?; grep '^FAIL' $(CHECKS)/check_floorplan_keepout_case/result.txt; \
+	failed=$$(awk '$$1 == "FAIL" { print $$2 }' $(CHECKS)/check_floorplan_keepout_case/result.txt); \
+	if [ $$code -ne 0 ] && [ "$$failed" = keepout_wires ]; then \
+	  echo "check-floorplan-keepout-case: the wire across the keep-out failed the check, as it must"; \
+	else echo "check-floorplan-keepout-case: the bad input did not fail the keep-out item alone"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Targets by level and stage

@@ -1,10 +1,11 @@
 # ============================================================================
 # check_floorplan.tcl
-# Placed design and flow settings against the floorplan targets
+# Final layout and flow settings against the floorplan targets
 # ============================================================================
 #
 # Run as: openroad -no_init -exit scripts/check_floorplan.tcl
-# with FLOW_LEVEL, FLOW_DEF and the settings that the Makefile passes.
+# with FLOW_LEVEL, FLOW_DEF (the final layout), FLOW_PLACE_DEF (the slice's
+# placement, for the utilization) and the settings that the Makefile passes.
 
 set flow_dir [file normalize [file dirname [info script]]/../flow]
 source $flow_dir/config/common.tcl
@@ -39,7 +40,8 @@ read_lef $sram_lef
 if {$level eq "rca_top"} {
   read_lef $slice_lef
 }
-read_def $::env(FLOW_DEF)
+set layout_def $::env(FLOW_DEF)
+read_def $layout_def
 
 # The ECO revision moves the host-link pins to the south edge
 set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "base"}]
@@ -53,13 +55,22 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-proc result {ok name detail} {
+# Each figure names the DEF that it was taken from
+proc result {ok name detail {def ""}} {
+  set from [file tail [expr {$def eq "" ? $::layout_def : $def}]]
   if {$ok} {
-    puts [format "PASS  %-22s %s" $name $detail]
+    puts [format "PASS  %-22s %-12s %s" $name $from $detail]
   } else {
-    puts [format "FAIL  %-22s %s" $name $detail]
+    puts [format "FAIL  %-22s %-12s %s" $name $from $detail]
     incr ::failures
   }
+}
+
+set place_def [expr {[info exists ::env(FLOW_PLACE_DEF)] ? $::env(FLOW_PLACE_DEF) : ""}]
+if {$level eq "rca_slice"} {
+  puts "check_floorplan: $level, layout $layout_def, placement [expr {$place_def eq "" ? "none" : $place_def}]"
+} else {
+  puts "check_floorplan: $level, layout $layout_def"
 }
 
 proc plain_name {inst} {
@@ -72,38 +83,41 @@ set die_bottom [um [$die yMin]]
 set die_right  [um [$die xMax]]
 set die_top    [um [$die yMax]]
 
-# Core from the rows
-set rows [$block getRows]
-if {[llength $rows] == 0} {
+# Core of a block from its rows, in um, or nothing without rows
+proc core_box {block} {
+  set units [$block getDefUnits]
+  set left   1e12
+  set bottom 1e12
+  set right  -1e12
+  set top    -1e12
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left   [expr {min($left, [$box xMin])}]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set right  [expr {max($right, [$box xMax])}]
+    set top    [expr {max($top, [$box yMax])}]
+  }
+  if {$right < $left} {
+    return {}
+  }
+  return [lmap edge [list $left $bottom $right $top] {expr {double($edge) / $units}}]
+}
+
+set core [core_box $block]
+if {$core eq ""} {
   result 0 rows "the design has no rows"
   exit 1
 }
-set core_left   1e9
-set core_bottom 1e9
-set core_right  -1e9
-set core_top    -1e9
-foreach row $rows {
-  set box [$row getBBox]
-  set core_left   [expr {min($core_left, [um [$box xMin]])}]
-  set core_bottom [expr {min($core_bottom, [um [$box yMin]])}]
-  set core_right  [expr {max($core_right, [um [$box xMax]])}]
-  set core_top    [expr {max($core_top, [um [$box yMax]])}]
-}
+lassign $core core_left core_bottom core_right core_top
 
 # Instances by kind
 set macros {}
 set cells {}
-set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-    set macro_area [expr {$macro_area + $area}]
   } else {
     lappend cells $inst
-    set cell_area [expr {$cell_area + $area}]
   }
 }
 
@@ -179,12 +193,35 @@ proc layer_level {name} {
 
 if {$level eq "rca_slice"} {
 
-  # Utilization: cells, taps and macros over the core
-  set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
-  set utilization [expr {($cell_area + $macro_area) / $core_area}]
-  result [expr {abs($utilization - $target_utilization) <= $utilization_margin}] utilization \
-    [format "%.1f%% (target %.0f%% within %.1f points)" [expr {100 * $utilization}] \
-      [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}]]
+  # Utilization: cells, taps and macros over the core, at placement. The
+  # final layout adds the clock tree, repair buffers, decap and fill, so the
+  # placement DEF is read into a database of its own.
+  if {$place_def eq "" || ![file readable $place_def]} {
+    result 0 utilization "no placement DEF (FLOW_PLACE_DEF '$place_def')" none
+  } else {
+    set place_db [odb::dbDatabase_create]
+    foreach lef [list $tech_lef {*}$cell_lefs $sram_lef] {
+      odb::read_lef $place_db $lef
+    }
+    set place_block [[odb::read_def [$place_db getTech] $place_def] getBlock]
+    set place_units [$place_block getDefUnits]
+    set used_area 0.0
+    foreach inst [$place_block getInsts] {
+      set master [$inst getMaster]
+      set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $place_units / $place_units}]
+    }
+    set place_core [core_box $place_block]
+    if {$place_core eq ""} {
+      result 0 utilization "the placement has no rows" $place_def
+    } else {
+      lassign $place_core left bottom right top
+      set utilization [expr {$used_area / (($right - $left) * ($top - $bottom))}]
+      result [expr {abs($utilization - $target_utilization) <= $utilization_margin}] utilization \
+        [format "%.1f%% (target %.0f%% within %.1f points)" [expr {100 * $utilization}] \
+          [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}]] $place_def
+    }
+    odb::dbDatabase_destroy $place_db
+  }
 
   # Bank SRAMs: tag mirrored on the west edge, mask on the east edge
   set tags 0
@@ -253,17 +290,176 @@ if {$level eq "rca_top"} {
   set keepout_x1 [expr {($die_left + $die_right - $keepout_width) / 2.0}]
   set keepout_x2 [expr {$keepout_x1 + $keepout_width}]
   set keepout_y2 [expr {$die_bottom + $keepout_height}]
-  set inside {}
+  set keepout_dbu [list [expr {round($keepout_x1 * $dbu)}] [$die yMin] \
+                        [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]]
+
+  # Clearance of a box from the keep-out in DBU: positive apart, zero on its
+  # edge, negative where the two share some area
+  proc keepout_gap {x_min y_min x_max y_max} {
+    lassign $::keepout_dbu x1 y1 x2 y2
+    return [expr {max($x1 - $x_max, $x_min - $x2, $y1 - $y_max, $y_min - $y2)}]
+  }
+
+  # The box of a via spans all of its layers, so a via on the keep-out's
+  # corner is measured again by the boxes of each layer.
+  proc via_gap {via x y} {
+    set gap 1e12
+    foreach box [$via getBoxes] {
+      set gap [expr {min($gap, [keepout_gap [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]])}]
+    }
+    return $gap
+  }
+
+  # Tally of the shapes of one kind, true for a shape inside
+  proc tally_reset {} {
+    set ::tally {count 0 inside {} touching 0 closest 1e12}
+  }
+  proc tally {gap} {
+    dict incr ::tally count
+    if {$gap > 0} {
+      dict set ::tally closest [expr {min([dict get $::tally closest], $gap)}]
+    } elseif {$gap == 0} {
+      dict incr ::tally touching
+    }
+    return [expr {$gap < 0}]
+  }
+  proc tally_result {name kind} {
+    if {[dict get $::tally count] == 0} {
+      result 0 $name "no $kind"
+      return
+    }
+    set inside [dict get $::tally inside]
+    set detail "[llength $inside] of [dict get $::tally count] $kind inside, [dict get $::tally touching] on its edge"
+    if {[dict get $::tally closest] < 1e12} {
+      append detail [format ", clearance %.3f um" [expr {[dict get $::tally closest] / double($::dbu)}]]
+    }
+    if {[llength $inside]} {
+      append detail ": [lrange $inside 0 4]"
+    }
+    result [expr {[llength $inside] == 0}] $name $detail
+  }
+
+  # Cells: every instance, fill and taps included
+  tally_reset
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[um [$box xMax]] > $keepout_x1 + 0.001 && [um [$box xMin]] < $keepout_x2 - 0.001 &&
-        [um [$box yMin]] < $keepout_y2 - 0.001} {
-      lappend inside [plain_name $inst]
+    if {[tally [keepout_gap [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      dict lappend tally inside [plain_name $inst]
     }
   }
-  result [expr {[llength $inside] == 0}] keepout_cells \
-    "[llength $inside] instances inside[expr {[llength $inside] ? ": [lrange $inside 0 4]" : ""}]"
+  tally_result keepout_cells instances
 
+  # Signal wires: segments and vias as odb's path iterator builds them from
+  # each net's wire, then the patches (DEF RECT) that the iterator leaves out
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set decoder [odb::dbWireDecoder]
+  set routed_nets 0
+  set patches 0
+  set undecoded {}
+  tally_reset
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr routed_nets
+    set net_name [string map {\\ ""} [$net getName]]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set gap [keepout_gap [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {$gap <= 0 && [$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set gap [via_gap $via {*}[$shape getViaXY]]
+        }
+        if {[tally $gap]} {
+          set layer [expr {[$shape isVia] ? [$via getName] : [[$shape getTechLayer] getName]}]
+          dict lappend tally inside [format "%s %s (%.3f %.3f %.3f %.3f)" $net_name $layer \
+            [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+        }
+      }
+    }
+
+    # The decoder gives a patch's anchor and layer, but its offsets only
+    # through int references, which Tcl can't pass. They are read from the
+    # wire's raw codes instead: a RECT code (14) and three operands (11).
+    set raw 0
+    set length [$wire length]
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code != $odb::dbWireDecoder_RECT} {
+        continue
+      }
+      while {$raw < $length && ([$wire getOpcode $raw] & 0x1f) != 14} {
+        incr raw
+      }
+      set operands [lmap index {1 2 3} {expr {$raw + $index < $length ? [$wire getOpcode [expr {$raw + $index}]] & 0x1f : -1}}]
+      if {$operands ne {11 11 11}} {
+        lappend undecoded $net_name
+        break
+      }
+      lassign [$decoder getPoint] x y
+      lassign [lmap index {0 1 2 3} {$wire getData [expr {$raw + $index}]}] dx1 dy1 dx2 dy2
+      incr raw 4
+      incr patches
+      set edges [list [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+                      [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+      if {[tally [keepout_gap {*}$edges]]} {
+        dict lappend tally inside [format "%s %s patch (%.3f %.3f %.3f %.3f)" $net_name \
+          [[$decoder getLayer] getName] {*}[lmap edge $edges {um $edge}]]
+      }
+    }
+  }
+  if {[llength $undecoded]} {
+    result 0 keepout_wires "patches not decoded on [llength $undecoded] nets: [lrange $undecoded 0 4]"
+  } else {
+    tally_result keepout_wires "segments, vias and $patches patches of $routed_nets routed nets"
+  }
+
+  # Pin shapes of the ports
+  tally_reset
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[tally [keepout_gap [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+          dict lappend tally inside "[$bterm getName] [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  tally_result keepout_pins "pin shapes"
+
+  # Special wires and vias: the power mesh must stay off the keep-out too
+  set special_nets {}
+  tally_reset
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      lappend special_nets [$net getName]
+      foreach box [$swire getWires] {
+        set gap [keepout_gap [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$gap <= 0 && [$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set gap [via_gap $via {*}[$box getViaXY]]
+        }
+        if {[tally $gap]} {
+          dict lappend tally inside "[$net getName] [expr {[$box isVia] ? [$via getName] : [[$box getTechLayer] getName]}]"
+        }
+      }
+    }
+  }
+  tally_result keepout_special "special shapes of [join [lsort -unique $special_nets] {, }]"
+
+  # Blockages of the floorplan
   set covered {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -279,7 +475,7 @@ if {$level eq "rca_top"} {
     }
   }
   result [expr {[llength $missing] == 0}] keepout_routing \
-    "[llength [lsort -unique $covered]] layers blocked[expr {[llength $missing] ? ", open: $missing" : ""}]"
+    "obstructions on [llength [lsort -unique $covered]] layers[expr {[llength $missing] ? ", open: $missing" : ""}]"
 
   set placement_blocked 0
   foreach blockage [$block getBlockages] {
@@ -363,7 +559,7 @@ foreach bterm [$block getBTerms] {
 result [expr {$signal_top eq $top_level && $clock_top eq $top_level && [llength $high_pins] == 0}] \
   routing_layers "signals $signal_layers, clock $clock_layers, limit $top_level[expr {[llength $high_pins] ? ", pins above: [lrange $high_pins 0 4]" : ""}]"
 
-# SLVT share of the logic cells
+# SLVT share of the logic cells in the final layout
 set logic 0
 set slvt 0
 set plain_flops {}
@@ -386,7 +582,7 @@ foreach inst $cells {
 }
 set share [expr {$logic > 0 ? double($slvt) / $logic : 1.0}]
 result [expr {$logic > 0 && $share <= $slvt_limit}] slvt_share \
-  [format "%d of %d cells, %.1f%% (at most %.0f%%)" $slvt $logic [expr {100 * $share}] [expr {100 * $slvt_limit}]]
+  [format "%d of %d logic cells (class CORE, no fill, decap, tap or tie cell), %.1f%% (at most %.0f%%)" $slvt $logic [expr {100 * $share}] [expr {100 * $slvt_limit}]]
 
 # Scan: every flop has a scan twin but those with an asynchronous clear
 result [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] scan_flops \
