@@ -159,6 +159,58 @@ covers them.
        +test=evict (an early eviction ahead of its line's completion, with
        CLOSED after that completion and the ACK of the last tag)
 
+Review of the releases after 1.0
+================================
+
+The plan for the releases after 1.0, which complete the top's hand-off and
+add a two-bank derivative, was reviewed once in the same way, against the
+released project. Its findings D2 to D4 concern release 1.0.1 and are
+listed below. D1 and D5 concern the two-bank derivative and are covered
+with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D2
+     - A clean ``make signoff`` of both revisions took about four hours on
+       15 cores. Separate release runs after it would repeat every check,
+       the top's DRC of over an hour twice among them, and a clean run
+       started before the release's new checks had landed would miss them.
+     - minor
+     - The release run is the clean ``make signoff`` at the release bars
+       (``make signoff-release``), made last. The slice is judged beside
+       the top's layouts, and the top, the pin revision and the project's
+       own checks side by side.
+     - The release record runs/release-1.0.1.rst, which gives the run's
+       time
+   * - D3
+     - An abstract with obstructions over the whole block on every layer
+       would leave the chip no room to place its process monitor and
+       thermal sensor in the keep-out, or to route to them.
+     - serious
+     - The top's LEF leaves the keep-out free of obstructions and pins on
+       every layer.
+     - ``make check-lef``, and ``check-lef-case``, whose abstract with
+       obstructions over the whole block must fail
+   * - D4
+     - A model check of setup and hold to clk for every input would fail a
+       correct model, since the AHB-Lite inputs are timed to hclk, rst_n
+       has recovery and removal arcs and the scan ports have no functional
+       arc. A tolerance of 2% of an arc would allow 20 ps on a 1 ns
+       clock-to-output arc, more than the pin revision's 5 ps of margin.
+     - serious
+     - The expected arcs are listed by port and clock, and every arc must
+       agree with flat timing within 3 ps and be at most 2 ps optimistic.
+     - ``make check-model`` and ``check-model-eco`` on the three corners of
+       each revision, and ``check-model-case``, whose model with its
+       longest arc moved by 10 ps must fail
+
 Checked and found sound
 =======================
 

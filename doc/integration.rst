@@ -7,13 +7,13 @@ Seward-RCA Integration Notes
 Block
 =====
 
-Seward-RCA is delivered as one hard block, rca_top, of about 634 × 480 um
+Seward-RCA is delivered as one hard block, rca_top, of 631.0 × 468.7 um
 in ASAP7, built for 1.2 GHz at SS (0.63 V, 100 C). The chip carries two
 copies, one for each host link. It contains eight copies of the hardened
 partition rca_slice and 64 SRAMs, and it is routed on M1 to M7 with its
 power mesh on M8 and M9. Two revisions are delivered, the base and the ECO
 revision, which differ only in the host-link pin side and two budgets
-(section 7). The ports, registers and reset behaviour are given in the
+(section 9). The ports, registers and reset behaviour are given in the
 Seward-RCA Interface.
 
 Hand-off views
@@ -46,9 +46,12 @@ slice is the same in both revisions.
        functional constraints read RCA_BUDGET: base (the default) for the
        base revision and eco for the pin revision.
    * - LEF and Liberty
-     - The slice's abstract and its timing model at SS, TT and FF, each
-       written in a session with that corner alone (the partition timing
-       abstract)
+     - The abstract and the timing model at SS, TT and FF of each level,
+       each model written in a session with that corner alone. The slice's
+       (rca_slice.lef, rca_slice_slow.lib and so on) are the partition
+       timing abstract. The top's (rca_top.lef, rca_top_slow.lib,
+       rca_top_typical.lib, rca_top_fast.lib) are the block's own views for
+       the chip, described in section 3
    * - Pin table
      - Every signal pin of each level with its direction, edge, layer and
        location in um, written from the final DEF (rca_top_pins.txt,
@@ -57,8 +60,89 @@ slice is the same in both revisions.
 
 The base's views come from the layouts judged in the whole sign-off runs of
 commits 36bb75f (slice) and 2aa9b4f (top), and the revision's from the ECO
-run of runs/eco-revision.rst on that base. The top's own timing is given by
-its netlist, SPEF and SDC, and no Liberty model of the top is delivered.
+run of runs/eco-revision.rst on that base. The runs that wrote and checked
+the views of release 1.0.1 are listed in runs/release-1.0.1.rst.
+
+Top abstract and timing model
+=============================
+
+The chip places rca_top as a hard block from its own LEF and Liberty. Both
+are written from the final database of each revision by ``make handoff``.
+
+Abstract
+--------
+
+The LEF gives the outline, every signal pin as laid out (layer and
+rectangle), and VDD and VSS as the M9 straps of the power mesh, on which
+the chip's bumps land. The block is obstructed on every layer that it
+uses (the threshold-voltage implants and M1 to M9) except over the
+keep-out of section 7, which is open on every layer and holds no pin.
+``make check-lef`` holds the pins of each abstract to its final DEF and
+finds no obstruction or pin in the keep-out.
+
+Timing model
+------------
+
+Each corner's model is written in a session with that corner alone, from
+the flat design of both levels with their extracted parasitics, and from
+the functional constraints without the ports' driving cells. ``make
+check-model`` compares every arc of each model with flat timing of the
+routed block at its corner, and every arc agrees within 3 ps. The model
+describes functional mode only.
+
+The model's arcs start at the block's clock pins and hold the block's own
+clock tree. A clock-to-output arc includes the insertion from the clk pin
+to the launching register, and a setup or hold arc is reduced by the
+insertion to the capturing register. The insertion on clk, early and late,
+is given below for the base revision; the pin revision's is the same. The
+chip's registers that talk to the fabric and host-link ports are balanced to
+the clk pin's arrival plus this insertion, which is also where the port
+budgets of the Seward-RCA Interface count from.
+
+The model's clock insertion at each corner is listed below, without
+derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - clk, early and late
+     - hclk, early and late
+   * - SS
+     - 403 and 490 ps
+     - 50 and 53 ps
+   * - TT
+     - 295 and 373 ps
+     - 38 and 40 ps
+   * - FF
+     - 235 and 308 ps
+     - 31 and 33 ps
+
+The model's delay arcs carry no on-chip variation, while its setup and
+hold arcs carry the block's 5% derate (10% on the SRAMs). The chip derates
+the block's instance as it derates its own cells.
+
+The fabric ready outputs (fab_ntf_ready, fab_cpl_ready) are clk-to-output
+arcs from registers inside the slices, at the slice's north edge, through
+one output buffer of the slice and one of the top. Their late arrival at
+SS is 673 to 698 ps from the clk pin, and 764 to 766 ps for port 2, whose
+outputs pass five hold buffers at the top. The other clk outputs
+(hl_dlg_ready, hl_wb_*) come from the top's own registers.
+
+The AHB-Lite port is timed to hclk alone. Its inputs have setup and hold
+arcs to hclk, ahb_hresetn among them, because it is a synchronous reset of
+the slave, and its outputs have hclk-to-output arcs. The model has no arc
+between hclk and clk, since the block crosses between them through its own
+synchronizers, and the chip must time the two clocks as asynchronous
+groups. rst_n has recovery and removal arcs to clk at the reset
+synchronizer. The block's own constraints bound rst_n to one clk period and
+check no hold on it, and the chip sets those exceptions at its own port.
+
+scan_en and scan_mode have no arc, because functional mode holds them low.
+scan_in and scan_out keep the arcs of their first and last flop in
+functional mode. Shift timing is not modelled, and the chip times scan
+shift from the netlists, parasitics and shift-mode constraints.
 
 Pins
 ====
@@ -108,12 +192,13 @@ held low.
 Keep-out
 ========
 
-An 80 × 50 um area at the centre of the south edge (x 277 to 357 um,
+An 80 × 50 um area at the centre of the south edge (x 275.5 to 355.5 um,
 y 0 to 50 um from the block's south-west corner) is left for the die's
 process monitor and thermal sensor. It holds no cells of the block, and the
 block routes nothing over it on any layer, its power mesh included. The
-chip's connections to the monitor and sensor must reach it from the south,
-outside the block.
+top's abstract leaves the area open on every layer, so the chip places the
+monitor and sensor there and routes to them from the south edge or within
+the opening on any layer.
 
 Power
 =====

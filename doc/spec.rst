@@ -450,15 +450,16 @@ and scan) on the south edge.
 Top die
 -------
 
-The top die is about 634 × 480 um. The slices form one row under the north
-edge with 10 um channels, behind a 10 um strip for the fabric port buffers,
-and slice i is placed above fabric port i. A 75 um spine runs along the
+The top die is 631.0 × 468.7 um, against about 634 × 480 um planned. The
+slices form one row under the north edge with 10 um channels, behind a
+10 um strip for the fabric port buffers, and slice i is placed above fabric
+port i. A 75 um spine runs along the
 south edge under them. The pin edges are given in the Seward-RCA Interface,
 section 2.6.
 
 The 80 × 50 um keep-out for the process monitor and thermal sensor sits at
-the centre of the south edge, inside the spine (x 277 to 357 um, y 0 to
-50 um, from the die's south-west corner). It is blocked for cells and for
+the centre of the south edge, inside the spine (x 275.5 to 355.5 um, y 0
+to 50 um, from the die's south-west corner). It is blocked for cells and for
 routing on every layer. The spine passes above it in a 25 um band that
 carries the west half's two heads, the broadcast and the register bus. The
 AHB slave and the clk side of its crossing sit at the spine's west end. The
