@@ -7,6 +7,10 @@ Run record: ECO revision of the host-link pins
 Revision
 ========
 
+Sections 1 to 6 record the revision of release 1.0. Release 1.0.1 moves
+the ports' buffer chains onto their way (section 7), and section 8 gives its
+whole sign-off run.
+
 The ECO revision was built by ``make top-eco`` on the base's final top
 database (``build/rca_top/7_final.odb``, routed at the revision's flow
 budgets) and written to ``build/rca_top_eco``. The slice goes in unchanged.
@@ -173,19 +177,192 @@ The results of the revision's checks are given below.
    * - ``make check-floorplan-eco``, ``check-floorplan-eco-case``
      - PASS; the copy with hl_wb_block[0] at x 200 um fails
 
+Port chains onto the way
+========================
+
+Release 1.0.1 added flat timing of the revision at its budgets (``make
+flat-timing-eco``: its top with the eight slices, extracted parasitics,
+fabric inputs at 442 ps, fabric ready outputs at 375 ps, egress outputs at
+433 ps). The first run, on the revision of release 1.0, missed at SS in
+functional mode on six egress outputs::
+
+  setup, egress at 433 ps                       -15.6 >=       0  FAIL
+    from                                   u_egress.out_pair_q[76]$_DFFE_PP_/QN
+    to                                     hl_wb_epoch[12]
+
+Each of these paths is one inverter and four or five buffers. The ECO had
+kept the base's buffer chains toward the old pins on the east edge, so the
+signal ran up to 128 um east to a buffer at x 629 um (load_slew61868, say)
+and up to 118 um back west to its new pin on the south edge. The last
+buffer's load rose from 10.2 to 33.0 fF, and the path arrived 64.6 ps later
+than on the base. Flat timing also counts the budget from a register of the
+whole agent nearest the mean clock arrival, here in slice 0, which shares
+less of the clock tree with the egress registers than the top's own
+reference register does, and 13.2 ps less of the reconvergence credit came
+back. The ECO's own timing at the top alone had shown +17.0 ps.
+
+The ECO now moves the chains onto their way before the port nets are
+routed again. A chain is the run of buffers and inverters from a moved port
+toward its registers, ending at a register, a gate or a shared net. Each
+chain cell that lies more than 60 um outside the box of its port's
+registers and new pin moves into that box, spread evenly between the cells
+that stay, into the place of a run of fill cells exactly as wide, which
+take its old place. Registers, clock cells and tie cells never move. The
+list of moves is ``reports/eco_chain_moves.txt``.
+
+The tolerance was chosen from scratch runs of the script, read at the
+worst egress slack of the revision's own timing at the top (SS, the
+slices by their Liberty views):
+
+.. list-table:: Chain cells moved against the tolerance
+   :header-rows: 1
+
+   * - Tolerance
+     - Chain cells moved
+     - Disturbed, fill included
+     - Worst egress, top alone
+   * - 20 um
+     - 480
+     - 1,027
+     - +90.6 ps
+   * - 40 um
+     - 356
+     - 787
+     - +68.6 ps
+   * - 60 um
+     - 229
+     - 512
+     - +66.7 ps
+   * - 80 um
+     - 135
+     - 297
+     - +38.1 ps
+   * - 100 um
+     - 65
+     - 141
+     - +10.7 ps
+
+At 60 um the revision moves 229 chain cells and 283 fill cells, with no
+overflow, no router violation and no timing miss, so the repair step that
+follows has nothing to do and no cell is resized. The figures of flat
+timing before and after are given below, in ps.
+
+.. list-table:: Flat timing of the revision, before and after the chain move
+   :header-rows: 1
+
+   * - Line
+     - SS func, before
+     - SS func, after
+     - FF func, before
+     - FF func, after
+   * - Setup, worst
+     - -15.6
+     - +1.7
+     - +167.3
+     - +174.9
+   * - Egress at 433 ps
+     - -15.6
+     - +54.2
+     - +167.3
+     - +208.3
+   * - Fabric inputs at 442 ps
+     - +2.0
+     - +1.7
+     - +174.6
+     - +174.9
+   * - Fabric ready at 375 ps
+     - +100.5
+     - +91.2
+     - +240.0
+     - +240.2
+   * - Hold, worst
+     - +27.6
+     - +27.6
+     - +10.5
+     - +10.5
+   * - clk insertion, latest, and skew
+     - 540.2, 84.2
+     - 540.2, 84.2
+     - 333.8, 73.2
+     - 333.8, 73.2
+
+Shift mode passes at both corners before and after (setup +5,268.8 ps at
+SS, hold +27.6 ps at SS and +10.5 ps at FF after). In the earlier revision
+the router had also rerouted one clock wire of the base
+(clknet_leaf_431_clk), and in the new one no clock wire differs from the
+base's. The fabric ready slack moved by 9 ps with no fabric net changed,
+most likely because the flat budget's reference register moved with that
+wire; this was not traced further. 59 egress chains still detour by more
+than 100 um (125 um at most, from 278 um), and the input chains, whose
+hold buffers sit within 60 um of their way near x 625 um, keep detours of
+up to 121 um.
+
+The revision's five worst paths in flat timing are the following:
+
+- Setup at SS, +1.7 to +5.1 ps: fabric address inputs into the port
+  registers of slices 3, 7 and 0 (fab_ntf_addr[149] to
+  u_slice_3/u_front.head_addr[29]). Each path is the 442 ps budget, two
+  hold buffers and the input buffer at the top, the slice's input buffer,
+  the skid multiplexer (AO32, AO332) and two hold buffers before the
+  register. The front registers at the slice's north edge are clocked
+  67 ps before the budget's reference register. These paths are the
+  base's, untouched by the revision. The fifth is the base's event counter
+  in the register block (+5.7 ps).
+- Hold at SS, +27.6 ps: the same scan link in slices 1, 2, 3, 4 and 7, an
+  output that drives the next flop's scan input directly, with the capture
+  clock 58 ps late. It is the base's.
+- Setup at FF, +174.9 to +178.9 ps: fabric completion inputs into slices 2,
+  5 and 4 and one address input into slice 0.
+- Hold at FF, +10.5 to +12.9 ps: direct scan links in the top's east merge
+  FIFO and broadcast registers, at the 10 ps hold margin of the flow's
+  repair. They are the base's.
+
+Whole run of the revision
+=========================
+
+The revision of release 1.0.1 was judged by a whole sign-off run with
+``--record`` at commit 0422605 (``--out build/signoff_eco_record``), which
+wrote its figures to runs/signoff.csv::
+
+  PASS  slack        45 of 45 items passed, 155 s
+  PASS  frozen       4 of 4 items passed, 180 s
+  PASS  drc          3 of 3 items passed, 2609 s
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF PASS rca_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures against the revision of release 1.0 are given below.
+
+.. list-table:: Sign-off figures of the two revisions
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.0.1
+   * - Setup at SS (worst end, fab_ntf_addr[149] into slice 3)
+     - +4.95 ps
+     - +5.38 ps
+   * - Hold at FF
+     - +10.35 ps
+     - +10.35 ps
+   * - Disturbed cells, sign-off
+     - 11
+     - 229
+   * - Wire length
+     - 569,623 um
+     - 551,786 um
+   * - Power
+     - 555.0 mW
+     - 555.0 mW
+
 Open items
 ==========
 
 The DRC deck ran on 602 of the die's 3,008 windows, drawn at random, so
-the south edge east of the keep-out, where the pins and the rerouted wires
-lie, may not have been among them. Its 430,029 markers in 17 rules that
-stock blocks break too were not judged.
+the south edge east of the keep-out, where the pins, the moved chain cells
+and the rerouted wires lie, may not have been among them. Its 429,938
+markers in 17 rules that stock blocks break too were not judged.
 
-The revision has had no whole sign-off run. The function groups (bench,
-coverage, mutants, gatesim), power, ir, lvs, levels and record were not
-run on it; its netlist is proved equal to the RTL, and its supply grid is
-the base's. The project's flat timing and scan shift were not run on the
-revision, although the floorplan check traces the top's seven scan chains intact
-on its final DEF.
 The sign-off rtl check rests 3 of 22,167 compare points
 (u_error_log.increment_q[1:3]) on random cycles, as it does for the base.
+59 egress chains and some input chains still detour by up to 125 um, at a
+cost in slack that every check allows.

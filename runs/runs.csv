@@ -17,3 +17,6 @@ clean-signoff,2026-12-25,450e619,all,signoff,,,,0,0,,,make signoff from a fresh 
 release-slice,2026-12-25,41da8a6,rca_slice,release,22.9,0.0,12.4,0,0,16749,34742,SIGNOFF PASS at the release bars (29 checks)
 release-top,2026-12-25,4f7a039,rca_top,release,13.8,0.0,10.4,0,0,219616,47391,SIGNOFF PASS at the release bars (30 checks)
 release-top-eco,2026-12-25,a208722,rca_top,release,4.95,0.0,10.35,0,0,219603,47391,pin revision: SIGNOFF PASS at the release bars (31 checks); frozen and goals pass (11 disturbed cells)
+flat-eco-first,2026-12-26,51dfb64,rca_top_eco,flat,-15.6,,27.6,,,,,first flat timing of the release 1.0 revision at 442/375/433 ps: six egress outputs short at SS (hl_wb_epoch[12]); chains toward the old east pins
+eco-chain-move,2026-12-26,0422605,rca_top_eco,route,54.2,0.0,10.5,0,0,,,chain cells 60 um off their way moved (229 cells and 283 fill); flat egress +54.2 ps at 433 ps and setup +1.7 ps at SS; no repair needed
+signoff-top-eco-record,2026-12-26,0422605,rca_top,signoff,5.38,0.0,10.35,0,0,,,pin revision of release 1.0.1: SIGNOFF PASS (30 checks) with --record; 229 disturbed cells

@@ -14,11 +14,21 @@ table, close engine, writeback merge, host-link ports and AHB-Lite registers.
 
 ![Routed top level: eight slices under the north edge, the spine and the keep-out on the south edge](doc/images/rca_top.png)
 ![Routed slice: the four tag SRAMs on the west side, the four mask SRAMs on the east side and the logic between them](doc/images/rca_slice.png)
+![Routed pin revision: the host-link pins on the south edge east of the keep-out](doc/images/rca_top_eco.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the plan review's findings in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration in [doc/integration.rst](doc/integration.rst).
+
+## Releases
+
+The releases are listed below with the commit that each release run judged.
+
+| Release | Commit | What changed | Runs that judged it |
+|---|---|---|---|
+| 1.0 | a208722 | Base and pin revision signed off; hand-off of GDS, netlists, DEF, SPEF, SDC, the slice's LEF and Liberty, and pin tables | release runs of rca_slice at 41da8a6, rca_top at 4f7a039 and rca_top_eco at a208722 (runs/release-1.0.rst) |
+| 1.0.1 | see runs/release-1.0.1.rst | The top's own LEF and Liberty at SS, TT and FF for both revisions with their checks; flat timing and scan shift of the pin revision; the pin revision's port buffer chains moved onto their way (its layout is new, the base's is release 1.0's byte for byte); the floorplan check on the final layouts | the clean `make signoff-release` (runs/release-1.0.1.rst) |
 
 ## Targets and results
 
@@ -27,24 +37,27 @@ each and the run that made it. The run table is `runs/runs.csv` and the sign-off
 command's figures are in `runs/signoff.csv`. "Slice run 4" is the whole
 sign-off run of the slice at commit 36bb75f (SIGNOFF PASS), "top run 2" that
 of the top at commit 2aa9b4f, "clean run" is `make signoff` in a fresh clone of
-commit 450e619 with an empty build folder, "ECO run" is `make top-eco` with the
-revision's sign-off (runs/eco-revision.rst), and "flat" is `make flat-timing`
-on the layouts of slice run 4 and top run 2. The layouts did not change
-between these runs. Every SRAM figure rests on the typical-only SRAM Liberty
-view and is an estimate.
+commit 450e619 with an empty build folder, and "flat" is `make flat-timing`
+on the layouts of slice run 4 and top run 2. The base's layouts did not
+change between these runs and release 1.0.1. "Revision run" is the whole
+sign-off run of the pin revision of release 1.0.1 with `--record` at commit
+0422605, "flat eco" is `make flat-timing-eco` on that revision, and
+"floorplan check" is `make check-floorplan check-floorplan-eco` at commit
+f12d097. Every SRAM figure rests on the typical-only SRAM Liberty view and
+is an estimate.
 
 | Target | Limit | Measured | Run | Met |
 |---|---|---|---|---|
 | Clock at SS (0.63 V, 100 C) | 833.3 ps | slice setup +22.9 ps, hold +12.4 ps; top setup +13.8 ps, hold +10.4 ps; flat setup +5.7 ps, hold +10.5 ps | slice run 4, top run 2, flat | yes |
 | Setup and hold uncertainty | 25 ps, 8 ps | in every SDC; sign-off `sdc` passes | slice run 4, top run 2 | yes |
-| SLVT share of cells | at most 35% | slice 10.2%, top 5.8% after placement; revision 15.9% of its final cells | floorplan check in the clean run | yes |
-| Fabric notification and completion input delay | 375 ps (revision 442 ps) | constrained at 375 ps, `sdc` and `slack` pass; revision +4.95 ps at 442 ps | top run 2, ECO run | yes |
+| SLVT share of cells | at most 35% | slice 10.4% (3,596 of 34,740 logic cells), top 15.9% (7,521 of 47,342), revision 15.9%, on the final layouts | floorplan check | yes |
+| Fabric notification and completion input delay | 375 ps (revision 442 ps) | constrained at 375 ps, `sdc` and `slack` pass; revision +5.4 ps at 442 ps, +1.7 ps flat | top run 2, revision run, flat eco | yes |
 | Delegation input delay | 333 ps | constrained, `slack` passes | top run 2 | yes |
-| Egress output delay | 350 ps (revision 433 ps) | constrained, `slack` passes; revision egress +17.0 ps at 433 ps | top run 2, ECO run | yes |
+| Egress output delay | 350 ps (revision 433 ps) | constrained, `slack` passes; +137.9 ps flat at 350 ps; revision +54.2 ps flat at 433 ps | top run 2, flat, flat eco | yes |
 | AHB-Lite input and output delay | 1.67 ns | constrained, `slack` passes | top run 2 | yes |
-| Fabric ready outputs | 375 ps in both revisions | +90.2 ps at 375 ps, +23.2 ps at 442 ps | flat | yes |
-| Clock insertion delay, flat | at most 650 ps | 540 ps at SS, 334 ps at FF | flat | yes |
-| Clock skew, flat | at most 120 ps | 84 ps at SS, 73 ps at FF | flat | yes |
+| Fabric ready outputs | 375 ps in both revisions | +90.2 ps at 375 ps, +23.2 ps at 442 ps; revision +91.2 ps at 375 ps | flat, flat eco | yes |
+| Clock insertion delay, flat | at most 650 ps | 540 ps at SS, 334 ps at FF, in both revisions | flat, flat eco | yes |
+| Clock skew, flat | at most 120 ps | 84 ps at SS, 73 ps at FF, in both revisions | flat, flat eco | yes |
 | Static IR drop | 3% (1% slice, 2% top), SRAM 4 mW | slice 0.48%, top 1.36% | slice run 4, top run 2 | yes |
 | Die area at RTL freeze | slice 27,000 um2, top 300,000 um2 | 26,555 and 295,783 um2 | slice run 4, top run 2 | yes |
 | Streaming notifications | 7.99 a cycle | 8.00 | bench +test=stream | yes |
@@ -55,35 +68,65 @@ view and is an estimate.
 | Coverage | 90% lines and branches | slice 99.6% lines, 98.7% branches; top passes | slice run 4, top run 2 | yes |
 | Mutants | 26 of 30, 14 of 20 | slice 30 and 20, top 29 and 19 (the two survivors shown equivalent) | mutant check of commit ab59939 | yes |
 | Gate-level runs | every run from every start | 24 of 24 at each level | slice run 4, top run 2 | yes |
-| ECO clock tree | no clock cell or flop changed | 0 of 498 clock cells, 0 of 6,877 registers | ECO run | yes |
-| ECO disturbed instances | at most 3% a level | top 11 of 1,421 allowed (212 with fill), slice 0 | ECO run | yes |
+| ECO clock tree | no clock cell or flop changed | 0 of 498 clock cells, 0 of 6,877 registers | revision run, `make check-eco` | yes |
+| ECO disturbed instances | at most 3% a level | top 229 of 1,421 allowed (512 with fill), slice 0 | revision run, `make check-eco` | yes |
 
 ## Status
 
-Both levels and the pin revision are signed off. The slice and the top give SIGNOFF PASS in
-`make signoff` from a clean checkout (clean run, runs/closure.rst) and at the
-release bars, and `signoff/pending` is empty. In the clean run the pin
-revision passed every check but `record`, because runs/signoff.csv had no
-figures of the revision yet. They were recorded afterwards, and the
-revision's release run then gave SIGNOFF PASS with 31 checks. A second clean
-run was not made. The project's own checks (four-state reset check,
-scan shift through all 71 chains, flat timing at SS and FF in both modes,
-equivalence of both levels' and the revision's final netlists with the RTL,
-the floorplan and scan target check of both levels and of the revision, and
-the revision's comparison with its base) all pass in the clean run. The two
-protocol models and the formal tag-window proof pass.
-
-Not run on the pin revision: flat timing across both levels and the scan
-shift simulation. Its netlist differs from the base's only by eight resized
-cells, and its equivalence with the RTL is proved.
+Both levels and the pin revision are signed off, the base in release 1.0
+and the pin revision of release 1.0.1 in its whole revision run and the
+release run (runs/release-1.0.1.rst). `signoff/pending` is empty. The
+project's own checks (four-state reset check, scan shift through all 71
+chains of both revisions, flat timing at SS and FF in both modes of both
+revisions, equivalence of both levels' and the revision's final netlists
+with the RTL, the floorplan and scan target check on the final layouts,
+the revision's comparison with its base, the top's abstract and timing
+models against the layouts, and the released layouts' checksums) all pass.
+The two protocol models and the formal tag-window proof pass.
 
 The remaining margins and the worst paths of each level are in
-runs/closure.rst. The worst setup paths of the top and of flat timing are the
-32-bit event counters of the register block (+13.8 ps and +5.7 ps).
+runs/closure.rst and, for the pin revision, runs/eco-revision.rst. The
+worst setup paths of the top and of flat timing are the 32-bit event
+counters of the register block (+13.8 ps and +5.7 ps). In the revision the
+worst flat setup paths are fabric address inputs at 442 ps (+1.7 ps), the
+base's paths.
+
+The sign-off command's DRC deck runs on a sample of 10 um windows drawn at
+random, about a fifth of each die (602 of the top's 3,008 windows, 55 of
+the slice's 273), so the rest of the layout is not checked by it. The
+markers of the 17 rules that stock ASAP7 blocks also break (about 430,000 at
+the top) are not judged. LVS traces metal and vias to the cells' pins with
+no device extracted, because the kit has no LVS deck.
 
 RTL freeze is declared at commit 079ca41. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, given in its commit
 message.
+
+## Release 1.0.1
+
+Release 1.0.1 completes the hand-off of both revisions. The top's own
+abstract and timing model come with each revision: `rca_top.lef`, open over
+the keep-out on every layer, and `rca_top_slow.lib`, `rca_top_typical.lib`
+and `rca_top_fast.lib`, each written in a session with that corner alone
+from the flat design of both levels. `make check-lef` holds the abstract's
+pins to the final DEF and finds nothing in the keep-out, and `make
+check-model` and `check-model-eco` compare every expected arc with flat
+timing: all six models agree within 1.43 ps and are at most 0.34 ps
+optimistic (views run at commit 379ebbb). How the chip reads them is in the
+integration notes, section 3.
+
+The pin revision is now timed flat and its chains shifted. Its first flat
+run missed the 433 ps egress budget by 15.6 ps at SS, because the ECO had
+kept the base's buffer chains toward the old east-edge pins. The ECO now
+moves the chain cells that lie more than 60 um off their way (229 cells,
+with 283 fill cells, of the 1,421 allowed), and the egress has +54.2 ps flat
+(runs/eco-revision.rst, section 7). So the revision's layout is new in
+release 1.0.1, while the base's layouts are release 1.0's byte for byte,
+which `make check-layouts` holds to runs/released-layouts.sha256.
+
+The release run is `make signoff-release` from a fresh clone with an empty
+build folder. Its verdicts, time and what it left out are in
+runs/release-1.0.1.rst.
 
 ## Release 1.0
 
@@ -97,13 +140,11 @@ it. The sign-off command's release bars were run on each configuration
 | `rca_top` | base | SIGNOFF PASS | +13.8 ps, +10.4 ps | release run at 4f7a039 |
 | `rca_top_eco` | pin revision | SIGNOFF PASS | +4.95 ps, +10.35 ps at 442 and 433 ps budgets | release run at a208722 |
 
-The revision moves the 314 host-link pins (hl_dlg_*, hl_wb_*) to the south
-edge east of the keep-out, and raises the fabric input budget to 442 ps and
-the egress output budget to 433 ps. Its clock tree is the base's (0 of 498
-clock cells and 0 of 6,877 registers changed), and it disturbs 11 cells
-against the 1,421 (3%) allowed. The slice goes into it unchanged. `make
-handoff` writes both revisions' views (GDS, netlists, DEF, SPEF, SDC, the
-slice's LEF and Liberty at three corners, and pin tables).
+The revision of release 1.0 moved the 314 host-link pins (hl_dlg_*,
+hl_wb_*) to the south edge east of the keep-out, and raises the fabric
+input budget to 442 ps and the egress output budget to 433 ps. Its clock
+tree was the base's, and it disturbed 11 cells against the 1,421 (3%)
+allowed. Release 1.0.1 replaces its layout, as described above.
 
 ## Building and checking
 
@@ -111,15 +152,17 @@ The repository builds from its own checkout with the installed tools.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check, then the pin revision with its checks. It ends with a line `N passed, N failed`. |
+| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check, then the pin revision with its checks, flat timing and scan shift, the released layouts' checksums, and the top's abstract and timing models of both revisions with their checks. It ends with a line `N passed, N failed`. |
 | `make route` | Both levels from RTL to detailed routing (`make slice-place`, `top-gds` and the other stage targets build part of it). |
-| `make signoff` | Both levels to GDS and the pin revision, the sign-off command on `rca_slice`, `rca_top` and `rca_top_eco`, and the project's own checks with the revision's. |
+| `make signoff` | Both levels to GDS and the pin revision, the sign-off command on `rca_slice`, `rca_top` and `rca_top_eco`, and the project's own checks with the revision's, the hand-off views with their checks and every bad case; the top and the revision are judged side by side. `make signoff-release` is the same at the release bars. |
+| `make check-layouts` | The final DEFs against the released ones' checksums. |
 | `make own-checks` | The four-state reset check, the scan shift simulation of all 71 chains, the flat timing of both levels at SS and FF in both modes, and the equivalence proof. |
 | `make check-cases` | Each own check on its kept bad input, where it must fail. |
 | `make model` | The two protocol models (Murphi, checked with Rumur; outside CI). |
 | `bash tests/formal/run.sh` | The tag-window and CLOSED-ordering proof at a 4-bit tag. |
-| `make handoff` | The hand-off views of both levels and both revisions in build/handoff/ and build/handoff_eco/: GDS, netlist, DEF, SPEF per corner, SDC by mode, the slice's LEF and Liberty at SS, TT and FF, and a pin table of each level. |
-| `make top-eco` | The pin revision from the base's routed top, in build/rca_top_eco/ (`make check-eco` compares it with the base). |
+| `make handoff` | The hand-off views of both levels and both revisions in build/handoff/ and build/handoff_eco/: GDS, netlist, DEF, SPEF per corner, SDC by mode, each level's LEF and Liberty at SS, TT and FF, and a pin table of each level. |
+| `make view-checks` | The top's abstract of each revision against its final DEF (`check-lef`), and its three timing models against flat timing (`check-model`, `check-model-eco`). |
+| `make top-eco` | The pin revision from the base's routed top, in build/rca_top_eco/ (`make check-eco` compares it with the base, `make eco-checks` adds its floorplan check, equivalence, flat timing and scan shift). |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
 is run again only when the content of its inputs changes.
