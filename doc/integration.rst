@@ -60,7 +60,8 @@ slice is the same in both revisions.
 
 The base's views come from the layouts judged in the whole sign-off runs of
 commits 36bb75f (slice) and 2aa9b4f (top), and the revision's from the ECO
-run of runs/eco-revision.rst on that base. The runs that wrote and checked
+of release 1.0.1 on that base (runs/eco-revision.rst, section 7), whose
+layout replaces release 1.0's revision. The runs that wrote and checked
 the views of release 1.0.1 are listed in runs/release-1.0.1.rst.
 
 Top abstract and timing model

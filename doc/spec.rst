@@ -681,6 +681,13 @@ egress outputs at the revision's budgets, while the sign-off constraints
 state the base budgets. Placement density stays low near the host-link
 block, so new port buffers legalize without moving registers.
 
+The base's buffer chains between the host-link registers and their pins
+run toward the east edge. The ECO therefore moves each chain cell that lies
+more than 60 um off the way between its port's registers and the new pin
+onto that way, into the place of fill cells of the same width. The
+tolerance keeps the cells moved, with the fill that they displace, at about
+a third of the 3% allowed (512 of 1,421 instances).
+
 The slice goes into the revision unchanged, because its own port budgets
 (section 9.3) already cover the revision's fabric budgets. The terms are
 given below, counted from the mean clock arrival at the registers.

@@ -20,3 +20,5 @@ release-top-eco,2026-12-25,a208722,rca_top,release,4.95,0.0,10.35,0,0,219603,473
 flat-eco-first,2026-12-26,51dfb64,rca_top_eco,flat,-15.6,,27.6,,,,,first flat timing of the release 1.0 revision at 442/375/433 ps: six egress outputs short at SS (hl_wb_epoch[12]); chains toward the old east pins
 eco-chain-move,2026-12-26,0422605,rca_top_eco,route,54.2,0.0,10.5,0,0,,,chain cells 60 um off their way moved (229 cells and 283 fill); flat egress +54.2 ps at 433 ps and setup +1.7 ps at SS; no repair needed
 signoff-top-eco-record,2026-12-26,0422605,rca_top,signoff,5.38,0.0,10.35,0,0,,,pin revision of release 1.0.1: SIGNOFF PASS (30 checks) with --record; 229 disturbed cells
+release-1.0.1-first,2026-12-26,55fd4a8,all,release,,,,0,0,,,make signoff-release from a fresh clone away from the lock folder: SIGNOFF PASS rca_slice (28) rca_top (29) rca_top_eco (30) with lock not applicable; every project check passes; DEFs equal to the released ones; 4902 s
+release-1.0.1,2026-12-26,55fd4a8,all,release,5.38,0.0,10.35,0,0,,,make signoff-release from a fresh clone beside the lock folder: SIGNOFF PASS rca_slice (29) rca_top (30) rca_top_eco (31) with lock and record passing; every project check passes; DEFs equal to the released ones; 5017 s

@@ -28,7 +28,7 @@ The releases are listed below with the commit that each release run judged.
 | Release | Commit | What changed | Runs that judged it |
 |---|---|---|---|
 | 1.0 | a208722 | Base and pin revision signed off; hand-off of GDS, netlists, DEF, SPEF, SDC, the slice's LEF and Liberty, and pin tables | release runs of rca_slice at 41da8a6, rca_top at 4f7a039 and rca_top_eco at a208722 (runs/release-1.0.rst) |
-| 1.0.1 | see runs/release-1.0.1.rst | The top's own LEF and Liberty at SS, TT and FF for both revisions with their checks; flat timing and scan shift of the pin revision; the pin revision's port buffer chains moved onto their way (its layout is new, the base's is release 1.0's byte for byte); the floorplan check on the final layouts | the clean `make signoff-release` (runs/release-1.0.1.rst) |
+| 1.0.1 | 55fd4a8 | The top's own LEF and Liberty at SS, TT and FF for both revisions with their checks; flat timing and scan shift of the pin revision; the pin revision's port buffer chains moved onto their way (its layout is new, the base's is release 1.0's byte for byte); the floorplan check on the final layouts | the clean `make signoff-release` (runs/release-1.0.1.rst) |
 
 ## Targets and results
 
@@ -125,8 +125,20 @@ release 1.0.1, while the base's layouts are release 1.0's byte for byte,
 which `make check-layouts` holds to runs/released-layouts.sha256.
 
 The release run is `make signoff-release` from a fresh clone with an empty
-build folder. Its verdicts, time and what it left out are in
-runs/release-1.0.1.rst.
+build folder, at commit 55fd4a8. It gave SIGNOFF PASS on `rca_slice`,
+`rca_top` and `rca_top_eco` with the record check passing, and every project
+check passed with every bad case failing as it must. The run was made twice,
+and the second, from a clone beside the specification's lock folder, also
+had the lock check passing in every configuration. The run takes about 84
+minutes on one machine of 15 cores and 48 GB, where the two tops' DRC
+decks, run side by side, take an hour. Its verdicts, time and what it left
+out are in runs/release-1.0.1.rst.
+
+| Configuration | Revision | Verdict | Setup at SS, hold at FF |
+|---|---|---|---|
+| `rca_slice` | both | SIGNOFF PASS | +22.9 ps, +12.4 ps |
+| `rca_top` | base | SIGNOFF PASS | +13.8 ps, +10.4 ps |
+| `rca_top_eco` | pin revision | SIGNOFF PASS | +5.4 ps, +10.4 ps at 442 and 433 ps budgets |
 
 ## Release 1.0
 
