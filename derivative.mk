@@ -216,3 +216,253 @@ base-inputs:
 	     printf '%s  %s\n' "$$(git show $(RELEASE_101):"$$file" | sha256sum | cut -d' ' -f1)" "$$file"; \
 	   done; } > $(BASE_INPUTS)
 	@echo "base-inputs: $$(grep -vc '^#' $(BASE_INPUTS)) files listed from $(RELEASE_101)"
+
+# ============================================================================
+# Top abstract and timing model
+# ============================================================================
+
+# As the base's: the abstract open over the keep-out, and the Liberty of each
+# corner written in a session of its own from the flat design
+B2_TOP_LEF    := $(BUILD)/rca_top_b2/views/rca_top_b2.lef
+B2_TOP_MODELS := $(foreach corner,$(CORNERS),$(BUILD)/rca_top_b2/views/rca_top_b2_$(corner).lib)
+
+$(B2_TOP_LEF): $(BUILD)/rca_top_b2/7_final.odb $(BUILD)/rca_top_b2/7_final.def flow/top_abstract.tcl \
+               flow/lef_opening.py $(call b2_settings,rca_top_b2)
+	@mkdir -p $(BUILD)/rca_top_b2/logs; echo "rca_top_b2 abstract"
+	@FLOW_LEVEL=rca_top_b2 FLOW_BUILD=$(BUILD)/rca_top_b2 FLOW_SDC=$(SDC_rca_top_b2) FLOW_SLICE_LEF=$(B2_SLICE_LEF) \
+	  $(PNR) flow/top_abstract.tcl > $(BUILD)/rca_top_b2/logs/top_abstract.log 2>&1 \
+	  || { tail -20 $(BUILD)/rca_top_b2/logs/top_abstract.log; exit 1; }
+
+$(BUILD)/rca_top_b2/views/rca_top_b2_%.lib: $(BUILD)/rca_top_b2/7_final.odb $(BUILD)/rca_top_b2/7_final.v \
+                                            $(BUILD)/rca_top_b2/7_final_%.spef $(BUILD)/rca_slice_b2/7_final_%.spef \
+                                            $(BUILD)/rca_slice_b2/7_final.v $(SDC_rca_top_b2) \
+                                            flow/top_model_b2.tcl flow/config/common.tcl
+	@mkdir -p $(BUILD)/rca_top_b2/logs; echo "rca_top_b2 model $*"
+	@start=$$(date +%s.%N); \
+	FLOW_LEVEL=rca_top_b2 FLOW_BUILD=$(BUILD)/rca_top_b2 FLOW_SDC=$(SDC_rca_top_b2) MODEL_CORNER=$* MODEL_BUDGET=base \
+	MODEL_SLICE=$(BUILD)/rca_slice_b2/7_final \
+	$(PNR) flow/top_model_b2.tcl > $(BUILD)/rca_top_b2/logs/top_model_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/rca_top_b2/logs/top_model_$*.log; exit 1; }; \
+	echo "$$(date +%s.%N) $$start" | awk '{printf "%.0f s\n", $$1 - $$2}' > $(BUILD)/rca_top_b2/logs/top_model_$*.time
+
+.PHONY: top-b2-lef top-b2-models check-lef-b2 check-model-b2 view-checks-b2
+top-b2-lef:    $(B2_TOP_LEF)
+top-b2-models: $(B2_TOP_MODELS)
+
+check-lef-b2: $(B2_TOP_LEF)
+	@python3 scripts/check_lef.py $(B2_TOP_LEF) $(BUILD)/rca_top_b2/7_final.def
+
+# Each corner's model against flat timing of the derivative at that corner
+check-model-b2: $(B2_TOP_MODELS)
+	@status=0; \
+	for corner in $(CORNERS); do \
+	  CHECK_PNR="$(PNR)" python3 scripts/check_model_b2.py --arcs $(TOP_MODEL_ARCS) \
+	    --model $(BUILD)/rca_top_b2/views/rca_top_b2_$$corner.lib --corner $$corner \
+	    --top $(BUILD)/rca_top_b2/7_final --slice $(BUILD)/rca_slice_b2/7_final \
+	    --work $(CHECKS)/check_model/rca_top_b2_$$corner || status=1; \
+	done; \
+	exit $$status
+
+view-checks-b2: check-lef-b2 check-model-b2
+
+# ============================================================================
+# Project checks of the derivative
+# ============================================================================
+
+.PHONY: four-state-b2 scan-shift-b2 flat-timing-b2 slice-b2-equiv top-b2-equiv equiv-b2 check-floorplan-b2
+.PHONY: own-checks-b2 check-cases-b2 four-state-b2-case scan-shift-b2-case flat-timing-b2-case equiv-b2-case
+.PHONY: check-floorplan-b2-keepout-case
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+B2_FOUR_STATE_RTL := $(B2_COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+                     rtl/rca_slice_b2.sv rtl/rca_top_b2.sv tb/models/fakeram_256x128.sv
+B2_FOUR_STATE_TB  := tests/four_state/rca_icg_cell.sv tests/four_state/rca_four_state_tb_b2.sv
+
+# The base's run under the derivative's names: $(call four_state_b2,SOURCES,NAME)
+define four_state_b2
+( mkdir -p $(CHECKS)/four_state_b2; \
+  printf '%s\n' $(1) $(B2_FOUR_STATE_TB) > $(CHECKS)/four_state_b2/$(2).f; \
+  failed=0; \
+  for run in $(FOUR_STATE_RUNS); do \
+    start=$${run%%:*}; seed=$${run##*:}; \
+    log=$(CHECKS)/four_state_b2/$(2)_$${start}_$$seed.log; \
+    extra=""; \
+    if [ $$start = random ]; then extra="$(call SIM_RANDOM_START,rca_top_b2,$$seed)"; fi; \
+    timeout 300 $(call SIM_FOUR_STATE,$(CHECKS)/four_state_b2/$(2).f,rca_four_state_tb,$$seed) $$extra > $$log 2>&1; \
+    code=$$?; \
+    if [ $$code -eq 0 ] && grep -q '^four-state: PASS' $$log; then \
+      echo "four-state $(2), $$start start, seed $$seed: $$(grep -m1 '^four-state: PASS' $$log | cut -d' ' -f2-)"; \
+    else \
+      echo "four-state $(2), $$start start, seed $$seed: FAIL, exit $$code, see $$log"; \
+      grep '^four-state: [0-9]' $$log | grep -v 'read of' | head -8; \
+      failed=1; \
+    fi; \
+  done; \
+  [ $$failed -eq 0 ] )
+endef
+
+four-state-b2:
+	@if $(call four_state_b2,$(B2_FOUR_STATE_RTL),rtl_b2); then echo "four-state-b2: PASS"; \
+	else echo "four-state-b2: FAIL"; exit 1; fi
+
+# The egress with hl_wb_valid left out of reset must fail
+four-state-b2-case:
+	@if $(call four_state_b2,$(filter-out rtl/top/rca_egress.sv,$(B2_FOUR_STATE_RTL)) \
+	      tests/cases/rca_egress_valid_unreset.sv,valid_unreset_b2); then \
+	  echo "four-state-b2-case: the bad input passed"; exit 1; \
+	else echo "four-state-b2-case: the bad input failed, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+scan_shift_b2 = SCAN_MODELS=$(CELL_MODELS) PLATFORM_DIR=$(PLATFORM_DIR) SCAN_PNR="$(PNR)" \
+                SCAN_SLICE_LAYOUT=$(call latest_layout,rca_slice_b2) SCAN_TOP_LAYOUT=$(call latest_layout,rca_top_b2) \
+                SCAN_SLICE_REPORT=$(BUILD)/rca_slice_b2/reports/scan_chains.txt \
+                SCAN_TOP_REPORT=$(BUILD)/rca_top_b2/reports/scan_chains.txt SCAN_SLICE_LEF=$(B2_SLICE_LEF) \
+                SCAN_SIM_SLICE="$(call SIM_GATE,$(1)/slice.f,rca_scan_shift_slice_tb)" \
+                SCAN_SIM_TOP="$(call SIM_GATE,$(1)/top.f,rca_scan_shift_top_tb)" \
+                bash scripts/scan_shift_b2.sh $(1) $(2)
+
+scan-shift-b2:
+	@$(call scan_shift_b2,$(CHECKS)/scan_shift_b2)
+
+# A slice layout with one link of chain 3 cut must fail
+scan-shift-b2-case:
+	@if $(call scan_shift_b2,$(CHECKS)/scan_shift_b2_case,tests/cases/scan_cut_link.tcl); then \
+	  echo "scan-shift-b2-case: the bad input passed"; exit 1; \
+	else echo "scan-shift-b2-case: the bad input failed, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+flat_timing_b2 = FLAT_PNR="$(PNR)" FLAT_BUILD=$(BUILD) FLAT_LIB_DIR=$(TIMING_LIBS) PLATFORM_DIR=$(PLATFORM_DIR) \
+                 FLAT_SLICE_LEF=$(B2_SLICE_LEF) FLAT_SLICE_LIB=$(word 2,$(B2_SLICE_VIEWS)) \
+                 bash scripts/flat_timing_b2.sh $(1) $(2) $(3)
+
+flat-timing-b2:
+	@$(call flat_timing_b2,run,$(CHECKS)/flat_timing_b2)
+
+# The latest layouts with estimates where no extraction exists; never a
+# sign-off result
+flat-timing-b2-dry:
+	@$(call flat_timing_b2,dry,$(CHECKS)/flat_timing_b2_dry)
+
+# One AHB register clocked through eight buffers must fail hclk's skew
+flat-timing-b2-case:
+	@FLAT_RUNS=slow_func $(call flat_timing_b2,run,$(CHECKS)/flat_timing_b2_case,tests/cases/flat_timing_late_branch.tcl) \
+	  | grep -v '  \(from\|to\|at\) '; \
+	if grep -q '^hclk skew .* FAIL$$' $(CHECKS)/flat_timing_b2_case/slow_func.result; then \
+	  echo "flat-timing-b2-case: hclk skew fails on the bad input, as it must"; \
+	else echo "flat-timing-b2-case: the bad input passed hclk skew"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Equivalence of the final netlists
+# ----------------------------------------------------------------------------
+
+CLOCKS_rca_slice_b2 := $(CLOCKS_rca_slice)
+CLOCKS_rca_top_b2   := $(CLOCKS_rca_top)
+
+slice-b2-equiv: $(BUILD)/rca_slice_b2/synth.v
+	@$(call equiv_env,rca_slice_b2) $(EQUIV_RUN) rca_slice_b2 $(BUILD)/rca_slice_b2/7_final.v $(EQUIV_DIR)/rca_slice_b2
+
+top-b2-equiv: $(BUILD)/rca_top_b2/synth.v
+	@$(call equiv_env,rca_top_b2) $(EQUIV_RUN) rca_top_b2 $(BUILD)/rca_top_b2/7_final.v $(EQUIV_DIR)/rca_top_b2
+
+equiv-b2: slice-b2-equiv top-b2-equiv
+
+# The slice netlist with two inputs of one gate swapped must not be proved
+equiv-b2-case: $(BUILD)/rca_slice_b2/synth.v
+	@$(call equiv_env,rca_slice_b2) EQUIV_EXPECT=differ $(EQUIV_RUN) rca_slice_b2 $(BUILD)/rca_slice_b2/7_final.v \
+	  $(EQUIV_DIR)/rca_slice_b2_case tests/cases/equiv_swap_pins.sh
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+check_floorplan_b2 = FLOW_LEVEL=$(1) FLOW_DEF=$(2) FLOW_PLACE_DEF=$(3) FLOW_BUILD=$(BUILD)/$(1) FLOW_BANKS=$(BANKS_B2) \
+                     FLOW_SLICE_LEF=$(B2_SLICE_LEF) \
+                     $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan_b2.tcl
+
+check-floorplan-b2: $(BUILD)/rca_slice_b2/4_place.odb $(BUILD)/rca_slice_b2/7_final.odb $(BUILD)/rca_top_b2/7_final.odb
+	@$(call check_floorplan_b2,rca_slice_b2,$(BUILD)/rca_slice_b2/7_final.def,$(BUILD)/rca_slice_b2/4_place.def)
+	@$(call check_floorplan_b2,rca_top_b2,$(BUILD)/rca_top_b2/7_final.def)
+
+# One signal wire across the keep-out must fail the keep-out item, and no other
+check-floorplan-b2-keepout-case: $(BUILD)/rca_top_b2/7_final.odb
+	@mkdir -p $(CHECKS)/check_floorplan_b2_keepout_case
+	@bash tests/cases/check_floorplan_keepout_wire.sh $(BUILD)/rca_top_b2/7_final.def \
+	  $(CHECKS)/check_floorplan_b2_keepout_case/7_final.def
+	@$(call check_floorplan_b2,rca_top_b2,$(CHECKS)/check_floorplan_b2_keepout_case/7_final.def) \
+	  > $(CHECKS)/check_floorplan_b2_keepout_case/result.txt 2>&1; \
+	code=$$?; grep '^FAIL' $(CHECKS)/check_floorplan_b2_keepout_case/result.txt; \
+	failed=$$(awk '$$1 == "FAIL" { print $$2 }' $(CHECKS)/check_floorplan_b2_keepout_case/result.txt); \
+	if [ $$code -ne 0 ] && [ "$$failed" = keepout_wires ]; then \
+	  echo "check-floorplan-b2-keepout-case: the wire across the keep-out failed the check, as it must"; \
+	else echo "check-floorplan-b2-keepout-case: the bad input did not fail the keep-out item alone"; exit 1; fi
+
+own-checks-b2: four-state-b2 scan-shift-b2 flat-timing-b2 equiv-b2 check-floorplan-b2
+
+# The derivative's checks are the base's under other names, and each must
+# still fail on the base's bad input
+check-cases-b2: four-state-b2-case scan-shift-b2-case flat-timing-b2-case equiv-b2-case \
+                check-floorplan-b2-keepout-case check-derived-case check-base-inputs-case
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# Both levels' files under the derivative's names in build/handoff_b2
+HANDOFF_B2 := $(BUILD)/handoff_b2
+
+.PHONY: handoff-b2
+handoff-b2: HANDOFF := $(HANDOFF_B2)
+handoff-b2: $(foreach level,$(B2_LEVELS),$(BUILD)/$(level)/7_final.gds) $(B2_SLICE_VIEWS) $(B2_TOP_LEF) $(B2_TOP_MODELS)
+	@rm -rf $(HANDOFF_B2)
+	$(call handoff_level,rca_slice_b2)
+	$(call handoff_level,rca_top_b2)
+	@cp $(B2_SLICE_VIEWS) $(HANDOFF_B2)/rca_slice_b2/
+	@cp $(B2_TOP_LEF) $(B2_TOP_MODELS) $(HANDOFF_B2)/rca_top_b2/
+	@cd $(HANDOFF_B2) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff-b2: $$(find $(HANDOFF_B2) -type f | wc -l) files in $(HANDOFF_B2)"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The slice is built and judged first, its judgment beside the top's
+# layout; then the top, whose levels check reads the slice's verdict, beside
+# the derivative's own checks, hand-off and cases. Every step runs, and the
+# target fails if any failed. SIGNOFF_FLAGS=--release applies the release
+# bars, --record writes the runs' figures.
+B2_SIGNOFF_LOGS := $(BUILD)/signoff_b2_logs
+
+.PHONY: signoff-b2 signoff-b2-release signoff-slice-b2 signoff-top-b2
+
+signoff-slice-b2: $(BUILD)/rca_slice_b2/7_final.gds $(B2_SLICE_VIEWS)
+	$(call signoff_run,rca_slice_b2,$(SIGNOFF_JOBS))
+
+signoff-top-b2: $(BUILD)/rca_top_b2/7_final.gds
+	$(call signoff_run,rca_top_b2,$(SIGNOFF_JOBS))
+
+signoff-b2: SIGNOFF_LOGS := $(B2_SIGNOFF_LOGS)
+signoff-b2:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory slice-b2-gds slice-b2-views || status=1; \
+	$(call side,slice_b2,$(call signoff_run,rca_slice_b2,$(SIDE_JOBS))) \
+	$(call side,layouts_b2,$(MAKE) --no-print-directory top-b2-gds) \
+	wait; \
+	$(call side_results,slice_b2 layouts_b2); \
+	$(call side,top_b2,$(call signoff_run,rca_top_b2,$(SIDE_JOBS))) \
+	$(call side,checks_b2,$(MAKE) --no-print-directory -k check-base-inputs check-derived own-checks-b2 \
+	  handoff-b2 view-checks-b2 check-cases-b2) \
+	wait; \
+	$(call side_results,top_b2 checks_b2); \
+	exit $$status
+
+signoff-b2-release:
+	@$(MAKE) --no-print-directory signoff-b2 SIGNOFF_FLAGS=--release
