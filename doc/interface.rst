@@ -18,7 +18,8 @@ the last tag.
 The internal design is given in the Seward-RCA Specification. Every
 clk-side port is synchronous to the rising edge of clk
 and every AHB-Lite port to the rising edge of hclk. A cycle is one clk
-period unless hclk is named.
+period unless hclk is named. The two-bank derivative rca_top_b2 has the same
+ports, and what differs in it is given in section 12.
 
 Top-level ports
 ===============
@@ -702,7 +703,7 @@ offsets read 0, all with an OKAY response.
      - 0xFFFFFFFF
 
 Unlisted bits read 0. CONFIG gives 8 slices, BANKS banks a slice (4) and 32
-regions.
+regions. Its value in rca_top_b2 is given in section 12.2.
 
 Field rules
 -----------
@@ -1129,3 +1130,109 @@ A marker has wb_marker high, the region and closing epoch of the walk, and
 zero block and mask. The marker follows the last WRITEBACK of the walk, so
 every record that the walk found has been sent once its marker has been
 sent.
+
+Two-bank derivative
+===================
+
+Levels and ports
+----------------
+
+The two-bank derivative rca_top_b2 is the agent built with two banks in
+each slice. Its slice level rca_slice_b2 is placed eight times in it, as
+u_slice_0 to u_slice_7. The two levels have exactly the ports of rca_top and
+rca_slice (sections 2 and 11.1), with the same names and widths in the
+same fab_*, hl_* and ahb_* groups. The clocks (clk and hclk), the modes
+(func and shift), the scan chains, transfers, records, registers, errors
+and resets are the base's. The pins lie on the base revision's edges with
+its budgets (section 2.6), not the ECO revision's, and the block leaves the
+base's 80 × 50 um keep-out at the centre of its south edge.
+
+The names of the derivative's levels in the hand-off are given below. The
+Liberty libraries are named by corner (slow, typical and fast).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Cell
+     - Liberty libraries
+   * - rca_slice_b2
+     - rca_slice_b2
+     - rca_slice_b2_slow, rca_slice_b2_typical, rca_slice_b2_fast
+   * - rca_top_b2
+     - rca_top_b2
+     - rca_top_b2_slow, rca_top_b2_typical, rca_top_b2_fast
+
+Registers
+---------
+
+CONFIG is the only register that reports the bank count. It is a constant,
+so it holds its value from reset and reads it whenever the clk side serves
+an access. ID is the base's (0x52434101), so software tells the two tops
+apart by CONFIG.banks. The fields of CONFIG in both tops are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 27 27
+
+   * - Field
+     - Bits
+     - rca_top
+     - rca_top_b2
+   * - slices
+     - [3:0]
+     - 8
+     - 8
+   * - banks
+     - [7:4]
+     - 4
+     - 2
+   * - regions
+     - [13:8]
+     - 32
+     - 32
+   * - Reset and read value
+     -
+     - 0x00002048
+     - 0x00002028
+
+STATUS.init_done rises once both banks of every slice have cleared their
+tags. The banks clear in parallel, so the ports become ready within the
+base's 256 to 300 cycles after the release of rst_n (section 8.1).
+
+Rates and times
+---------------
+
+The fabric sees the same address map. Port i still carries the line
+addresses with bits [7:5] equal to i, and hl_wb_block and wb_block carry the
+35-bit block address, line address bits [39:5]. Only the bank select inside
+a slice moves (Seward-RCA Specification, section 13.2). The figures that
+change are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - rca_top
+     - rca_top_b2
+   * - Blocks of 2 KB tracked by the agent
+     - 32,768 (64 MB)
+     - 16,384 (32 MB)
+   * - Random notifications sustained by a slice
+     - 1 a cycle
+     - 0.5 a cycle
+   * - Records of one walk, at most
+     - 32,768
+     - 16,384
+   * - Cycles of those records at the egress, at most
+     - 16,384
+     - 8,192
+
+A slice still takes one notification a cycle on a stream. On random
+addresses fab_ntf_ready falls more often, because a slice sustains half the
+base's rate, and the throughput goals are given in the Seward-RCA
+Specification, section 13.5. A close runs the steps of section 5.3 after its
+DRAIN write. The walk's reads end within 2,048 cycles, as at four banks, and
+with hl_wb_ready high its records then add at most the cycles in the table.

@@ -26,7 +26,8 @@ the sequence stage, the host-link ports and the AHB-Lite registers. The
 ports, records, registers and resets are given in the Seward-RCA Interface.
 
 The planned sizes are given below. BANKS is the sizing parameter. It is 4
-as planned and can be 2, because the bank is selected by address bits.
+as planned and can be 2, because the bank is selected by address bits. The
+base is built at 4, and the two-bank derivative of section 13 at 2.
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +62,8 @@ Line address
 
 Lines are 64 bytes and blocks are 2 KB, so a block holds 32 lines. A
 notification carries a 40-bit line address, which is bits [45:6] of the
-byte address. The line address is divided as below at four banks. At two
-banks the bank field is bit 8, the set field bits [16:9] and the tag bits
-[39:17].
+byte address. The line address is divided as below at four banks. Its
+fields at two banks are given in section 13.2.
 
 .. list-table::
    :header-rows: 1
@@ -125,15 +125,16 @@ word are given below.
    * - [22:0]
      - tag
      - 23
-     - Block address bits above the set, bit 22 zero at four banks
+     - Block address bits above the set, bit 22 zero at four banks and
+       used at two
 
 The mask word holds each way's 32-line dirty mask in the same position,
 with bit n for line n of the block. Epoch parity is enough in a way because
 a region has at most two live epochs, the open one and the one closing, and
 these differ in bit 0.
 
-A slice tracks BANKS × 256 × 4 blocks of 2 KB, which is 8 MB at four banks.
-The agent tracks 64 MB, and 32 MB at two banks.
+A slice tracks BANKS × 256 × 4 blocks of 2 KB, which is 8 MB at four banks,
+and the agent tracks 64 MB.
 
 Clocks, resets and modes
 ========================
@@ -534,7 +535,8 @@ A walk visits 256 sets, and the walker gets at least one update slot in
 four, each of two cycles, so its reads end within 2,048 cycles. Its
 writebacks leave through the egress at two records a cycle for the whole
 agent, so with the egress ready a walk ends within 2,048 cycles plus half
-the number of its records.
+the number of its records. The walk and close at two banks are given in
+section 13.4.
 
 Port budgets
 ------------
@@ -632,14 +634,15 @@ Footprint
 ---------
 
 A slice tracks BANKS × 256 sets × 4 ways × 2 KB, which is 8 MB at four banks,
-and the agent tracks 64 MB. At two banks both halve.
+and the agent tracks 64 MB. At two banks both halve (section 13.3).
 
 Throughput goals
 ================
 
 The testbench prints two figures, each the accepted notifications per clk
 cycle summed over the eight ports, over a steady window after warm-up, with
-the egress always ready. The goals at four banks are given below.
+the egress always ready. The goals at four banks are given below, and those
+at two banks in section 13.5.
 
 .. list-table::
    :header-rows: 1
@@ -755,3 +758,160 @@ wrapper is simulated with its own model, which writes the word.
 
 No results are given here. Measured figures are kept in the run records,
 each under the run that made it.
+
+Two-bank derivative
+===================
+
+Levels
+------
+
+The two-bank derivative is the agent's frozen RTL built at BANKS = 2 from a
+package of its own. Its slice level rca_slice_b2 is hardened once and placed
+eight times in its top level rca_top_b2, as u_slice_0 to u_slice_7. The two
+level files differ from rca_slice and rca_top only in their module names.
+Each slice holds two banks, each with its own merge buffer, walker, tag SRAM
+and mask SRAM, and every rule stated for one bank holds unchanged.
+Where the text above counts four banks, the derivative has two. The base
+levels stay at BANKS = 4 as released.
+
+The derivative's levels are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - Level
+     - Placed
+     - SRAMs
+     - Sizing
+   * - rca_slice_b2
+     - eight times in rca_top_b2
+     - 4 fakeram_256x128
+     - BANKS = 2
+   * - rca_top_b2, own logic
+     - once
+     - none
+     -
+   * - Agent
+     -
+     - 32
+     -
+
+The ports, clocks (clk and hclk), modes (func and shift), resets and the 71
+scan chains are the base's, and so are the pin edges and the keep-out of the
+base revision. The hand-off names of both levels are given in the Seward-RCA
+Interface, section 12.1. The floorplan figures of sections 6 and 9.5
+describe the base only.
+
+Line address
+------------
+
+At two banks the bank field is a single bit, so the set and tag fields
+move down by one bit. The line address is divided as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Use
+   * - [4:0]
+     - line
+     - Bit of the block's dirty mask
+   * - [7:5]
+     - slice
+     - Slice and fabric port
+   * - [8]
+     - bank
+     - Bank in the slice
+   * - [16:9]
+     - set
+     - SRAM word in the bank
+   * - [39:17]
+     - tag
+     - Block address bits above the set, held in the way
+
+The tag takes 23 bits and fills the way's tag field [22:0] (section 2.2).
+The block address is still line address bits [39:5] (35 bits), which a
+record rebuilds from the way's tag, the set, the bank bit and the slice
+number.
+
+Footprint and initialization
+----------------------------
+
+A slice tracks 2 × 256 sets × 4 ways = 2,048 blocks of 2 KB, which is 4 MB,
+and the agent tracks 16,384 blocks, or 32 MB.
+
+After rst_n is released each bank clears its 256 tag words, and the banks
+clear in parallel. Initialization therefore takes as long as at four banks
+(Seward-RCA Interface, section 8.1).
+
+Walk and close
+--------------
+
+Each bank has its own walker and still holds 256 sets, so the bound on a
+walk's reads does not depend on the bank count. The walker gets at least one
+update slot in four and a slot takes two cycles, so the reads end within
+256 × 4 × 2 = 2,048 cycles, as at four banks. A walk finds at most one
+record for each way, which is 2,048 records in a slice and 16,384 in the
+agent, half the base's figures. They leave through the egress at two a
+cycle, so with the egress ready a walk ends within 2,048 + 8,192 = 10,240
+cycles, against 18,432 at four banks.
+
+A close takes the steps below once the close engine has taken its DRAIN
+write (section 5.2). Only the walk's records depend on the bank count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Step
+     - Two banks
+     - Four banks
+   * - Count check
+     - From the ninth cycle after the DRAIN write, which covers the eight
+       registers of the count query, until every slice's count of the
+       closing epoch is zero
+     - Same
+   * - Walk reads
+     - At most 2,048 cycles
+     - At most 2,048 cycles
+   * - Walk records at the egress
+     - At most 16,384 records, 8,192 cycles
+     - At most 32,768 records, 16,384 cycles
+   * - Acknowledgement and CLOSED
+     - Until the host has acknowledged the epoch's last tag and every count
+       of the closing epoch is still zero
+     - Same
+
+Throughput goals
+----------------
+
+A slice sustains one notification a cycle on a stream, as at four banks,
+and half a notification a cycle on random addresses (section 9.1). During a
+walk a loaded bank keeps three update slots in four, 0.375 updates a cycle
+against its random load of 0.25, so the random rate holds. The goals for
+the derivative's eight ports are given below. The workloads are those of
+section 10, with the random lines within a quarter of the derivative's
+footprint (8 MB).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Figure
+     - Goal
+     - Derivation
+     - Sign-off figure
+   * - stream_ntf_per_cycle
+     - 7.99
+     - 8 × 1, less the rounding of the window
+     - bench_stream_ntf_per_cycle
+   * - random_ntf_per_cycle
+     - 3.92
+     - 98% of 8 × 0.5
+     - bench_random_ntf_per_cycle
+
+The random goal keeps the base's allowance of 2% for stalls at full merge
+buffers.
