@@ -58,6 +58,17 @@ COPIES = [
 # Changes of one copy alone: (copy, old text, new text, expected count)
 SPECIAL = [
     ("rtl/rca_pkg_b2.sv", "localparam int BANKS         = 4;", "localparam int BANKS         = 2;", 1),
+    # The bench's figures and addresses that assume four banks are written
+    # through the bank count. Each change is the base's text at BANKS = 4:
+    # a bank number above the last wraps onto the banks that exist (bank 3
+    # is bank 1 at two banks) instead of spilling into the set field, the
+    # random goal is 98% of banks/4 a slice on eight ports, the random
+    # traffic covers a quarter of the footprint, and a walk of four slices
+    # over every set of every bank gives 1,024 records a bank.
+    ("tb/rca_tb_b2.sv", "localparam real RANDOM_GOAL    = 7.84;", "localparam real RANDOM_GOAL    = 1.96 * BANKS;", 1),
+    ("tb/rca_tb_b2.sv", "(40'(bank) << BANK_LSB)", "(40'(bank % BANKS) << BANK_LSB)", 1),
+    ("tb/rca_tb_b2.sv", "BASE_16MB_A, 18);", "BASE_16MB_A, 16 + BANK_BITS);", 6),
+    ("tb/rca_tb_b2.sv", "if (egress_log.size() < 4000)", "if (egress_log.size() < 1000 * BANKS)", 1),
     # The proofs work in a scratch folder of their own and read the
     # two-bank package under the package's file name.
     ("tests/formal/run_b2.sh", "mkdir -p build/formal\n", "mkdir -p build/formal_b2\n", 1),

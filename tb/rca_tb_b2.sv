@@ -21,7 +21,7 @@ module rca_tb;
   localparam int  INIT_MIN       = 256;
   localparam int  INIT_MAX       = 300;
   localparam int  WAITS_MAX      = 8;
-  localparam real RANDOM_GOAL    = 7.84;
+  localparam real RANDOM_GOAL    = 1.96 * BANKS;
   localparam int  WALK_CYCLES    = 2048 + 200;
 
   string  test_name;
@@ -979,7 +979,7 @@ module rca_tb;
 
   function automatic logic [LINE_W-1:0] line_at(logic [LINE_W-1:0] base, int tag, int set,
                                                 int bank, int slice, int line);
-    return base | (40'(tag) << TAG_LSB) | (40'(set) << SET_LSB) | (40'(bank) << BANK_LSB) |
+    return base | (40'(tag) << TAG_LSB) | (40'(set) << SET_LSB) | (40'(bank % BANKS) << BANK_LSB) |
            (40'(slice) << SLICE_LSB) | 40'(line);
   endfunction
 
@@ -995,7 +995,7 @@ module rca_tb;
     max_cycles = 40000;
     start_agent();
     delegate(27, BASE_16MB_A, 24, 8'h21);
-    add_traffic(27, BASE_16MB_A, 18);
+    add_traffic(27, BASE_16MB_A, 16 + BANK_BITS);
     set_latency(4, 40);
     set_generators(GEN_RANDOM);
 
@@ -1016,7 +1016,7 @@ module rca_tb;
     max_cycles = 30000;
     start_agent();
     delegate(18, BASE_16MB_A, 24, 8'h90);
-    add_traffic(18, BASE_16MB_A, 18);
+    add_traffic(18, BASE_16MB_A, 16 + BANK_BITS);
     set_latency(300, 300);
     set_generators(GEN_STREAM);
 
@@ -1629,7 +1629,7 @@ module rca_tb;
     last  = egress_log.size() - 1 - egress_log.size() / 10;
     rate  = real'(last - first) / real'(egress_log[last] - egress_log[first]);
     $display("FIGURE egress_half_records_per_cycle %.4f", rate);
-    if (egress_log.size() < 4000) fail($sformatf("only %0d records in the walk", egress_log.size()));
+    if (egress_log.size() < 1000 * BANKS) fail($sformatf("only %0d records in the walk", egress_log.size()));
     if (rate < 1.95) fail($sformatf("%.4f records a cycle from four slices, expected two", rate));
 
     final_checks();
@@ -2383,7 +2383,7 @@ module rca_tb;
     // a walk in flight, every port busy and AHB reads running
     delegate(19, BASE_16MB_A, 24, 8'(8'h30 + round));
     traffic_count = 0;
-    add_traffic(19, BASE_16MB_A, 18);
+    add_traffic(19, BASE_16MB_A, 16 + BANK_BITS);
     set_generators(GEN_RANDOM);
     wait_cycles(400);
     target = sb.records_seen;
@@ -2461,7 +2461,7 @@ module rca_tb;
 
     delegate(19, BASE_16MB_A, 24, 8'h77);
     traffic_count = 0;
-    add_traffic(19, BASE_16MB_A, 18);
+    add_traffic(19, BASE_16MB_A, 16 + BANK_BITS);
     set_generators(GEN_RANDOM);
     wait_cycles(600);
     final_checks();
@@ -2551,7 +2551,7 @@ module rca_tb;
     max_cycles = 40000;
     start_agent();
     delegate(26, BASE_16MB_A, 24, 8'h5A);
-    add_traffic(26, BASE_16MB_A, 18);
+    add_traffic(26, BASE_16MB_A, 16 + BANK_BITS);
     set_latency(4, 40);
     foreach (ntf_gap[p]) ntf_gap[p] = 2;
     set_generators(GEN_RANDOM);
@@ -2682,7 +2682,7 @@ module rca_tb;
     start_agent();
     set_latency(4, 40);
     delegate(12, BASE_16MB_A, 24, 8'h11);
-    add_traffic(12, BASE_16MB_A, 18);
+    add_traffic(12, BASE_16MB_A, 16 + BANK_BITS);
     set_generators(GEN_RANDOM);
     wait_cycles(200);
 
