@@ -387,8 +387,9 @@ if {$level eq "rca_top_b2"} {
     }
     set_io_pin_constraint -pin_names $names -region top:$x1-$x2
   }
-  set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:0-$east_pin_reach
-  set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:0-$spine_top
+  set south_end [expr {floor(0.25 * $die_height)}]
+  set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:0-[expr {min($east_pin_reach, $south_end)}]
+  set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:0-[expr {min($spine_top, $south_end)}]
   set_io_pin_constraint -pin_names [get_ports hclk] -region left:[expr {$spine_top + 5}]-[expr {$spine_top + 15}]
   set_io_pin_constraint -pin_names [get_ports $pins_clock] \
     -region bottom:[expr {$keepout_x1 - $clock_pin_reach}]-$keepout_x1

@@ -69,6 +69,15 @@ SPECIAL = [
     ("tb/rca_tb_b2.sv", "(40'(bank) << BANK_LSB)", "(40'(bank % BANKS) << BANK_LSB)", 1),
     ("tb/rca_tb_b2.sv", "BASE_16MB_A, 18);", "BASE_16MB_A, 16 + BANK_BITS);", 6),
     ("tb/rca_tb_b2.sv", "if (egress_log.size() < 4000)", "if (egress_log.size() < 1000 * BANKS)", 1),
+    # The lower top is overtopped by its spine's height at the south quarter
+    # of its edges, where the host link and the AHB-Lite port must stay. At
+    # the base's height the quarter lies above both reaches.
+    ("flow/floorplan_b2.tcl",
+     "  set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:0-$east_pin_reach\n"
+     "  set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:0-$spine_top\n",
+     "  set south_end [expr {floor(0.25 * $die_height)}]\n"
+     "  set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:0-[expr {min($east_pin_reach, $south_end)}]\n"
+     "  set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:0-[expr {min($spine_top, $south_end)}]\n", 1),
     # The proofs work in a scratch folder of their own and read the
     # two-bank package under the package's file name.
     ("tests/formal/run_b2.sh", "mkdir -p build/formal\n", "mkdir -p build/formal_b2\n", 1),
