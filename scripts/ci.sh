@@ -27,6 +27,16 @@ run_step() {
 run_step slice_function timeout 4800 signoff run signoff/rca_slice.toml --only "$function_checks" --out build/ci/signoff_slice &
 run_step top_function timeout 4800 signoff run signoff/rca_top.toml --only "$function_checks" --out build/ci/signoff_top &
 
+# The two-bank derivative's function groups, beside the base's
+run_step slice_b2_function timeout 4800 signoff run signoff/rca_slice_b2.toml --only "$function_checks" -j 4 \
+  --out build/ci/signoff_slice_b2 &
+run_step top_b2_function timeout 4800 signoff run signoff/rca_top_b2.toml --only "$function_checks" -j 4 \
+  --out build/ci/signoff_top_b2 &
+
+# The base's build inputs as released in 1.0.1, and the derivative's copies
+# of the base's files as their script writes them
+run_step base_inputs timeout 300 make check-base-inputs check-derived
+
 # Flow at full size through detailed routing, the slice first because the
 # top places and routes against its views
 run_step slice_flow timeout 3600 make slice-gds slice-views
@@ -59,12 +69,22 @@ run_step released_layouts timeout 300 make check-layouts
 # The top's abstract and timing models of both revisions against their layouts
 run_step views timeout 1800 make top-lef top-eco-lef check-lef top-models top-eco-models check-model check-model-eco
 
+# The derivative through detailed routing, its placed levels' constraints,
+# and its own checks on the final layouts
+run_step b2_flow timeout 3600 make slice-b2-views top-b2-gds
+run_step slice_b2_early timeout 1800 signoff run signoff/rca_slice_b2.toml --early build/rca_slice_b2/4_place.def \
+  --out build/ci/early_slice_b2
+run_step top_b2_early timeout 1800 signoff run signoff/rca_top_b2.toml --early build/rca_top_b2/4_place.def \
+  --out build/ci/early_top_b2
+run_step b2_checks timeout 3600 make check-floorplan-b2 equiv-b2 flat-timing-b2 scan-shift-b2 four-state-b2
+
 wait
 
 passed=0
 failed=0
 for step in slice_function top_function slice_flow top_flow slice_early top_early slice_layout top_layout equivalence floorplan \
-            eco_revision released_layouts views; do
+            eco_revision released_layouts views slice_b2_function top_b2_function base_inputs b2_flow slice_b2_early \
+            top_b2_early b2_checks; do
   if [ ! -f "$logs/$step.result" ]; then
     echo "FAIL $step (no result)"
     failed=$((failed + 1))
