@@ -416,7 +416,8 @@ check-cases-b2: four-state-b2-case scan-shift-b2-case flat-timing-b2-case equiv-
 # Hand-off
 # ============================================================================
 
-# Both levels' files under the derivative's names in build/handoff_b2
+# Both levels' files under the derivative's names in build/handoff_b2, the
+# constraints too, which are the base's
 HANDOFF_B2 := $(BUILD)/handoff_b2
 
 .PHONY: handoff-b2
@@ -427,6 +428,8 @@ handoff-b2: $(foreach level,$(B2_LEVELS),$(BUILD)/$(level)/7_final.gds) $(B2_SLI
 	$(call handoff_level,rca_top_b2)
 	@cp $(B2_SLICE_VIEWS) $(HANDOFF_B2)/rca_slice_b2/
 	@cp $(B2_TOP_LEF) $(B2_TOP_MODELS) $(HANDOFF_B2)/rca_top_b2/
+	@$(foreach level,rca_slice rca_top,$(foreach mode,func shift,\
+	  mv $(HANDOFF_B2)/$(level)_b2/$(level)_$(mode).sdc $(HANDOFF_B2)/$(level)_b2/$(level)_b2_$(mode).sdc;))
 	@cd $(HANDOFF_B2) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff-b2: $$(find $(HANDOFF_B2) -type f | wc -l) files in $(HANDOFF_B2)"
 
