@@ -405,12 +405,12 @@ check-floorplan-b2-keepout-case: $(BUILD)/rca_top_b2/7_final.odb
 	  echo "check-floorplan-b2-keepout-case: the wire across the keep-out failed the check, as it must"; \
 	else echo "check-floorplan-b2-keepout-case: the bad input did not fail the keep-out item alone"; exit 1; fi
 
-own-checks-b2: four-state-b2 scan-shift-b2 flat-timing-b2 equiv-b2 check-floorplan-b2
+own-checks-b2: four-state-b2 scan-shift-b2 flat-timing-b2 equiv-b2 check-floorplan-b2 bank-occupancy-b2
 
 # The derivative's checks are the base's under other names, and each must
 # still fail on the base's bad input
 check-cases-b2: four-state-b2-case scan-shift-b2-case flat-timing-b2-case equiv-b2-case \
-                check-floorplan-b2-keepout-case check-derived-case check-base-inputs-case
+                check-floorplan-b2-keepout-case check-derived-case check-base-inputs-case bank-occupancy-b2-case
 
 # ============================================================================
 # Hand-off
@@ -498,3 +498,46 @@ worst-paths-b2: $(BUILD)/rca_slice_b2/7_final.odb $(BUILD)/rca_top_b2/7_final.od
 	@mkdir -p $(CHECKS)/worst_paths_b2
 	@$(call worst_paths_b2,rca_slice_b2)
 	@$(call worst_paths_b2,rca_top_b2)
+
+# ============================================================================
+# Bank occupancy
+# ============================================================================
+
+# The derivative's bench on the workload run with tb/rca_bank_occupancy.sv
+# added, which prints each bank's occupancy beside the random rate. The
+# sign-off command's bench takes no bind, so the run is the project's own.
+# Every bank must be above 0.6: a bank that takes one update in four cycles
+# reads 0.5.
+B2_BENCH_FILES   := $(shell python3 -c "import json; d = json.load(open('designs/rca_top_b2.json')); \
+                      print(' '.join(d['files'] + d['bench']['files']))")
+OCCUPANCY_FLOOR  := 0.6
+
+# One run: $(call bank_occupancy,MONITOR,FOLDER)
+define bank_occupancy
+mkdir -p $(2); \
+printf '%s\n' tests/four_state/rca_icg_cell.sv $(B2_BENCH_FILES) $(1) > $(2)/bench.f; \
+timeout 900 $(call SIM_FOUR_STATE,$(2)/bench.f,rca_tb,1) --timescale 1ns/1ps +test=workload > $(2)/workload.log 2>&1; \
+code=$$?; \
+grep '^FIGURE' $(2)/workload.log; \
+awk -v floor=$(OCCUPANCY_FLOOR) -v code=$$code ' \
+  /^BENCH PASS/ { pass = 1 } \
+  /^FIGURE random_ntf_per_cycle / { rate = $$3 } \
+  /^FIGURE bank_occupancy_/ { banks++; if ($$3 < floor) low++ } \
+  END { if (code != 0 || !pass || banks != 16 || low > 0 || rate < 3.92) { \
+          printf "bank-occupancy: FAIL, exit %d, bench %s, %d of 16 banks reported, %d below %s, random %s\n", \
+                 code, pass ? "passed" : "did not pass", banks, low, floor, rate; exit 1 } \
+        printf "bank-occupancy: PASS, 16 banks above %s, random %s a cycle\n", floor, rate }' $(2)/workload.log
+endef
+
+.PHONY: bank-occupancy-b2 bank-occupancy-b2-case
+bank-occupancy-b2:
+	@$(call bank_occupancy,tb/rca_bank_occupancy.sv,$(CHECKS)/bank_occupancy_b2)
+
+# The monitor with no tap bound into the SRAMs watches no bank and must fail
+bank-occupancy-b2-case:
+	@bash tests/cases/bank_occupancy_no_tap.sh tb/rca_bank_occupancy.sv $(CHECKS)/bank_occupancy_b2_case/no_tap.sv
+	@if $(call bank_occupancy,$(CHECKS)/bank_occupancy_b2_case/no_tap.sv,$(CHECKS)/bank_occupancy_b2_case) \
+	      > $(CHECKS)/bank_occupancy_b2_case.txt 2>&1; then \
+	  echo "bank-occupancy-b2-case: the bad input passed"; exit 1; \
+	else grep 'bank occupancy\|bank-occupancy' $(CHECKS)/bank_occupancy_b2_case/workload.log $(CHECKS)/bank_occupancy_b2_case.txt | head -3; \
+	  echo "bank-occupancy-b2-case: the bad input failed, as it must"; fi

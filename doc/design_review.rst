@@ -211,6 +211,112 @@ with it.
        each revision, and ``check-model-case``, whose model with its
        longest arc moved by 10 ps must fail
 
+Review of the two-bank derivative
+=================================
+
+The cases below hold the two-bank derivative (rca_slice_b2 and rca_top_b2)
+to the plan review's findings D1 and D5, to D2 to D4 again for its own
+views and release run, and to the behaviour that the bank count changes.
+Testbench runs are those of the derivative's bench at two banks, run by the
+sign-off command's bench, coverage, mutants and gate-level groups in the
+derivative's whole runs (runs/release-1.1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - BANKS is a constant of the package that the slice, the register
+       file, the bench, the model and the Makefile read, and a hardened
+       block takes no parameter override, so the derivative could not be
+       built without editing the base's files, and any such edit would run
+       the base's synthesis again.
+     - serious
+     - The derivative reads a package of its own (BANKS = 2), and the base
+       files that name a level have copies of their own, written by
+       scripts/derive_b2.py with the level names changed. Its rules are in
+       derivative.mk, which make reads beside the unchanged Makefile. The
+       base's build inputs are held to release 1.0.1's.
+     - ``make check-base-inputs`` (118 files against release 1.0.1's
+       commit) and ``check-base-inputs-case``, ``make check-derived`` and
+       ``check-derived-case``, all in CI, and ``make check-layouts`` on the
+       base's rebuilt layouts in CI
+   * - D2
+     - A release run of the derivative that re-ran the base, or judged the
+       levels one after the other with the own checks after them, would
+       not fit a session.
+     - minor
+     - ``make signoff-b2`` judges the slice beside the top's layout, then
+       the top beside the own checks, hand-off and bad cases, and leaves
+       the base to its hash check.
+     - The release record runs/release-1.1.rst, which gives the run's time
+   * - D3
+     - The derivative's abstract could cover the keep-out, which lies where
+       it lies in the base on a lower die.
+     - serious
+     - The abstract is written and opened as the base's.
+     - ``make check-lef-b2`` (no obstruction or pin over x 275.5 to
+       355.5 um, y 0 to 50 um), and the base's ``check-lef-case`` on the
+       same script
+   * - D4
+     - The derivative's timing model could be checked against the base's
+       flat timing, or pass with arcs of the base's slice.
+     - serious
+     - The model is written from the derivative's flat design and checked
+       against flat timing of the derivative, arc by arc.
+     - ``make check-model-b2`` on the three corners (2,152 arcs each, within
+       3 ps and at most 2 ps optimistic), and the base's
+       ``check-model-case`` on the same script
+   * - D5
+     - The derivative's outline was not in its locked limits.
+     - serious
+     - Goals of at most 17,000 um² for rca_slice_b2 and 210,000 um² for
+       rca_top_b2, with the floorplan check holding 62% utilization.
+     - The goals in both whole runs (15,054 um² and 191,509 um²), and
+       ``make check-floorplan-b2`` (63.2% placed)
+   * - B1
+     - At full offered rate on random lines a bank slowed to one update in
+       four cycles could still give 4.0 notifications a cycle against the
+       goal of 3.92, so a rate that meets the goal does not show that every
+       bank takes its share.
+     - moderate
+     - The derivative's bench reports each bank's occupancy beside the
+       random rate: the tag SRAM's write cycles in the measurement window
+       over half its cycles, 1.0 for a saturated bank.
+     - +test=workload at two banks: FIGURE random_ntf_per_cycle 7.37 and
+       FIGURE bank_occupancy of all 16 banks, 0.876 to 0.962, in
+       ``make bank-occupancy-b2`` (the sign-off bench takes no bind)
+   * - B2
+     - A walk and its DRAIN at two banks find half the records of the base,
+       so a bench floor set for four banks fails a correct walk, and one set
+       too low would pass a walk that loses a bank.
+     - moderate
+     - The derivative's bench counts the walk's records by the bank count,
+       and its random goal is 1.96 × BANKS.
+     - +test=close_load, both runs (a close of region 11 and a
+       revoke of region 30 under the random workload, DRAIN to CLOSED in
+       1,886 to 2,011 cycles for 1,990 to 3,735 records, 5.63 to 5.75
+       notifications a cycle during the walks) and
+       +test=egress_half (2,049 records of four slices at two records a
+       cycle)
+   * - B3
+     - Software tells the two tops apart only by CONFIG.banks, and the RTL
+       and the reference model read it from the same package, so a wrong
+       package would pass the register compare.
+     - moderate
+     - CONFIG reads 0x00002028 in rca_top_b2. The bench's occupancy
+       monitor finds exactly BANKS tag SRAMs in every slice of the
+       instance tree, which ties the package's bank count to the banks
+       that exist.
+     - The CONFIG read in every test's final checks, compared with the
+       reference model, at RTL and in the gate-level runs (24 of 24), and
+       the monitor's count of tag SRAMs in +test=workload
+
 Checked and found sound
 =======================
 

@@ -239,3 +239,52 @@ unchanged and each netlist is proved equivalent to it.
      - 375 ps
 
 Measured results of both revisions are kept in the run records.
+
+Two-bank derivative
+===================
+
+The two-bank derivative rca_top_b2 is the agent with two banks in each
+slice. It is a hard block of its own, 631.0 × 303.5 um, with eight copies of
+the hardened partition rca_slice_b2 and 32 SRAMs, and it tracks 32 MB. Its
+ports, registers, resets, clocks, scan chains, pin edges, keep-out, budgets
+and layers are the base revision's. It is laid out at the pin revision's
+budgets, as the base is, so that the same pin revision could be taken on
+it. CONFIG reads 0x00002028 (two banks) and the ID is the base's.
+
+``make handoff-b2`` builds its views in build/handoff_b2 with a SHA256SUMS
+list. The views are those of section 2 under the derivative's names, so
+that a chip library can't mistake them for the base's. The cells and
+libraries are named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - rca_slice_b2
+     - rca_top_b2
+   * - GDS, netlist, DEF
+     - rca_slice_b2.gds, .v, .def
+     - rca_top_b2.gds (merged with the eight slices), .v, .def
+   * - SPEF
+     - rca_slice_b2_slow.spef, _typical, _fast
+     - rca_top_b2_slow.spef, _typical, _fast
+   * - SDC
+     - rca_slice_b2_func.sdc, rca_slice_b2_shift.sdc
+     - rca_top_b2_func.sdc, rca_top_b2_shift.sdc
+   * - LEF
+     - rca_slice_b2.lef, macro rca_slice_b2
+     - rca_top_b2.lef, macro rca_top_b2, open over the keep-out
+   * - Liberty
+     - libraries rca_slice_b2_slow, _typical, _fast, cell rca_slice_b2
+     - libraries rca_top_b2_slow, _typical, _fast, cell rca_top_b2
+   * - Pin table
+     - rca_slice_b2_pins.txt
+     - rca_top_b2_pins.txt
+
+The constraints are the base's files under the derivative's names, since
+they name only ports and clocks. The top's abstract and timing model are
+written and read as in section 3, and ``make view-checks-b2`` checks them
+against the final DEF and against flat timing at each corner. The keep-out
+lies at x 275.5 to 355.5 um and y 0 to 50 um, as in the base. The bump
+array and its feed points follow the lower die (424 points).
