@@ -76,7 +76,7 @@ run_step slice_b2_early timeout 1800 signoff run signoff/rca_slice_b2.toml --ear
   --out build/ci/early_slice_b2
 run_step top_b2_early timeout 1800 signoff run signoff/rca_top_b2.toml --early build/rca_top_b2/4_place.def \
   --out build/ci/early_top_b2
-run_step b2_checks timeout 3600 make check-floorplan-b2 equiv-b2 flat-timing-b2 scan-shift-b2 four-state-b2
+run_step b2_checks timeout 3600 make check-floorplan-b2 equiv-b2 flat-timing-b2 scan-shift-b2 four-state-b2 bank-occupancy-b2
 
 wait
 
