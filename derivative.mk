@@ -192,7 +192,7 @@ check-derived-case:
 # release's commit but its records, documents and landing script
 RELEASE_101     := 55fd4a8
 BASE_INPUTS     := runs/base-inputs.sha256
-BASE_INPUTS_OUT := ^(doc/|runs/|README\.md$$|\.ci/|scripts/ci\.sh$$|\.gitignore$$)
+BASE_INPUTS_OUT := ^(doc/|runs/|(.*/)?README(\.md|\.rst)?$$|\.ci/|scripts/ci\.sh$$|\.gitignore$$)
 
 check-base-inputs:
 	@grep -v '^#' $(BASE_INPUTS) | sha256sum --check --strict --quiet \
