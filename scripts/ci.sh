@@ -23,15 +23,20 @@ run_step() {
   fi
 }
 
-# Sign-off function groups and the flow run side by side
-run_step slice_function timeout 4800 signoff run signoff/rca_slice.toml --only "$function_checks" --out build/ci/signoff_slice &
-run_step top_function timeout 4800 signoff run signoff/rca_top.toml --only "$function_checks" --out build/ci/signoff_top &
-
-# The two-bank derivative's function groups, beside the base's
-run_step slice_b2_function timeout 4800 signoff run signoff/rca_slice_b2.toml --only "$function_checks" -j 4 \
-  --out build/ci/signoff_slice_b2 &
-run_step top_b2_function timeout 4800 signoff run signoff/rca_top_b2.toml --only "$function_checks" -j 4 \
-  --out build/ci/signoff_top_b2 &
+# Sign-off function groups and the flow run side by side, each level of the
+# base followed by the same level of the two-bank derivative, so that no
+# more than two of these runs share the machine
+{
+  run_step slice_function timeout 4800 signoff run signoff/rca_slice.toml --only "$function_checks" \
+    --out build/ci/signoff_slice
+  run_step slice_b2_function timeout 4800 signoff run signoff/rca_slice_b2.toml --only "$function_checks" \
+    --out build/ci/signoff_slice_b2
+} &
+{
+  run_step top_function timeout 4800 signoff run signoff/rca_top.toml --only "$function_checks" --out build/ci/signoff_top
+  run_step top_b2_function timeout 4800 signoff run signoff/rca_top_b2.toml --only "$function_checks" \
+    --out build/ci/signoff_top_b2
+} &
 
 # The base's build inputs as released in 1.0.1, and the derivative's copies
 # of the base's files as their script writes them
