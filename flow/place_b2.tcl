@@ -43,6 +43,9 @@ foreach {clock ports} $scan_chains {
   puts "place: $clock chains of $lengths flops"
 }
 close $chain_report
+if {$level eq "rca_slice_b2"} {
+  set_max_transition 0.25 [get_ports scan_out*]
+}
 
 # ----------------------------------------------------------------------------
 # Repair on placed wires, ideal clocks

@@ -78,6 +78,16 @@ SPECIAL = [
      "  set south_end [expr {floor(0.25 * $die_height)}]\n"
      "  set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:0-[expr {min($east_pin_reach, $south_end)}]\n"
      "  set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:0-[expr {min($spine_top, $south_end)}]\n", 1),
+    # The two-bank slice's scan outputs run up to 140 um from their chains'
+    # last flops to its south edge, and the top's wire adds to their slew,
+    # which passed the slice at 310 ps under its 10 fF load and failed the
+    # top at 395 ps (at most 320). Repair holds them to 250 ps in the slice.
+    ("flow/place_b2.tcl",
+     "close $chain_report\n",
+     "close $chain_report\n"
+     "if {$level eq \"rca_slice_b2\"} {\n"
+     "  set_max_transition 0.25 [get_ports scan_out*]\n"
+     "}\n", 1),
     # The proofs work in a scratch folder of their own and read the
     # two-bank package under the package's file name.
     ("tests/formal/run_b2.sh", "mkdir -p build/formal\n", "mkdir -p build/formal_b2\n", 1),
