@@ -21,18 +21,18 @@ rca_slice_b2,bench_egress_half_records_per_cycle,2
 rca_slice_b2,bench_random_ntf_per_cycle,7.3735
 rca_slice_b2,bench_revoke_walk_ntf_per_cycle,5.7106
 rca_slice_b2,bench_stream_ntf_per_cycle,8
-rca_slice_b2,cell_area_um2,3764.18
+rca_slice_b2,cell_area_um2,3774.98
 rca_slice_b2,core_area_um2,14440.9
 rca_slice_b2,die_area_um2,15053.7
 rca_slice_b2,excepted_endpoints,0
 rca_slice_b2,exceptions,4
-rca_slice_b2,hold_slack_ns,0.011183
+rca_slice_b2,hold_slack_ns,0.011717
 rca_slice_b2,period_ns,0.8333
-rca_slice_b2,power_mw,34.4146
-rca_slice_b2,setup_slack_ns,0.058813
+rca_slice_b2,power_mw,34.323
+rca_slice_b2,setup_slack_ns,0.052769
 rca_slice_b2,synth_cells,20014
 rca_slice_b2,timed_endpoints,20458
-rca_slice_b2,wire_length_um,175811
+rca_slice_b2,wire_length_um,176739
 rca_top,bench_close_walk_ntf_per_cycle,7.9964
 rca_top,bench_egress_half_records_per_cycle,2
 rca_top,bench_random_ntf_per_cycle,8
