@@ -13,8 +13,9 @@ copies, one for each host link. It contains eight copies of the hardened
 partition rca_slice and 64 SRAMs, and it is routed on M1 to M7 with its
 power mesh on M8 and M9. Two revisions are delivered, the base and the ECO
 revision, which differ only in the host-link pin side and two budgets
-(section 9). The ports, registers and reset behaviour are given in the
-Seward-RCA Interface.
+(section 9). A two-bank derivative, rca_top_b2, is delivered beside them
+as a block of its own (section 10). The ports, registers and reset
+behaviour are given in the Seward-RCA Interface.
 
 Hand-off views
 ==============

@@ -801,7 +801,7 @@ The ports, clocks (clk and hclk), modes (func and shift), resets and the 71
 scan chains are the base's, and so are the pin edges and the keep-out of the
 base revision. The hand-off names of both levels are given in the Seward-RCA
 Interface, section 12.1. The floorplan figures of sections 6 and 9.5
-describe the base only.
+describe the base only, and the derivative's are given in section 13.7.
 
 Line address
 ------------
@@ -915,3 +915,56 @@ footprint (8 MB).
 
 The random goal keeps the base's allowance of 2% for stalls at full merge
 buffers.
+
+Size
+----
+
+The derivative's first synthesis gave the counts below, beside the base's.
+The planned 22,500 instances a slice assumed that the slice would lose a
+third of its cells with half its banks. The slice lost 27% at synthesis and
+30% once placed, because the front end, the counters, the region shadow
+and the writeback queue do not depend on the bank count. The figure of the
+derivative's slice is corrected to about 24,000 placed instances, and the
+agent comes to about 243,000 against the base's 325,000, a quarter fewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Planned
+     - First synthesis
+     - Placed
+     - Base, placed
+   * - rca_slice_b2
+     - 22,500
+     - 20,018
+     - 24,381
+     - 34,742
+   * - rca_top_b2, own logic
+     - 25,000
+     - 26,120
+     - 48,207
+     - 47,391
+
+Floorplan
+---------
+
+The slice keeps the base's width, strips and channel, and has two bank rows
+instead of four. Its core is 67.45 um wide, two SRAMs of 16.72 um and the
+34 um channel. At the specification's 62%, the first synthesis's 3,329 um²
+of standard cells and 5,618 um² of SRAMs need a core 214.1 um high, above
+the least height of two 84.5 um bank rows and two 12 um strips (193 um).
+The outline is 69.6 × 216.3 um (15,054 um², against the goal of at most
+17,000 um²), with the front-end strip 33.0 um and the writeback-queue strip
+12.2 um high. The placed slice stands at 63.4%.
+
+The top stays eight slices wide under the north edge, so it loses height,
+not width. Its width is eight slices of 69.6 um, seven channels of 10 um
+and 1 um at each side, 631.0 um. Its height is the 10 um fabric strip, the
+216.3 um slices and the 75 um spine, 303.5 um, so the die is 631.0 ×
+303.5 um (191,509 um², against the goal of at most 210,000 um²). The
+keep-out, the spine's band above it and the pin edges are the base
+revision's. The host-link and AHB-Lite pins stay within the south quarter
+of their edges (75 um), which the lower die brings below the spine's top
+at 76 um.

@@ -22,3 +22,10 @@ eco-chain-move,2026-12-26,0422605,rca_top_eco,route,54.2,0.0,10.5,0,0,,,chain ce
 signoff-top-eco-record,2026-12-26,0422605,rca_top,signoff,5.38,0.0,10.35,0,0,,,pin revision of release 1.0.1: SIGNOFF PASS (30 checks) with --record; 229 disturbed cells
 release-1.0.1-first,2026-12-26,55fd4a8,all,release,,,,0,0,,,make signoff-release from a fresh clone away from the lock folder: SIGNOFF PASS rca_slice (28) rca_top (29) rca_top_eco (30) with lock not applicable; every project check passes; DEFs equal to the released ones; 4902 s
 release-1.0.1,2026-12-26,55fd4a8,all,release,5.38,0.0,10.35,0,0,,,make signoff-release from a fresh clone beside the lock folder: SIGNOFF PASS rca_slice (29) rca_top (30) rca_top_eco (31) with lock and record passing; every project check passes; DEFs equal to the released ones; 5017 s
+first-synthesis-slice-b2,2026-12-26,0a028b3,rca_slice_b2,synthesis,,,,,,8487,20018,BANKS = 2; the base's synthesis script and settings
+first-synthesis-top-b2,2026-12-26,0a028b3,rca_top_b2,synthesis,,,,,,,26120,own logic; slices as black boxes
+first-layout-b2,2026-12-26,0a028b3,rca_top_b2,final,33.9,0.0,11.9,0,0,191509,,flat timing; floorplan check fails ahb_west (four AHB-Lite pins at 76.0 um of a 75.9 um south quarter)
+signoff-slice-b2-first,2026-12-26,3b1c99f,rca_slice_b2,signoff,58.8,0.0,11.2,0,0,15054,24137,second layout; SIGNOFF PASS (28 checks) with --record
+signoff-top-b2-first,2026-12-26,94e858f,rca_top_b2,signoff,40.0,0.0,11.9,0,0,191509,,second layout; SIGNOFF FAIL on electrical: 16 slice scan_out pins at 395 ps slew at SS (at most 320)
+signoff-slice-b2-record,2026-12-26,63eb7a3,rca_slice_b2,signoff,52.8,0.0,11.7,0,0,15054,24381,third layout (scan outputs held to 250 ps); SIGNOFF PASS (28 checks) with --record
+signoff-top-b2-record,2026-12-26,63eb7a3,rca_top_b2,signoff,25.1,0.0,11.5,0,0,191509,48207,third layout; SIGNOFF PASS (29 checks) with --record; levels check on the slice's PASS

@@ -51,6 +51,24 @@ rca_top,setup_slack_ns,0.013828
 rca_top,synth_cells,26310
 rca_top,timed_endpoints,30578
 rca_top,wire_length_um,539750
+rca_top_b2,bench_close_walk_ntf_per_cycle,5.7453
+rca_top_b2,bench_egress_half_records_per_cycle,2
+rca_top_b2,bench_random_ntf_per_cycle,7.3735
+rca_top_b2,bench_revoke_walk_ntf_per_cycle,5.7106
+rca_top_b2,bench_stream_ntf_per_cycle,8
+rca_top_b2,cell_area_um2,6590.39
+rca_top_b2,core_area_um2,189495
+rca_top_b2,die_area_um2,191509
+rca_top_b2,excepted_endpoints,228
+rca_top_b2,exceptions,16
+rca_top_b2,hold_slack_ns,0.011526
+rca_top_b2,max_delays_ns,14.1663
+rca_top_b2,period_ns,0.8333
+rca_top_b2,power_mw,291.688
+rca_top_b2,setup_slack_ns,0.025101
+rca_top_b2,synth_cells,26112
+rca_top_b2,timed_endpoints,30578
+rca_top_b2,wire_length_um,543993
 rca_top_eco,bench_close_walk_ntf_per_cycle,7.9964
 rca_top_eco,bench_egress_half_records_per_cycle,2
 rca_top_eco,bench_random_ntf_per_cycle,8

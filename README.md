@@ -16,6 +16,14 @@ table, close engine, writeback merge, host-link ports and AHB-Lite registers.
 ![Routed slice: the four tag SRAMs on the west side, the four mask SRAMs on the east side and the logic between them](doc/images/rca_slice.png)
 ![Routed pin revision: the host-link pins on the south edge east of the keep-out](doc/images/rca_top_eco.png)
 
+A two-bank derivative is built beside them from the same RTL at BANKS = 2,
+with levels of its own: `rca_slice_b2`, placed eight times, and
+`rca_top_b2`. It has 32 SRAMs, tracks 32 MB and is 631.0 × 303.5 um
+against the base's 631.0 × 468.7 um.
+
+![Routed two-bank top: the same slice row, spine and keep-out on a lower die](doc/images/rca_top_b2.png)
+![Routed two-bank slice: two bank rows between the front-end and writeback-queue strips](doc/images/rca_slice_b2.png)
+
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the plan review's findings in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
@@ -71,11 +79,47 @@ is an estimate.
 | ECO clock tree | no clock cell or flop changed | 0 of 498 clock cells, 0 of 6,877 registers | revision run, `make check-eco` | yes |
 | ECO disturbed instances | at most 3% a level | top 229 of 1,421 allowed (512 with fill), slice 0 | revision run, `make check-eco` | yes |
 
+### Two-bank derivative
+
+The derivative's targets are the base's, with its own rate goals and
+outline goals, and are listed below. "Slice b2 run" is the whole sign-off
+run of `rca_slice_b2` with `--record` at commit 63eb7a3 (SIGNOFF PASS, 28
+checks), "top b2 run" that of `rca_top_b2` on the same layouts (SIGNOFF
+PASS, 29 checks), "flat b2" is `make flat-timing-b2` and
+"floorplan check b2" is `make check-floorplan-b2` on the same layouts, and
+"occupancy" is `make bank-occupancy-b2`. The function groups were also run
+alone at both levels (runs/derivative-function.rst).
+
+| Target | Limit | Measured | Run | Met |
+|---|---|---|---|---|
+| Clock at SS (0.63 V, 100 C) | 833.3 ps | slice setup +52.8 ps, hold +11.7 ps; top setup +25.1 ps, hold +11.5 ps; flat setup +17.0 ps, hold +11.7 ps | slice b2 run, top b2 run, flat b2 | yes |
+| Setup and hold uncertainty | 25 ps, 8 ps | the base's SDC; sign-off `sdc` passes | slice b2 run, top b2 run | yes |
+| SLVT share of cells | at most 35% | slice 1.9% (465 of 24,379 logic cells), top 17.1% (8,242 of 48,159) | floorplan check b2 | yes |
+| Fabric inputs and ready outputs | 375 ps | inputs +115.4 ps, ready +127.5 ps flat at 375 ps (ready +60.5 ps at 442 ps) | flat b2 | yes |
+| Delegation input delay | 333 ps | constrained, `slack` passes | top b2 run | yes |
+| Egress output delay | 350 ps | +161.4 ps flat | top b2 run, flat b2 | yes |
+| AHB-Lite input and output delay | 1.67 ns | constrained, `slack` passes | top b2 run | yes |
+| Clock insertion delay, flat | at most 650 ps | 452 ps at SS, 270 ps at FF | flat b2 | yes |
+| Clock skew, flat | at most 120 ps | 59 ps at SS, 47 ps at FF | flat b2 | yes |
+| Static IR drop | 1% slice, 2% top, SRAM 4 mW | slice 0.52%, top 1.26% | slice b2 run, top b2 run | yes |
+| Die area | goals: slice at most 17,000 um2, top at most 210,000 um2 | 15,054 and 191,509 um2 | slice b2 run, top b2 run | yes |
+| Streaming notifications | 7.99 a cycle | 8.00 | bench +test=stream at two banks | yes |
+| Random notifications | 3.92 a cycle | 7.37, every bank between 0.876 and 0.962 occupied | bench +test=workload at two banks, occupancy | yes |
+| Slice utilization | 62% | 63.4% placed, 65.5% final | floorplan check b2, slice b2 run | yes |
+| Channels between slices | at most 12 um | 10 um | floorplan check b2 | yes |
+| Cells | planned about 22,500 a slice | 20,018 and 26,120 at first synthesis; 24,381 and 48,207 placed; about 243,000 placed in the agent | slice b2 run, top b2 run | estimate corrected |
+| Coverage | 90% lines and branches | slice 99.6% lines, 99.1% branches; top 99.1%, 98.4% | slice b2 run, top b2 run | yes |
+| Mutants | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 20 | slice b2 run, top b2 run | yes |
+| Gate-level runs | every run from every start | 24 of 24 at each level | slice b2 run, top b2 run | yes |
+
 ## Status
 
 Both levels and the pin revision are signed off, the base in release 1.0
 and the pin revision of release 1.0.1 in its whole revision run and the
-release run (runs/release-1.0.1.rst). `signoff/pending` is empty. The
+release run (runs/release-1.0.1.rst). The two-bank derivative's levels are
+signed off in their whole runs and the release run of release 1.1
+(runs/release-1.1.rst), and its own checks pass. `signoff/pending` is
+empty. The
 project's own checks (four-state reset check, scan shift through all 71
 chains of both revisions, flat timing at SS and FF in both modes of both
 revisions, equivalence of both levels' and the revision's final netlists
@@ -101,6 +145,41 @@ no device extracted, because the kit has no LVS deck.
 RTL freeze is declared at commit 079ca41. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, given in its commit
 message.
+
+## Release 1.1
+
+Release 1.1 adds the two-bank derivative, `rca_slice_b2` and `rca_top_b2`,
+beside the base and its pin revision, which stay as released: `make
+check-base-inputs` holds 116 build inputs of the base (RTL, bench, model,
+constraints, flow scripts and settings, sign-off configurations, the
+Makefile) to their checksums in release 1.0.1's commit, so the base's
+release verdicts stand without a new run. The derivative reads its bank
+count from its own package, and each base file that names a level has a
+copy written by `scripts/derive_b2.py`: the RTL's level files, the bench,
+the four-state and scan-shift benches, the proofs' scripts, and the
+floorplan, power grid, placement, picture and model scripts and the checks
+that name a level. The other layout stages run the base's scripts. Besides
+the level names and the bank count, the copies differ from the base in the
+bench's figures that count banks (the random goal 1.96 × BANKS, the walk's
+record floor, the random traffic's quarter of the footprint, and bank
+numbers that wrap onto the banks that exist), in the top's host-link and
+AHB-Lite pins bounded to the south quarter of the lower die's edges, and
+in the slice's scan outputs held to 250 ps of slew (runs/release-1.1.rst,
+section 3).
+
+The derivative is laid out at the pin revision's budgets and judged at the
+base's, as the base is. Its whole runs with `--record` gave SIGNOFF PASS
+at both levels, and every own check passes on them: four-state reset,
+scan shift through all 71 chains, flat timing at SS and FF in both modes,
+equivalence of both final netlists, the floorplan check and the bank
+occupancy. Its hand-off (`make handoff-b2`) carries the views of both
+levels under the derivative's cell and library names, with the top's
+abstract and timing models checked as in release 1.0.1 (integration notes,
+section 10).
+
+The release run is `make signoff-b2-release` from a fresh clone with an
+empty build folder, made once the rest of the release has landed; its
+verdicts and time go into runs/release-1.1.rst.
 
 ## Release 1.0.1
 
@@ -164,7 +243,7 @@ The repository builds from its own checkout with the installed tools.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check, then the pin revision with its checks, flat timing and scan shift, the released layouts' checksums, and the top's abstract and timing models of both revisions with their checks. It ends with a line `N passed, N failed`. |
+| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels of the base and of the derivative, the base's inputs against release 1.0.1 and the derivative's copies, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check, then the pin revision with its checks, flat timing and scan shift, the released layouts' checksums, the top's abstract and timing models of both revisions with their checks, and the derivative's flow through routing with its early constraint runs and own checks. It ends with a line `N passed, N failed`. |
 | `make route` | Both levels from RTL to detailed routing (`make slice-place`, `top-gds` and the other stage targets build part of it). |
 | `make signoff` | Both levels to GDS and the pin revision, the sign-off command on `rca_slice`, `rca_top` and `rca_top_eco`, and the project's own checks with the revision's, the hand-off views with their checks and every bad case; the top and the revision are judged side by side. `make signoff-release` is the same at the release bars. |
 | `make check-layouts` | The final DEFs against the released ones' checksums. |
@@ -174,9 +253,16 @@ The repository builds from its own checkout with the installed tools.
 | `bash tests/formal/run.sh` | The tag-window and CLOSED-ordering proof at a 4-bit tag. |
 | `make handoff` | The hand-off views of both levels and both revisions in build/handoff/ and build/handoff_eco/: GDS, netlist, DEF, SPEF per corner, SDC by mode, each level's LEF and Liberty at SS, TT and FF, and a pin table of each level. |
 | `make view-checks` | The top's abstract of each revision against its final DEF (`check-lef`), and its three timing models against flat timing (`check-model`, `check-model-eco`). |
+| `make signoff-b2` | The two-bank derivative: its slice to GDS and views, the sign-off command on `rca_slice_b2` beside the top's layout, then on `rca_top_b2` beside the derivative's own checks, hand-off with its checks and bad cases, and the checks of the base's inputs and the derived copies. `make signoff-b2-release` is the same at the release bars. |
+| `make own-checks-b2` | The derivative's four-state reset check, scan shift through all 71 chains, flat timing at SS and FF in both modes, equivalence of both final netlists, floorplan check and bank occupancy; `make check-cases-b2` runs their bad cases. |
+| `make handoff-b2` | The derivative's hand-off views in build/handoff_b2/, under its own cell and library names; `make view-checks-b2` checks the top's abstract and models. |
+| `make check-base-inputs` | The base's build inputs against release 1.0.1's checksums (runs/base-inputs.sha256, written from that release's commit by `make base-inputs`). |
+| `make check-derived` | The derivative's copies of the base's files against what `scripts/derive_b2.py` writes (`make derived-b2` writes them again). |
 | `make top-eco` | The pin revision from the base's routed top, in build/rca_top_eco/ (`make check-eco` compares it with the base, `make eco-checks` adds its floorplan check, equivalence, flat timing and scan shift). |
 
-Build results go to `build/`, which may be a link to a cache folder. A stage
+make reads `GNUmakefile`, which takes in the `Makefile` of release 1.0.1
+unchanged and then `derivative.mk` with the derivative's rules. Build
+results go to `build/`, which may be a link to a cache folder. A stage
 is run again only when the content of its inputs changes.
 
 ## Tools
@@ -195,7 +281,7 @@ used as installed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module a file: `rtl/slice/` for the partition, `rtl/top/` for the shared logic, wrappers at the root |
+| `rtl/` | SystemVerilog RTL, one module a file: `rtl/slice/` for the partition, `rtl/top/` for the shared logic, wrappers at the root, and the derivative's package and level files (`*_b2.sv`) |
 | `tb/` | The self-checking testbench and the project's SRAM simulation model |
 | `model/` | The transaction-level reference model and the two Murphi models |
 | `constraints/` | SDC by level and mode |
@@ -207,3 +293,8 @@ used as installed.
 | `tests/` | Formal harness, four-state and scan-shift benches, and `tests/cases/` with the bad inputs |
 | `runs/` | The run table and a record of each run that decided something |
 | `doc/` | Specification, interface, design review, integration notes |
+
+Files named `*_b2.*` belong to the two-bank derivative. Those whose banner
+says so are written by `scripts/derive_b2.py` from the base's file of the
+same name without `_b2`, with the level names, the bank count and a few
+bench figures changed, and are not edited by hand.
