@@ -250,7 +250,7 @@ The repository builds from its own checkout with the installed tools.
 | `make own-checks` | The four-state reset check, the scan shift simulation of all 71 chains, the flat timing of both levels at SS and FF in both modes, and the equivalence proof. |
 | `make check-cases` | Each own check on its kept bad input, where it must fail. |
 | `make model` | The two protocol models (Murphi, checked with Rumur; outside CI). |
-| `bash tests/formal/run.sh` | The tag-window and CLOSED-ordering proof at a 4-bit tag. |
+| `bash tests/formal/run.sh` | The tag-window and CLOSED-ordering proof at a 4-bit tag; `bash tests/formal/run_b2.sh` runs it on the derivative's package. |
 | `make handoff` | The hand-off views of both levels and both revisions in build/handoff/ and build/handoff_eco/: GDS, netlist, DEF, SPEF per corner, SDC by mode, each level's LEF and Liberty at SS, TT and FF, and a pin table of each level. |
 | `make view-checks` | The top's abstract of each revision against its final DEF (`check-lef`), and its three timing models against flat timing (`check-model`, `check-model-eco`). |
 | `make signoff-b2` | The two-bank derivative: its slice to GDS and views, the sign-off command on `rca_slice_b2` beside the top's layout, then on `rca_top_b2` beside the derivative's own checks, hand-off with its checks and bad cases, and the checks of the base's inputs and the derived copies. `make signoff-b2-release` is the same at the release bars. |
