@@ -7,9 +7,43 @@ Run record: release 1.1 runs
 Release run
 ===========
 
-The release run, ``make signoff-b2-release`` from a fresh clone with an
-empty build folder, is made once the rest of the release has landed. Its
-verdicts and time are added here when it has run.
+Release 1.1 was judged by ``make signoff-b2-release`` at commit 6a7e7b7,
+in a fresh clone beside the specification's lock folder with an empty build
+folder, on one machine of 15 cores and 48 GB. The target builds the slice,
+judges it beside the top's layout, then judges the top beside the
+derivative's own checks, hand-off, view checks, bad cases and the checks of
+the base's inputs and the derived copies. Both configurations ran at the
+release bars, in which no item may be open, with the lock and record
+checks passing. signoff/pending is empty.
+
+.. list-table:: Verdicts of the release run
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS, hold at FF
+   * - rca_slice_b2
+     - SIGNOFF PASS, 29 checks
+     - +52.8 ps, +11.7 ps
+   * - rca_top_b2
+     - SIGNOFF PASS, 30 checks, levels on the slice's PASS
+     - +25.1 ps, +11.5 ps
+
+Every project check of ``make signoff-b2`` passed: 116 base inputs as in
+release 1.0.1, 25 derived copies as written, the four-state reset check,
+scan shift through 8 and 71 chains, flat timing in 4 runs, equivalence of
+both final netlists, the floorplan check of both levels, the bank occupancy
+(16 banks above 0.6 beside 7.366 a cycle), the top's abstract and its three
+timing models. Every bad case failed as it must. The run took 4,444 s
+(74 minutes): 6 minutes for the slice's build, 33 minutes for the slice's
+judgment beside the top's layout and 35 minutes for the top's judgment
+beside the checks.
+
+The final DEFs of both levels are the ones judged in the whole runs, byte
+for byte (rca_slice_b2 87df3b35..., rca_top_b2 fcbd50a0...). Of the 27
+hand-off files, all but the two GDS files are the same as those written in
+the working build, and the GDS files differ only in the time stamps of
+their library and cell records.
 
 First synthesis
 ===============
@@ -264,8 +298,15 @@ Landing checks
 The landing checks (``bash scripts/ci.sh``) run the derivative's function
 groups after the base's at each level, the checks of the base's inputs and
 the derived copies, and the derivative's flow through routing with its
-early constraint runs and own checks. Their result on this release is
-added here when it has run.
+early constraint runs and own checks. ``.ci/run`` in a fresh clone of
+commit efc2ef8 with an empty HOME gave 20 passed and 0 failed in 57
+minutes, with the top's whole run beside it on the machine. The later
+commits up to the release change records, documents and runs/signoff.csv
+only. The base's layouts were rebuilt there to their released checksums
+(released_layouts). An earlier local run, with all four function runs side
+by side, saw the sign-off command's mutant prover lose its work file on the
+base's top (a FileNotFoundError in the command itself), so the derivative's
+function runs now follow the base's.
 
 Open items
 ==========

@@ -29,3 +29,4 @@ signoff-slice-b2-first,2026-12-26,3b1c99f,rca_slice_b2,signoff,58.8,0.0,11.2,0,0
 signoff-top-b2-first,2026-12-26,94e858f,rca_top_b2,signoff,40.0,0.0,11.9,0,0,191509,,second layout; SIGNOFF FAIL on electrical: 16 slice scan_out pins at 395 ps slew at SS (at most 320)
 signoff-slice-b2-record,2026-12-26,63eb7a3,rca_slice_b2,signoff,52.8,0.0,11.7,0,0,15054,24381,third layout (scan outputs held to 250 ps); SIGNOFF PASS (28 checks) with --record
 signoff-top-b2-record,2026-12-26,63eb7a3,rca_top_b2,signoff,25.1,0.0,11.5,0,0,191509,48207,third layout; SIGNOFF PASS (29 checks) with --record; levels check on the slice's PASS
+release-1.1,2026-12-26,6a7e7b7,rca_*_b2,release,25.1,0.0,11.5,0,0,191509,,make signoff-b2-release from a fresh clone beside the lock folder: SIGNOFF PASS rca_slice_b2 (29) rca_top_b2 (30) with lock and record passing; every project check passes; DEFs equal to the whole runs'; 4444 s

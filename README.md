@@ -36,6 +36,7 @@ The releases are listed below with the commit that each release run judged.
 | Release | Commit | What changed | Runs that judged it |
 |---|---|---|---|
 | 1.0 | a208722 | Base and pin revision signed off; hand-off of GDS, netlists, DEF, SPEF, SDC, the slice's LEF and Liberty, and pin tables | release runs of rca_slice at 41da8a6, rca_top at 4f7a039 and rca_top_eco at a208722 (runs/release-1.0.rst) |
+| 1.1 | 6a7e7b7 | The two-bank derivative `rca_slice_b2` / `rca_top_b2` beside the base, signed off at both levels with its own checks and hand-off; the base's build inputs held to release 1.0.1's | whole runs with `--record` at 63eb7a3, the clean `make signoff-b2-release` (runs/release-1.1.rst) |
 | 1.0.1 | 55fd4a8 | The top's own LEF and Liberty at SS, TT and FF for both revisions with their checks; flat timing and scan shift of the pin revision; the pin revision's port buffer chains moved onto their way (its layout is new, the base's is release 1.0's byte for byte); the floorplan check on the final layouts | the clean `make signoff-release` (runs/release-1.0.1.rst) |
 
 ## Targets and results
@@ -177,9 +178,17 @@ levels under the derivative's cell and library names, with the top's
 abstract and timing models checked as in release 1.0.1 (integration notes,
 section 10).
 
-The release run is `make signoff-b2-release` from a fresh clone with an
-empty build folder, made once the rest of the release has landed; its
-verdicts and time go into runs/release-1.1.rst.
+The release run is `make signoff-b2-release` at commit 6a7e7b7 from a
+fresh clone beside the specification's lock folder with an empty build
+folder. It gave SIGNOFF PASS on `rca_slice_b2` (29 checks) and
+`rca_top_b2` (30) with the lock and record checks passing, and every
+project check passed with every bad case failing as it must, in 74 minutes
+on 15 cores. Its final DEFs are those of the whole runs byte for byte.
+
+| Configuration | Verdict | Setup at SS, hold at FF |
+|---|---|---|
+| `rca_slice_b2` | SIGNOFF PASS | +52.8 ps, +11.7 ps |
+| `rca_top_b2` | SIGNOFF PASS | +25.1 ps, +11.5 ps |
 
 ## Release 1.0.1
 
