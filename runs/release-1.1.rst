@@ -35,9 +35,9 @@ scan shift through 8 and 71 chains, flat timing in 4 runs, equivalence of
 both final netlists, the floorplan check of both levels, the bank occupancy
 (16 banks above 0.6 beside 7.366 a cycle), the top's abstract and its three
 timing models. Every bad case failed as it must. The run took 4,444 s
-(74 minutes): 6 minutes for the slice's build, 33 minutes for the slice's
-judgment beside the top's layout and 35 minutes for the top's judgment
-beside the checks.
+(74 minutes): 2 minutes for the slice's build, 19 minutes for the slice's
+judgment with the top's layout of 4 minutes beside it, and 53 minutes for
+the top's judgment with the checks of 6 minutes beside it.
 
 The final DEFs of both levels are the ones judged in the whole runs, byte
 for byte (rca_slice_b2 87df3b35..., rca_top_b2 fcbd50a0...). Of the 27
