@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 35,000 instances a slice; a ceiling of twice that
+# planned 35,000 instances a slice, set at twice that
 cells = 70000
 
 [limits]

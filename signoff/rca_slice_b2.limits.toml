@@ -5,7 +5,7 @@ kind = "block"
 kit = "asap7"
 
 # at two banks the agent's total drops by about a third: about 22,500
-# instances a slice; a ceiling of twice that
+# instances a slice, set at twice that
 cells = 45000
 
 [limits]

@@ -4,7 +4,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 25,000 instances of the top's own logic; a ceiling of twice that
+# planned 25,000 instances of the top's own logic, set at twice that
 cells = 50000
 
 [limits]
