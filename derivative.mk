@@ -510,12 +510,14 @@ worst-paths-b2: $(BUILD)/rca_slice_b2/7_final.odb $(BUILD)/rca_top_b2/7_final.od
 # reads 0.5.
 B2_BENCH_FILES   := $(shell python3 -c "import json; d = json.load(open('designs/rca_top_b2.json')); \
                       print(' '.join(d['files'] + d['bench']['files']))")
+B2_BENCH_DEFINES := $(foreach define,$(shell python3 -c "import json; d = json.load(open('designs/rca_top_b2.json')); \
+                      print(' '.join('%s=%s' % item for item in d['bench']['defines'].items()))"),$(call SIM_LIST_DEFINE,$(define)))
 OCCUPANCY_FLOOR  := 0.6
 
 # One run: $(call bank_occupancy,MONITOR,FOLDER)
 define bank_occupancy
 mkdir -p $(2); \
-printf '%s\n' tests/four_state/rca_icg_cell.sv $(B2_BENCH_FILES) $(1) > $(2)/bench.f; \
+printf '%s\n' $(B2_BENCH_DEFINES) tests/four_state/rca_icg_cell.sv $(B2_BENCH_FILES) $(1) > $(2)/bench.f; \
 timeout 900 $(call SIM_FOUR_STATE,$(2)/bench.f,rca_tb,1) --timescale 1ns/1ps +test=workload > $(2)/workload.log 2>&1; \
 code=$$?; \
 grep '^FIGURE' $(2)/workload.log; \

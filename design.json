@@ -58,6 +58,9 @@
   ],
   "bench": {
     "top": "rca_tb",
+    "defines": {
+      "RCA_DUT": "rca_top"
+    },
     "files": [
       "tb/models/fakeram_256x128.sv",
       "model/rca_ref_model.sv",

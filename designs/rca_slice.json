@@ -31,6 +31,9 @@
   },
   "bench": {
     "top": "rca_tb",
+    "defines": {
+      "RCA_DUT": "rca_top"
+    },
     "instance": "dut.u_slice_0",
     "files": [
       "rtl/top/rca_reset_tree.sv",

@@ -31,6 +31,9 @@
   },
   "bench": {
     "top": "rca_tb",
+    "defines": {
+      "RCA_DUT": "rca_top_b2"
+    },
     "instance": "dut.u_slice_0",
     "files": [
       "rtl/top/rca_reset_tree.sv",
@@ -51,7 +54,7 @@
       "model/rca_ref_model.sv",
       "tb/rca_scoreboard.sv",
       "tb/rca_ahb_master.sv",
-      "tb/rca_tb_b2.sv"
+      "tb/rca_tb.sv"
     ],
     "inc": [],
     "data": [],

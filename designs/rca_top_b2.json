@@ -58,12 +58,15 @@
   ],
   "bench": {
     "top": "rca_tb",
+    "defines": {
+      "RCA_DUT": "rca_top_b2"
+    },
     "files": [
       "tb/models/fakeram_256x128.sv",
       "model/rca_ref_model.sv",
       "tb/rca_scoreboard.sv",
       "tb/rca_ahb_master.sv",
-      "tb/rca_tb_b2.sv"
+      "tb/rca_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -16,6 +16,10 @@
 #     their names, and rca_top_func.sdc stays the base's constraints);
 #   - paths and file names of the other copies, so that a copy calls copies.
 #
+# The testbench has no copy. One file serves every level: the design list
+# names the level under test by a define, and the bench's figures follow
+# BANKS.
+#
 #   python3 scripts/derive_b2.py            writes the copies
 #   python3 scripts/derive_b2.py --check    fails if a copy differs from what
 #                                           this script would write
@@ -31,7 +35,6 @@ COPIES = [
     ("rtl/rca_pkg.sv", "rtl/rca_pkg_b2.sv"),
     ("rtl/rca_slice.sv", "rtl/rca_slice_b2.sv"),
     ("rtl/rca_top.sv", "rtl/rca_top_b2.sv"),
-    ("tb/rca_tb.sv", "tb/rca_tb_b2.sv"),
     ("tests/four_state/rca_four_state_tb.sv", "tests/four_state/rca_four_state_tb_b2.sv"),
     ("tests/scan_shift/rca_scan_shift_slice_tb.sv", "tests/scan_shift/rca_scan_shift_slice_tb_b2.sv"),
     ("tests/scan_shift/rca_scan_shift_top_tb.sv", "tests/scan_shift/rca_scan_shift_top_tb_b2.sv"),
@@ -58,17 +61,6 @@ COPIES = [
 # Changes of one copy alone: (copy, old text, new text, expected count)
 SPECIAL = [
     ("rtl/rca_pkg_b2.sv", "localparam int BANKS         = 4;", "localparam int BANKS         = 2;", 1),
-    # The bench's figures and addresses that assume four banks are written
-    # through the bank count. Each change is the base's text at BANKS = 4:
-    # a bank number above the last wraps onto the banks that exist (bank 3
-    # is bank 1 at two banks) instead of spilling into the set field, the
-    # random goal is 98% of banks/4 a slice on eight ports, the random
-    # traffic covers a quarter of the footprint, and a walk of four slices
-    # over every set of every bank gives 1,024 records a bank.
-    ("tb/rca_tb_b2.sv", "localparam real RANDOM_GOAL    = 7.84;", "localparam real RANDOM_GOAL    = 1.96 * BANKS;", 1),
-    ("tb/rca_tb_b2.sv", "(40'(bank) << BANK_LSB)", "(40'(bank % BANKS) << BANK_LSB)", 1),
-    ("tb/rca_tb_b2.sv", "BASE_16MB_A, 18);", "BASE_16MB_A, 16 + BANK_BITS);", 6),
-    ("tb/rca_tb_b2.sv", "if (egress_log.size() < 4000)", "if (egress_log.size() < 1000 * BANKS)", 1),
     # The lower top is overtopped by its spine's height at the south quarter
     # of its edges, where the host link and the AHB-Lite port must stay. At
     # the base's height the quarter lies above both reaches.

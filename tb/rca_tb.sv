@@ -20,7 +20,7 @@ module rca_tb;
   localparam int  INIT_MIN       = 256;
   localparam int  INIT_MAX       = 300;
   localparam int  WAITS_MAX      = 8;
-  localparam real RANDOM_GOAL    = 7.84;
+  localparam real RANDOM_GOAL    = 1.96 * BANKS;
   localparam int  WALK_CYCLES    = 2048 + 200;
 
   string  test_name;
@@ -146,7 +146,8 @@ module rca_tb;
   assign #(HCLK_SKEW_NS) skew_ahb_hwdata     = ahb_hwdata;
   assign #(HCLK_SKEW_NS) skew_ahb_hready     = ahb_hready;
 
-  rca_top dut (
+  // The level under test is named by a define in its design list.
+  `RCA_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .hclk           (hclk),
@@ -304,6 +305,11 @@ module rca_tb;
   logic [TAG_W-1:0]    ack_last;
   bit                  ack_any;
   bit                  ack_queued;
+
+  // first cycle of hl_wb_ready high after it was low
+  bit                  egress_ready_before;
+  bit                  egress_ready_seen;
+  longint              egress_ready_at;
 
   // records a cycle while the egress is measured
   bit                  egress_log_on;
@@ -508,6 +514,10 @@ module rca_tb;
     if (egress_log_on) begin
       for (int i = 0; i < taken; i++) egress_log.push_back(cycle);
     end
+
+    egress_ready_seen = egress_ready_seen || (hl_wb_ready && !egress_ready_before);
+    if (hl_wb_ready && !egress_ready_before) egress_ready_at = cycle;
+    egress_ready_before = hl_wb_ready;
 
     case (egress_mode)
       EG_READY:   hl_wb_ready <= 1;
@@ -978,7 +988,7 @@ module rca_tb;
 
   function automatic logic [LINE_W-1:0] line_at(logic [LINE_W-1:0] base, int tag, int set,
                                                 int bank, int slice, int line);
-    return base | (40'(tag) << TAG_LSB) | (40'(set) << SET_LSB) | (40'(bank) << BANK_LSB) |
+    return base | (40'(tag) << TAG_LSB) | (40'(set) << SET_LSB) | (40'(bank % BANKS) << BANK_LSB) |
            (40'(slice) << SLICE_LSB) | 40'(line);
   endfunction
 
@@ -994,7 +1004,7 @@ module rca_tb;
     max_cycles = 40000;
     start_agent();
     delegate(27, BASE_16MB_A, 24, 8'h21);
-    add_traffic(27, BASE_16MB_A, 18);
+    add_traffic(27, BASE_16MB_A, 16 + BANK_BITS);
     set_latency(4, 40);
     set_generators(GEN_RANDOM);
 
@@ -1015,7 +1025,7 @@ module rca_tb;
     max_cycles = 30000;
     start_agent();
     delegate(18, BASE_16MB_A, 24, 8'h90);
-    add_traffic(18, BASE_16MB_A, 18);
+    add_traffic(18, BASE_16MB_A, 16 + BANK_BITS);
     set_latency(300, 300);
     set_generators(GEN_STREAM);
 
@@ -1628,7 +1638,7 @@ module rca_tb;
     last  = egress_log.size() - 1 - egress_log.size() / 10;
     rate  = real'(last - first) / real'(egress_log[last] - egress_log[first]);
     $display("FIGURE egress_half_records_per_cycle %.4f", rate);
-    if (egress_log.size() < 4000) fail($sformatf("only %0d records in the walk", egress_log.size()));
+    if (egress_log.size() < 1000 * BANKS) fail($sformatf("only %0d records in the walk", egress_log.size()));
     if (rate < 1.95) fail($sformatf("%.4f records a cycle from four slices, expected two", rate));
 
     final_checks();
@@ -1699,6 +1709,7 @@ module rca_tb;
     stopped_bank_walk();
     stopped_bank_open_walk(16, BASE_16MB_B, 8'h81, 2, 2, 220);
     stopped_bank_open_walk(18, BASE_SWEEP, 8'h90, 5, 3, 230);
+    walk_after_drain();
 
     final_checks();
   endtask
@@ -1965,6 +1976,64 @@ module rca_tb;
     quiesce();
   endtask
 
+  // The walk waits in its drain step for the E5 write of the last
+  // notification of its region and parity in the bank, and reads its first
+  // set no earlier than two cycles after that write. Bank 0 of slice 0 is
+  // stopped behind the held egress with one notification of region 20 as the
+  // only entry of its merge buffer, and the walk reaches the slice while the
+  // egress is held, every other bank idle. From the first cycle that the
+  // egress is ready, the WRITEBACK of that line must not come before
+  // WALK_DRAIN_MIN cycles.
+  localparam int WALK_DRAIN_SET = 100;
+  localparam int WALK_DRAIN_MIN = 218;
+
+  task automatic walk_after_drain();
+    logic [LINE_W-1:0] line;
+    int                taken;
+    int                target;
+    int                waited;
+    int                gap;
+    longint            ready_at;
+    delegate(20, BASE_8MB_A, 23, 8'h5D);
+    stop_count(0, 0, 240, taken);
+    line    = line_at(BASE_8MB_A, 0, WALK_DRAIN_SET, 0, 0, 13);
+    egress_mode = EG_STALL;
+    for (int i = 0; i < taken - 9; i++) ntf_list[0].push_back(set_filler(0, 0, 241, i));
+    ntf_list[0].push_back('{line: line, region: 20, epoch: 8'h5D});
+    gen_mode[0] = GEN_LIST;
+    waited = 0;
+    while (ntf_list[0].size() > 0 || fab_ntf_valid[0] || model.outstanding(0, 20, 1) != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail("port 0 did not take and complete the notifications behind the held egress");
+    end
+    sb.watch(line, 20, 8'h5D);
+
+    target = sb.closed_seen + 1;
+    start_close(20, 0);
+    drain_close(20);
+    wait_cycles(WALK_START_MAX + 200);
+    if (sb.watch_seen) fail("the line of region 20 left through a held egress");
+    egress_ready_seen = 0;
+    egress_mode       = EG_READY;
+    waited = 0;
+    while (!egress_ready_seen) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4) fail("hl_wb_ready did not rise");
+    end
+    ready_at = egress_ready_at;
+    wait_closed(target, 6000);
+    gap = int'(sb.watch_seen_at - ready_at);
+    $display("walk_after_drain: egress ready at cycle %0d, WRITEBACK of line %h at %0d, %0d cycles later (bound %0d)",
+             ready_at, line, sb.watch_seen_at, gap, WALK_DRAIN_MIN);
+    if (gap < WALK_DRAIN_MIN) begin
+      fail($sformatf("the walk's WRITEBACK came %0d cycles after the egress became ready, bound %0d",
+                     gap, WALK_DRAIN_MIN));
+    end
+    quiesce();
+  endtask
+
   // ---------------------------------------------------------------------------
   // errors: every error code and the log
   // ---------------------------------------------------------------------------
@@ -2036,6 +2105,36 @@ module rca_tb;
     expect_error(ERR_NOT_DELEGATED, 0, 0, 8'd0, 4 * SLICES * REGIONS);
   endtask
 
+  // Steady writes of one region and epoch on every port, with completions
+  // 4 to 40 cycles late, so that increments of a counter meet a completion
+  // port that still holds the same region and parity with its valid low. A
+  // lost increment shows as a completion that meets a zero count.
+  task automatic counted_burst(logic [REGION_W-1:0] region, logic [LINE_W-1:0] base,
+                               logic [EPOCH_W-1:0] epoch, int errors_before);
+    int waited;
+    bit busy;
+    set_latency(4, 40);
+    for (int p = 0; p < SLICES; p++) begin
+      for (int i = 0; i < 24; i++) begin
+        ntf_list[p].push_back('{line: line_at(base, 0, 0, $urandom_range(BANKS - 1), p, $urandom_range(31)),
+                                region: region, epoch: epoch});
+      end
+      gen_mode[p] = GEN_LIST;
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      busy = fab_ntf_valid != 0 || fab_cpl_valid != 0;
+      foreach (ntf_list[p]) if (ntf_list[p].size() > 0) busy = 1;
+      foreach (cpl_queue[p]) if (cpl_queue[p].size() > 0) busy = 1;
+      waited++;
+      if (waited > 2000) fail($sformatf("the writes of region %0d epoch %h did not complete", region, epoch));
+    end while (busy);
+    set_latency(2, 10);
+    wait_cycles(8);
+    expect_read(REG_ERR_COUNT, errors_before);
+  endtask
+
   // Every region goes through a close and then a revoke. Each slice takes a
   // write of the closing epoch at the drain step, which must be written back,
   // and one once the walk has begun, which must be refused as late.
@@ -2057,6 +2156,7 @@ module rca_tb;
       end
       if (r == 0) first = epoch;
       for (int pass = 0; pass < 2; pass++) begin
+        counted_burst(5'(r), base, epoch, SLICES * (2 * r + pass));
         target = sb.closed_seen + 1;
         start_close(5'(r), pass[0]);
         wait_drain_request(5'(r));
@@ -2382,7 +2482,7 @@ module rca_tb;
     // a walk in flight, every port busy and AHB reads running
     delegate(19, BASE_16MB_A, 24, 8'(8'h30 + round));
     traffic_count = 0;
-    add_traffic(19, BASE_16MB_A, 18);
+    add_traffic(19, BASE_16MB_A, 16 + BANK_BITS);
     set_generators(GEN_RANDOM);
     wait_cycles(400);
     target = sb.records_seen;
@@ -2460,7 +2560,7 @@ module rca_tb;
 
     delegate(19, BASE_16MB_A, 24, 8'h77);
     traffic_count = 0;
-    add_traffic(19, BASE_16MB_A, 18);
+    add_traffic(19, BASE_16MB_A, 16 + BANK_BITS);
     set_generators(GEN_RANDOM);
     wait_cycles(600);
     final_checks();
@@ -2550,7 +2650,7 @@ module rca_tb;
     max_cycles = 40000;
     start_agent();
     delegate(26, BASE_16MB_A, 24, 8'h5A);
-    add_traffic(26, BASE_16MB_A, 18);
+    add_traffic(26, BASE_16MB_A, 16 + BANK_BITS);
     set_latency(4, 40);
     foreach (ntf_gap[p]) ntf_gap[p] = 2;
     set_generators(GEN_RANDOM);
@@ -2681,7 +2781,7 @@ module rca_tb;
     start_agent();
     set_latency(4, 40);
     delegate(12, BASE_16MB_A, 24, 8'h11);
-    add_traffic(12, BASE_16MB_A, 18);
+    add_traffic(12, BASE_16MB_A, 16 + BANK_BITS);
     set_generators(GEN_RANDOM);
     wait_cycles(200);
 
