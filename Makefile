@@ -855,11 +855,13 @@ check-floorplan-eco-case: $(ECO)/7_final.odb
 # ============================================================================
 
 # The list holds the released final DEFs' checksums: the base's of release
-# 1.0, which release 1.0.1 hands off unchanged, and the pin revision's of
-# release 1.0.1, whose ports' buffer chains were moved onto their way. A
-# fresh build must give the same files.
+# 1.0, which release 1.0.1 hands off unchanged, the pin revision's of
+# release 1.0.1, whose ports' buffer chains were moved onto their way, and
+# the two-bank derivative's of release 1.1. A fresh build must give the
+# same files.
 RELEASED_LAYOUTS := runs/released-layouts.sha256
-LAYOUT_FILES     := rca_slice/7_final.def rca_top/7_final.def rca_top_eco/7_final.def
+LAYOUT_FILES     := rca_slice/7_final.def rca_top/7_final.def rca_top_eco/7_final.def \
+                    rca_slice_b2/7_final.def rca_top_b2/7_final.def
 LAYOUT_DATABASES := $(foreach file,$(LAYOUT_FILES),$(BUILD)/$(dir $(file))7_final.odb)
 
 # Each listed file against its checksum: $(call check_layouts,LIST)
@@ -880,6 +882,6 @@ check-layouts-case: $(LAYOUT_DATABASES)
 
 # Writes the list again from the layouts in the build folder
 released-layouts: $(LAYOUT_DATABASES)
-	@{ echo "# Released final DEFs (base of release 1.0, pin revision of release 1.0.1),"; \
-	   echo "# written by make released-layouts"; \
+	@{ echo "# Released final DEFs (base of release 1.0, pin revision of release 1.0.1,"; \
+	   echo "# derivative of release 1.1), written by make released-layouts"; \
 	   cd $(BUILD) && sha256sum $(LAYOUT_FILES); } > $(RELEASED_LAYOUTS)

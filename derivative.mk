@@ -188,15 +188,15 @@ check-derived-case:
 	  echo "check-derived-case: the changed package failed the check, as it must"; \
 	else echo "check-derived-case: the check failed without naming the changed copy"; exit 1; fi
 
-# The base's build inputs against release 1.0.1's: every file of the
-# release's commit but its records, documents and landing script
-RELEASE_101     := 55fd4a8
+# The released build inputs: every file of the release's commit but its
+# records, documents and landing script. The commit is named in the list's
+# first line, so that no build input holds it.
 BASE_INPUTS     := runs/base-inputs.sha256
 BASE_INPUTS_OUT := ^(doc/|runs/|(.*/)?README(\.md|\.rst)?$$|\.ci/|scripts/ci\.sh$$|\.gitignore$$)
 
 check-base-inputs:
 	@grep -v '^#' $(BASE_INPUTS) | sha256sum --check --strict --quiet \
-	  && echo "check-base-inputs: PASS, $$(grep -vc '^#' $(BASE_INPUTS)) files as in release 1.0.1"
+	  && echo "check-base-inputs: PASS, $$(grep -vc '^#' $(BASE_INPUTS)) files as released ($$(sed -n '1s/.*commit \([0-9a-f]*\).*/\1/p' $(BASE_INPUTS)))"
 
 # A list with one checksum changed must fail
 check-base-inputs-case:
@@ -208,14 +208,17 @@ check-base-inputs-case:
 	  echo "check-base-inputs-case: the bad input passed"; exit 1; \
 	else echo "check-base-inputs-case: the changed checksum failed, as it must"; fi
 
-# Writes the list from release 1.0.1's commit, not from the working tree
+# Writes the list from a release's commit, not from the working tree:
+# make base-inputs RELEASE_COMMIT=HASH RELEASE_NAME=N
 base-inputs:
-	@{ echo "# The base's build inputs as released in 1.0.1 (commit $(RELEASE_101)): every file of"; \
-	   echo "# that commit but its records, documents and landing script. Written by make base-inputs."; \
-	   git ls-tree -r --name-only $(RELEASE_101) | grep -Ev '$(BASE_INPUTS_OUT)' | while read -r file; do \
-	     printf '%s  %s\n' "$$(git show $(RELEASE_101):"$$file" | sha256sum | cut -d' ' -f1)" "$$file"; \
-	   done; } > $(BASE_INPUTS)
-	@echo "base-inputs: $$(grep -vc '^#' $(BASE_INPUTS)) files listed from $(RELEASE_101)"
+	@test -n "$(RELEASE_COMMIT)" -a -n "$(RELEASE_NAME)" || { echo "base-inputs: give RELEASE_COMMIT and RELEASE_NAME"; exit 1; }
+	@commit=$$(git rev-parse --short $(RELEASE_COMMIT)) || exit 1; \
+	{ echo "# The build inputs as released in $(RELEASE_NAME) (commit $$commit): every file of"; \
+	  echo "# that commit but its records, documents and landing script. Written by make base-inputs."; \
+	  git ls-tree -r --name-only $$commit | grep -Ev '$(BASE_INPUTS_OUT)' | while read -r file; do \
+	    printf '%s  %s\n' "$$(git show $$commit:"$$file" | sha256sum | cut -d' ' -f1)" "$$file"; \
+	  done; } > $(BASE_INPUTS); \
+	echo "base-inputs: $$(grep -vc '^#' $(BASE_INPUTS)) files listed from $$commit"
 
 # ============================================================================
 # Top abstract and timing model

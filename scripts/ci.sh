@@ -38,8 +38,8 @@ run_step() {
     --out build/ci/signoff_top_b2
 } &
 
-# The base's build inputs as released in 1.0.1, and the derivative's copies
-# of the base's files as their script writes them
+# The build inputs as last released, and the derivative's copies of the
+# base's files as their script writes them
 run_step base_inputs timeout 300 make check-base-inputs check-derived
 
 # Flow at full size through detailed routing, the slice first because the
@@ -68,9 +68,6 @@ run_step floorplan timeout 600 make check-floorplan
 run_step eco_revision timeout 1800 make top-eco check-eco check-floorplan-eco top-eco-equiv \
   flat-timing-eco scan-shift-eco
 
-# The rebuilt layouts against the released ones
-run_step released_layouts timeout 300 make check-layouts
-
 # The top's abstract and timing models of both revisions against their layouts
 run_step views timeout 1800 make top-lef top-eco-lef check-lef top-models top-eco-models check-model check-model-eco
 
@@ -82,6 +79,9 @@ run_step slice_b2_early timeout 1800 signoff run signoff/rca_slice_b2.toml --ear
 run_step top_b2_early timeout 1800 signoff run signoff/rca_top_b2.toml --early build/rca_top_b2/4_place.def \
   --out build/ci/early_top_b2
 run_step b2_checks timeout 3600 make check-floorplan-b2 equiv-b2 flat-timing-b2 scan-shift-b2 four-state-b2 bank-occupancy-b2
+
+# The rebuilt layouts of every level against the released ones
+run_step released_layouts timeout 300 make check-layouts
 
 wait
 
