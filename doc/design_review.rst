@@ -239,13 +239,15 @@ derivative's whole runs (runs/release-1.1.rst).
      - serious
      - The derivative reads a package of its own (BANKS = 2), and the base
        files that name a level have copies of their own, written by
-       scripts/derive_b2.py with the level names changed. Its rules are in
-       derivative.mk, which make reads beside the unchanged Makefile. The
-       base's build inputs are held to release 1.0.1's.
-     - ``make check-base-inputs`` (118 files against release 1.0.1's
-       commit) and ``check-base-inputs-case``, ``make check-derived`` and
+       scripts/derive_b2.py with the level names changed. The bench is one
+       file for every level: its design list names the level by a define,
+       and its figures follow BANKS. The derivative's rules are in
+       derivative.mk, which make reads beside the Makefile. The build
+       inputs are held to the last release's.
+     - ``make check-base-inputs`` (the files of the last release's commit)
+       and ``check-base-inputs-case``, ``make check-derived`` and
        ``check-derived-case``, all in CI, and ``make check-layouts`` on the
-       base's rebuilt layouts in CI
+       rebuilt layouts of every level in CI
    * - D2
      - A release run of the derivative that re-ran the base, or judged the
        levels one after the other with the own checks after them, would
@@ -296,8 +298,8 @@ derivative's whole runs (runs/release-1.1.rst).
        so a bench floor set for four banks fails a correct walk, and one set
        too low would pass a walk that loses a bank.
      - moderate
-     - The derivative's bench counts the walk's records by the bank count,
-       and its random goal is 1.96 × BANKS.
+     - The bench counts the walk's records by the bank count, and its
+       random goal is 1.96 × BANKS.
      - +test=close_load, both runs (a close of region 11 and a
        revoke of region 30 under the random workload, DRAIN to CLOSED in
        1,886 to 2,011 cycles for 1,990 to 3,735 records, 5.63 to 5.75
@@ -316,6 +318,46 @@ derivative's whole runs (runs/release-1.1.rst).
      - The CONFIG read in every test's final checks, compared with the
        reference model, at RTL and in the gate-level runs (24 of 24), and
        the monitor's count of tag SRAMs in +test=workload
+
+Plan review of release 1.1.1
+============================
+
+The plan for release 1.1.1 and the speed grade that follows it was reviewed
+once in the same way. Its findings E1 and E4 concern release 1.1.1 and are
+listed below. E2, E3 and E5 concern the speed grade and are covered with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A test of the walk's drain step that counted cycles from the DRAIN
+       write would depend on the write's crossing from hclk, which lands a
+       clk cycle later in one write of three at 769.2 ps, and would miss
+       on the unchanged design by the cycle that a walker leaving its
+       drain step early gains.
+     - moderate
+     - The bound runs between two clk-side port events, from the first
+       cycle that hl_wb_ready is high again to the WRITEBACK, in a case in
+       which the walk reaches the slice before the last write of its
+       region is made. It is stated as a lower bound that follows from the
+       drain rule (Seward-RCA Specification, section 4.6), which a longer
+       pipeline still meets.
+     - +test=evict, walk_after_drain: 218 cycles at both bank counts and at
+       833.3 and 769.2 ps, against 217 with the walker's drain term
+       inverted in bank 0, in the mutant checks of every level
+   * - E4
+     - New cases in the workload run would move the activity that gives
+       the power and IR figures, which the record check holds.
+     - minor
+     - The new cases are steps of +test=errors and +test=evict, and
+       +test=workload is unchanged.
+     - The record check in the release run of every configuration
 
 Checked and found sound
 =======================
@@ -375,7 +417,11 @@ The testbench runs named above are listed below with what each does.
        epoch on each port at the drain step that must be written back and
        one after the walk began that must be refused as late. Writes of a
        closing epoch held in port 0's register and skid entry across the
-       walk command are written back with no error
+       walk command are written back with no error. Before each close and
+       each revoke of the region sweep, every port sends 24 writes of the
+       region at its current epoch with completions 4 to 40 cycles late,
+       and ERR_COUNT must not move, so a lost increment of any counter at
+       either parity shows as a completion that meets a zero count
    * - +test=reset_both
      - Both resets together, and each reset in each cycle of an AHB
        transfer between the clocks. Two closes from reset with no record
@@ -384,4 +430,6 @@ The testbench runs named above are listed below with what each does.
      - Set conflicts that force early evictions, with each writeback's
        contents and each slice's order checked. A block is evicted while a
        write to it is still in flight, and its CLOSED must wait for that
-       completion and for the ACK of the last tag
+       completion and for the ACK of the last tag. Banks stopped behind
+       the held egress hold writes of a closing epoch across the walk
+       command. One of them gives the walk's drain bound of 218 cycles

@@ -916,6 +916,11 @@ below. Where the order is free, either outcome listed can happen.
        cycles. Its records then leave at the egress's two a cycle, shared
        with the other slices, so a whole walk takes up to 2,048 cycles plus
        half its record count
+   * - Notification of the closing epoch still on its way to its bank when
+       the walk arrives
+     - The bank's walk waits in its drain step until the notification is
+       written at E5, and reads its first set no sooner than two cycles
+       after that write (Seward-RCA Specification, section 4.6)
    * - Notification to a block whose way is being evicted
      - The eviction's WRITEBACK holds the earlier lines, and the new line
        is recorded in a new way and reported in a later WRITEBACK of the

@@ -337,6 +337,22 @@ accepted after the walk has begun is counted, logged and not recorded. The
 slice marks it late in its first cycle in the port register, so one that
 was accepted earlier and still waits in E0 is drained to the bank.
 
+The walker leaves its drain step in the cycle after the last entry of the
+walk's region and parity has been written at E5, and reads its first set in
+the cycle after that. A walk's first read therefore comes no sooner than
+two cycles after that write. A walker that left one cycle sooner would
+still read the written words, so only the walk's timing shows the rule. It
+is measured in one directed case. Bank 0 of slice 0 is stopped behind the
+held egress, with one notification of the closing epoch as the only entry
+of its merge buffer, its line in set 100 and no other block of that region
+in the agent. The walk has reached the slice and every other bank is idle.
+From the first cycle that hl_wb_ready is high again, the line's WRITEBACK
+must come no sooner than 218 cycles. The drain step takes 2 of them and the
+reads of sets 0 to 100 take 200. The other 16 cycles are the bank's waiting
+eviction with the notification's read and write before the drain step, and
+the record's way from the walk's read to the egress after it. A design with
+a longer pipeline meets the bound with a larger count.
+
 Writeback queue
 ---------------
 

@@ -176,17 +176,19 @@ proved equivalent in all modules, three in control logic and one set aside
 5. Surviving mutants
 ====================
 
-Both survivors are in the slice's draw. Neither was answered here, since
-the bench and the design stay as they are. Each is listed below with the
-test that should catch it. Neither test has been run.
+The slice's draw at commit 94e858f left two survivors, listed below. Both
+were answered in release 1.1.1 with new steps of the bench, which is now
+one file for every level (tb/rca_tb.sv, with the level named by a define
+in each design list). The mutant check of that bench, run with the
+function groups at every level (runs/release-1.1.1.rst, section 2), catches both.
 
-.. list-table:: Survivors of the slice's draw
+.. list-table:: Survivors of the slice's draw at 94e858f
    :header-rows: 1
    :widths: 26 38 36
 
    * - Mutant
      - Effect
-     - Test that should catch it
+     - Test that now kills it
    * - 24 (all modules), rca_slice_counters.sv:63: dec_valid stuck at 1
        in the down term of region 14, parity 1
      - The counter's register is clocked only when the region's gate
@@ -196,24 +198,25 @@ test that should catch it. Neither test has been run.
        whenever the port is ready, and the bench holds the last
        completion's fields while valid is low). Up and down cancel and the
        increment is lost.
-     - Steady random traffic on region 14 at an odd epoch with completions
-       4 to 40 cycles late, then a close of the region. The lost increments
-       let a completion meet a zero count, which logs ERR_CPL_ZERO in a run
-       without errors. The bench uses region 14 only at epoch 0x70 (evict)
-       and in the region sweep with single notifications.
+     - +test=errors, counted_burst in the region sweep: before each close
+       and each revoke of every region, 24 writes a port at the region's
+       current epoch (both parities of all 32 regions) with completions 4
+       to 40 cycles late, after which ERR_COUNT must not have moved. The
+       mutant reads 0x101 against 0xE0. Caught (errors).
    * - 112 (control), rca_slice_bank.sv:543: '!upd_walk' inverted in
        local_pending of bank 0
      - In its drain step the walker no longer waits for a merge write of
-       the closing epoch at E5 (walk writes, which the inverted term adds,
-       cannot occur there). It leaves the drain step one cycle early when
-       that write is the last thing pending. The write still lands before
-       the walker's first read, so no record is lost, and only the walk of
-       bank 0 starts one cycle sooner.
-     - A cycle-exact close: one slice, the last notification of the closing
-       epoch to bank 0 timed so that its E5 write is the last step pending
-       at the drain, every other bank idle, and the cycle count from the
-       DRAIN write to CLOSED compared with the unchanged design's. The
-       bench checks the walk only against its bounds.
+       the closing epoch at E5. It leaves the drain step one cycle early
+       when that write is the last thing pending. The write still lands
+       before the walker's first read, so no record is lost, and only the
+       walk of bank 0 starts one cycle sooner.
+     - +test=evict, walk_after_drain: bank 0 of slice 0 stopped behind the
+       held egress with one write of region 20's closing epoch as the only
+       merge-buffer entry and the walk at the slice. From the first cycle
+       of hl_wb_ready high, the line's WRITEBACK must come no sooner than
+       218 cycles (Seward-RCA Specification, section 4.6). The unchanged
+       design gives 218 at both bank counts and at 833.3 and 769.2 ps, the
+       mutant 217. Caught (evict).
 
 6. Proofs and protocol models
 =============================
@@ -353,8 +356,8 @@ own, ``make bank-occupancy-b2``, which ``make signoff-b2`` runs among the
 derivative's own checks.
 
 Gate-level runs were not part of these runs; they pass in the whole runs
-of both levels (runs/release-1.1.rst). The survivors of section 5 stay
-open, with no test written for them yet.
+of both levels (runs/release-1.1.rst). The survivors of section 5 were open
+in release 1.1 and are caught from release 1.1.1 on.
 
 9. Earlier runs
 ===============
