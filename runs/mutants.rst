@@ -151,3 +151,69 @@ rca_slice_bank.sv:260, both shown equivalent above (29 of 30 and 19 of 20).
 The added steps lengthen the bench from about 156,000 to 179,000 cycles
 (close_load 14,465, evict 19,714, reset_ahb 9,824); its twelve runs took
 14.1 s together in the sign-off bench of commit ab59939.
+
+Release 1.1.1
+=============
+
+The two-bank derivative's slice draw left two survivors in release 1.1:
+number 24 at rca_slice_counters.sv:63 (dec_valid stuck at 1 in the down
+term of region 14 at parity 1) and number 112 at rca_slice_bank.sv:543
+('!upd_walk' inverted in bank 0's local_pending). Release 1.1.1 answers
+both with new steps of the bench, which is now one file for every level,
+and the mutant check was run again at all four levels with the function
+groups of the sign-off command, four runs side by side at three jobs each,
+on the bench and RTL of commit 8b93b17, which the release keeps.
+
+.. list-table:: Mutants caught with the bench of release 1.1.1
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26)
+     - Control logic (bar 14)
+     - Besides those caught
+   * - rca_slice
+     - 30
+     - 20
+     - 2 and 4 proved equivalent, 1 set aside
+   * - rca_top
+     - 29
+     - 19
+     - 1 and 1 proved equivalent, 1 set aside; survivors
+       rca_slice_check.sv:79 and rca_slice_bank.sv:260, both shown
+       equivalent above
+   * - rca_slice_b2
+     - 30
+     - 20
+     - 2 and 1 proved equivalent, 2 set aside
+   * - rca_top_b2
+     - 30
+     - 20
+     - 1 and 3 proved equivalent, 1 set aside
+
+.. list-table:: Former survivors of the derivative's slice draw
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Test that kills it
+     - Run that showed it
+   * - 24, rca_slice_counters.sv:63
+     - errors, counted_burst: 24 writes a port at each region's current
+       epoch ahead of every close and revoke of the region sweep, with
+       completions 4 to 40 cycles late, and ERR_COUNT unchanged after them
+     - rca_slice_b2 mutant check: caught by test=errors (ERR_COUNT 0x101
+       against 0xE0)
+   * - 112, rca_slice_bank.sv:543
+     - evict, walk_after_drain: the walk's drain bound of 218 cycles from
+       hl_wb_ready high to the WRITEBACK (Seward-RCA Specification,
+       section 4.6)
+     - rca_slice_b2 mutant check: caught by test=evict (217 cycles)
+
+Before these runs, the same two changes were put into copies of the RTL by
+hand at both bank counts (number 24 also at region 3 and parity 0, at four
+banks), and each was caught by the same run. The unchanged design passed
+all twelve runs at 833.3 ps at both bank counts. At 769.2 ps, with the
+four-bank design and a placeholder bound that failed the evict run at its
+drain step, the other eleven runs passed and the drain step gave 218
+cycles, against 217 for number 112; the evict run's steps after it were
+not run at that period.

@@ -36,8 +36,9 @@ The releases are listed below with the commit that each release run judged.
 | Release | Commit | What changed | Runs that judged it |
 |---|---|---|---|
 | 1.0 | a208722 | Base and pin revision signed off; hand-off of GDS, netlists, DEF, SPEF, SDC, the slice's LEF and Liberty, and pin tables | release runs of rca_slice at 41da8a6, rca_top at 4f7a039 and rca_top_eco at a208722 (runs/release-1.0.rst) |
-| 1.1 | 6a7e7b7 | The two-bank derivative `rca_slice_b2` / `rca_top_b2` beside the base, signed off at both levels with its own checks and hand-off; the base's build inputs held to release 1.0.1's | whole runs with `--record` at 63eb7a3, the clean `make signoff-b2-release` (runs/release-1.1.rst) |
 | 1.0.1 | 55fd4a8 | The top's own LEF and Liberty at SS, TT and FF for both revisions with their checks; flat timing and scan shift of the pin revision; the pin revision's port buffer chains moved onto their way (its layout is new, the base's is release 1.0's byte for byte); the floorplan check on the final layouts | the clean `make signoff-release` (runs/release-1.0.1.rst) |
+| 1.1 | 6a7e7b7 | The two-bank derivative `rca_slice_b2` / `rca_top_b2` beside the base, signed off at both levels with its own checks and hand-off; the base's build inputs held to release 1.0.1's | whole runs with `--record` at 63eb7a3, the clean `make signoff-b2-release` (runs/release-1.1.rst) |
+| 1.1.1 | 5007516 | One testbench for every level, naming the level by a define and its bank figures by BANKS; tests that catch the derivative's two surviving mutants (a counter's lost increment, the walk's drain bound of 218 cycles); the derivative's layouts added to the released-layout check; no layout changed | function groups of every level at 8b93b17, the clean `make signoff-release` and `make signoff-b2-release` (runs/release-1.1.1.rst) |
 
 ## Targets and results
 
@@ -75,7 +76,7 @@ is an estimate.
 | Channels between slices | at most 12 um | 10 um | floorplan check | yes |
 | Cells | about 35,000 a slice, 25,000 top | 27,259 and 26,310 synthesized; 34,742 and 47,391 placed; about 325,000 placed in the agent | slice run 4, top run 2 | estimate corrected |
 | Coverage | 90% lines and branches | slice 99.6% lines, 98.7% branches; top passes | slice run 4, top run 2 | yes |
-| Mutants | 26 of 30, 14 of 20 | slice 30 and 20, top 29 and 19 (the two survivors shown equivalent) | mutant check of commit ab59939 | yes |
+| Mutants | 26 of 30, 14 of 20 | slice 30 and 20, top 29 and 19 (the two survivors shown equivalent) | mutant check of commit 8b93b17 (runs/mutants.rst, release 1.1.1) | yes |
 | Gate-level runs | every run from every start | 24 of 24 at each level | slice run 4, top run 2 | yes |
 | ECO clock tree | no clock cell or flop changed | 0 of 498 clock cells, 0 of 6,877 registers | revision run, `make check-eco` | yes |
 | ECO disturbed instances | at most 3% a level | top 229 of 1,421 allowed (512 with fill), slice 0 | revision run, `make check-eco` | yes |
@@ -110,7 +111,7 @@ alone at both levels (runs/derivative-function.rst).
 | Channels between slices | at most 12 um | 10 um | floorplan check b2 | yes |
 | Cells | planned about 22,500 a slice | 20,018 and 26,120 at first synthesis; 24,381 and 48,207 placed; about 243,000 placed in the agent | slice b2 run, top b2 run | estimate corrected |
 | Coverage | 90% lines and branches | slice 99.6% lines, 99.1% branches; top 99.1%, 98.4% | slice b2 run, top b2 run | yes |
-| Mutants | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 20 | slice b2 run, top b2 run | yes |
+| Mutants | 26 of 30, 14 of 20 | slice 30 and 20, top 30 and 20 | mutant check of commit 8b93b17 (runs/mutants.rst, release 1.1.1) | yes |
 | Gate-level runs | every run from every start | 24 of 24 at each level | slice b2 run, top b2 run | yes |
 
 ## Status
@@ -252,10 +253,10 @@ The repository builds from its own checkout with the installed tools.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels of the base and of the derivative, the base's inputs against release 1.0.1 and the derivative's copies, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check, then the pin revision with its checks, flat timing and scan shift, the released layouts' checksums, the top's abstract and timing models of both revisions with their checks, and the derivative's flow through routing with its early constraint runs and own checks. It ends with a line `N passed, N failed`. |
+| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels of the base and of the derivative, the build inputs against the last release and the derivative's copies, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check, then the pin revision with its checks, flat timing and scan shift, the top's abstract and timing models of both revisions with their checks, and the derivative's flow through routing with its early constraint runs and own checks, then the released layouts' checksums of every level. It ends with a line `N passed, N failed`. |
 | `make route` | Both levels from RTL to detailed routing (`make slice-place`, `top-gds` and the other stage targets build part of it). |
 | `make signoff` | Both levels to GDS and the pin revision, the sign-off command on `rca_slice`, `rca_top` and `rca_top_eco`, and the project's own checks with the revision's, the hand-off views with their checks and every bad case; the top and the revision are judged side by side. `make signoff-release` is the same at the release bars. |
-| `make check-layouts` | The final DEFs against the released ones' checksums. |
+| `make check-layouts` | The final DEFs of every level, the derivative's included, against the released ones' checksums. |
 | `make own-checks` | The four-state reset check, the scan shift simulation of all 71 chains, the flat timing of both levels at SS and FF in both modes, and the equivalence proof. |
 | `make check-cases` | Each own check on its kept bad input, where it must fail. |
 | `make model` | The two protocol models (Murphi, checked with Rumur; outside CI). |
@@ -265,12 +266,12 @@ The repository builds from its own checkout with the installed tools.
 | `make signoff-b2` | The two-bank derivative: its slice to GDS and views, the sign-off command on `rca_slice_b2` beside the top's layout, then on `rca_top_b2` beside the derivative's own checks, hand-off with its checks and bad cases, and the checks of the base's inputs and the derived copies. `make signoff-b2-release` is the same at the release bars. |
 | `make own-checks-b2` | The derivative's four-state reset check, scan shift through all 71 chains, flat timing at SS and FF in both modes, equivalence of both final netlists, floorplan check and bank occupancy; `make check-cases-b2` runs their bad cases. |
 | `make handoff-b2` | The derivative's hand-off views in build/handoff_b2/, under its own cell and library names; `make view-checks-b2` checks the top's abstract and models. |
-| `make check-base-inputs` | The base's build inputs against release 1.0.1's checksums (runs/base-inputs.sha256, written from that release's commit by `make base-inputs`). |
+| `make check-base-inputs` | The build inputs of the base and the derivative against the last release's checksums (runs/base-inputs.sha256, written from that release's commit by `make base-inputs RELEASE_COMMIT=... RELEASE_NAME=...`). |
 | `make check-derived` | The derivative's copies of the base's files against what `scripts/derive_b2.py` writes (`make derived-b2` writes them again). |
 | `make top-eco` | The pin revision from the base's routed top, in build/rca_top_eco/ (`make check-eco` compares it with the base, `make eco-checks` adds its floorplan check, equivalence, flat timing and scan shift). |
 
-make reads `GNUmakefile`, which takes in the `Makefile` of release 1.0.1
-unchanged and then `derivative.mk` with the derivative's rules. Build
+make reads `GNUmakefile`, which takes in the `Makefile` with the base's
+rules and then `derivative.mk` with the derivative's rules. Build
 results go to `build/`, which may be a link to a cache folder. A stage
 is run again only when the content of its inputs changes.
 
@@ -291,7 +292,7 @@ used as installed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file: `rtl/slice/` for the partition, `rtl/top/` for the shared logic, wrappers at the root, and the derivative's package and level files (`*_b2.sv`) |
-| `tb/` | The self-checking testbench and the project's SRAM simulation model |
+| `tb/` | The self-checking testbench, one file for every level (each design list names its level by the define `RCA_DUT`), and the project's SRAM simulation model |
 | `model/` | The transaction-level reference model and the two Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts, one a stage, and their settings by level |
