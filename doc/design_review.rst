@@ -217,7 +217,7 @@ Review of the two-bank derivative
 The cases below hold the two-bank derivative (rca_slice_b2 and rca_top_b2)
 to the plan review's findings D1 and D5, to D2 to D4 again for its own
 views and release run, and to the behaviour that the bank count changes.
-Testbench runs are those of the derivative's bench at two banks, run by the
+Testbench runs are those of the bench at two banks, run by the
 sign-off command's bench, coverage, mutants and gate-level groups in the
 derivative's whole runs (runs/release-1.1.rst).
 
@@ -287,9 +287,9 @@ derivative's whole runs (runs/release-1.1.rst).
        goal of 3.92, so a rate that meets the goal does not show that every
        bank takes its share.
      - moderate
-     - The derivative's bench reports each bank's occupancy beside the
-       random rate: the tag SRAM's write cycles in the measurement window
-       over half its cycles, 1.0 for a saturated bank.
+     - A monitor bound into the bench reports each bank's occupancy beside
+       the random rate: the tag SRAM's write cycles in the measurement
+       window over half its cycles, 1.0 for a saturated bank.
      - +test=workload at two banks: FIGURE random_ntf_per_cycle 7.37 and
        FIGURE bank_occupancy of all 16 banks, 0.876 to 0.962, in
        ``make bank-occupancy-b2`` (the sign-off bench takes no bind)

@@ -3,7 +3,8 @@ Run record: function checks of the two-bank derivative
 ======================================================
 
 The two-bank derivative (rca_slice_b2, rca_top_b2) is the base's RTL at
-BANKS = 2, tested by the base's bench written for two banks. The sign-off
+BANKS = 2, tested by the base's bench written for two banks (a copy,
+tb/rca_tb_b2.sv, until release 1.1.1 made the bench one file). The sign-off
 command's function groups (lock, design, bench, coverage, mutants) were run
 at both levels at commit 94e858f, four jobs each, side by side. Every group
 passes at both levels, both rate goals are met, and coverage and mutants
