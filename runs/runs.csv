@@ -30,3 +30,9 @@ signoff-top-b2-first,2026-12-26,94e858f,rca_top_b2,signoff,40.0,0.0,11.9,0,0,191
 signoff-slice-b2-record,2026-12-26,63eb7a3,rca_slice_b2,signoff,52.8,0.0,11.7,0,0,15054,24381,third layout (scan outputs held to 250 ps); SIGNOFF PASS (28 checks) with --record
 signoff-top-b2-record,2026-12-26,63eb7a3,rca_top_b2,signoff,25.1,0.0,11.5,0,0,191509,48207,third layout; SIGNOFF PASS (29 checks) with --record; levels check on the slice's PASS
 release-1.1,2026-12-26,6a7e7b7,rca_*_b2,release,25.1,0.0,11.5,0,0,191509,,make signoff-b2-release from a fresh clone beside the lock folder: SIGNOFF PASS rca_slice_b2 (29) rca_top_b2 (30) with lock and record passing; every project check passes; DEFs equal to the whole runs'; 4444 s
+function-111-slice,2026-12-26,8b93b17,rca_slice,function,,,,,,,,lock design bench coverage mutants with --record: bench 15/15; mutants 30/30 20/20; figures unchanged
+function-111-top,2026-12-26,8b93b17,rca_top,function,,,,,,,,lock design bench coverage mutants with --record: bench 16/16; mutants 29/30 19/20 (the two survivors shown equivalent)
+function-111-slice-b2,2026-12-26,8b93b17,rca_slice_b2,function,,,,,,,,lock design bench coverage mutants with --record: bench 15/15; mutants 30/30 20/20; former survivors 24 (errors) and 112 (evict) caught
+function-111-top-b2,2026-12-26,8b93b17,rca_top_b2,function,,,,,,,,lock design bench coverage mutants with --record: bench 16/16; mutants 30/30 20/20
+release-1.1.1-b2,2026-12-26,5007516,rca_*_b2,release,25.1,0.0,11.5,0,0,191509,,make signoff-b2-release from a fresh clone beside the lock folder: SIGNOFF PASS rca_slice_b2 (29) rca_top_b2 (30) with lock and record passing; every project check passes; DEFs equal to release 1.1's; 3941 s
+release-1.1.1-base,2026-12-26,5007516,rca_slice rca_top rca_top_eco,release,13.8,0.0,10.4,0,0,295783,,make signoff-release from a fresh clone beside the lock folder: SIGNOFF PASS rca_slice (29) rca_top (30) rca_top_eco (31) with lock and record passing; every project check passes; check-layouts passes on all five levels; 5274 s

@@ -120,8 +120,9 @@ Both levels and the pin revision are signed off, the base in release 1.0
 and the pin revision of release 1.0.1 in its whole revision run and the
 release run (runs/release-1.0.1.rst). The two-bank derivative's levels are
 signed off in their whole runs and the release run of release 1.1
-(runs/release-1.1.rst), and its own checks pass. `signoff/pending` is
-empty. The
+(runs/release-1.1.rst), and its own checks pass. Release 1.1.1 judged all
+five configurations again with the one bench in clean release runs
+(runs/release-1.1.1.rst). `signoff/pending` is empty. The
 project's own checks (four-state reset check, scan shift through all 71
 chains of both revisions, flat timing at SS and FF in both modes of both
 revisions, equivalence of both levels' and the revision's final netlists
@@ -147,6 +148,47 @@ no device extracted, because the kit has no LVS deck.
 RTL freeze is declared at commit 079ca41. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, given in its commit
 message.
+
+## Release 1.1.1
+
+Release 1.1.1 changes no layout. The bench is one file for every level:
+`tb/rca_tb.sv` takes the module under test from the define `RCA_DUT` in
+each design list, and every figure that counts banks follows BANKS (each
+the base's at BANKS = 4). The derivative's copy of the bench is gone, and
+before the new steps were added the one bench printed the same lines as
+the released benches in all twelve runs at both bank counts. Two runs gained
+a step (runs/release-1.1.1.rst, section 3). In test=errors, every port
+sends 24 writes of a region at its current epoch, with completions 4 to 40
+cycles late, before each close and revoke of the region sweep, and
+ERR_COUNT must not move, which catches a counter that loses an increment at
+either parity of any region. In test=evict, the walk's drain bound is
+measured: the walk reads its first set no sooner than two cycles after the
+last E5 write of its region (Seward-RCA Specification, section 4.6), so in
+the directed case the WRITEBACK comes no sooner than 218 cycles after
+hl_wb_ready rises. The derivative's two surviving mutants of release 1.1
+are caught by these steps, and the mutant check at all four levels leaves
+no survivor that is not shown equivalent. The workload run is unchanged.
+
+`make check-layouts` now holds the derivative's final DEFs too, and
+runs/base-inputs.sha256 lists the 156 build inputs of the base and the
+derivative from commit 560d1a7.
+
+The release runs are `make signoff-b2-release` and `make signoff-release`
+at commit 5007516, each from a fresh clone beside the specification's lock
+folder with an empty build folder, the second started while the first
+judged its top. They gave SIGNOFF PASS on all five configurations with the
+lock and record checks passing, and every project check passed with every
+bad case failing as it must. The final DEFs of every level are the released
+ones byte for byte. The derivative's run took 66 minutes and the base's 88
+(runs/release-1.1.1.rst).
+
+| Configuration | Verdict | Setup at SS, hold at FF |
+|---|---|---|
+| `rca_slice` | SIGNOFF PASS | +22.9 ps, +12.4 ps |
+| `rca_top` | SIGNOFF PASS | +13.8 ps, +10.4 ps |
+| `rca_top_eco` | SIGNOFF PASS | +5.4 ps, +10.4 ps at 442 and 433 ps budgets |
+| `rca_slice_b2` | SIGNOFF PASS | +52.8 ps, +11.7 ps |
+| `rca_top_b2` | SIGNOFF PASS | +25.1 ps, +11.5 ps |
 
 ## Release 1.1
 
