@@ -188,6 +188,14 @@ levels. runs/base-inputs.sha256 was written again by ``make base-inputs``
 from commit 560d1a7, whose build inputs the release keeps: 156 files of
 the base and the derivative.
 
+Landing checks
+==============
+
+The landing checks (``.ci/run``, which runs ``bash scripts/ci.sh``) were run
+at commit c9555fb in a fresh clone with an empty HOME and build folder:
+20 passed, 0 failed, in 2,625 s. The released-layout step now follows the
+derivative's flow and passed on all five final DEFs.
+
 Not run and open items
 ======================
 
