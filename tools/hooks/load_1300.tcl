@@ -1,0 +1,22 @@
+# ============================================================================
+# load_1300.tcl
+# Written by scripts/derive_1300.py from tools/hooks/load.tcl, the base's file; do not edit.
+# Session settings of the layout tool
+# ============================================================================
+
+set_effort high
+
+# Repair spends area on slack, and closes every end it can reach
+set_opt_config -area_per_period 20 -close_reachable 1
+
+# At the top, repair keeps the logic as synthesized. Cones that it rebuilds
+# between the fabric ports and the spine land over the slice row, where no
+# row can take them, and legalization moves them by hundreds of microns.
+if {$::level eq "rca_top_1300"} {
+  set_opt_config -keep_logic 1
+}
+
+# The tree builder spends skew on timing unless a limit bounds it
+if {[info exists ::clock_max_skew]} {
+  set ::clock_tree_options [list -max_skew $::clock_max_skew]
+}
