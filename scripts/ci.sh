@@ -24,23 +24,27 @@ run_step() {
 }
 
 # Sign-off function groups and the flow run side by side, each level of the
-# base followed by the same level of the two-bank derivative, so that no
-# more than two of these runs share the machine
+# base followed by the same level of the two-bank derivative and of the
+# speed grade, so that no more than two of these runs share the machine
 {
   run_step slice_function timeout 4800 signoff run signoff/rca_slice.toml --only "$function_checks" \
     --out build/ci/signoff_slice
   run_step slice_b2_function timeout 4800 signoff run signoff/rca_slice_b2.toml --only "$function_checks" \
     --out build/ci/signoff_slice_b2
+  run_step slice_1300_function timeout 4800 signoff run signoff/rca_slice_1300.toml --only "$function_checks" \
+    --out build/ci/signoff_slice_1300
 } &
 {
   run_step top_function timeout 4800 signoff run signoff/rca_top.toml --only "$function_checks" --out build/ci/signoff_top
   run_step top_b2_function timeout 4800 signoff run signoff/rca_top_b2.toml --only "$function_checks" \
     --out build/ci/signoff_top_b2
+  run_step top_1300_function timeout 4800 signoff run signoff/rca_top_1300.toml --only "$function_checks" \
+    --out build/ci/signoff_top_1300
 } &
 
-# The build inputs as last released, and the derivative's copies of the
-# base's files as their script writes them
-run_step base_inputs timeout 300 make check-base-inputs check-derived
+# The build inputs as last released, and the derivative's and the speed
+# grade's copies of the base's files as their scripts write them
+run_step base_inputs timeout 300 make check-base-inputs check-derived check-derived-1300
 
 # Flow at full size through detailed routing, the slice first because the
 # top places and routes against its views
@@ -80,6 +84,14 @@ run_step top_b2_early timeout 1800 signoff run signoff/rca_top_b2.toml --early b
   --out build/ci/early_top_b2
 run_step b2_checks timeout 3600 make check-floorplan-b2 equiv-b2 flat-timing-b2 scan-shift-b2 four-state-b2 bank-occupancy-b2
 
+# The speed grade through placement, the slice through its views first
+# because the top places against them, and its placed levels' constraints
+run_step 1300_flow timeout 3600 make slice-1300-views top-1300-place
+run_step slice_1300_early timeout 1800 signoff run signoff/rca_slice_1300.toml --early build/rca_slice_1300/4_place.def \
+  --out build/ci/early_slice_1300
+run_step top_1300_early timeout 1800 signoff run signoff/rca_top_1300.toml --early build/rca_top_1300/4_place.def \
+  --out build/ci/early_top_1300
+
 # The rebuilt layouts of every level against the released ones
 run_step released_layouts timeout 300 make check-layouts
 
@@ -89,7 +101,7 @@ passed=0
 failed=0
 for step in slice_function top_function slice_flow top_flow slice_early top_early slice_layout top_layout equivalence floorplan \
             eco_revision released_layouts views slice_b2_function top_b2_function base_inputs b2_flow slice_b2_early \
-            top_b2_early b2_checks; do
+            top_b2_early b2_checks slice_1300_function top_1300_function 1300_flow slice_1300_early top_1300_early; do
   if [ ! -f "$logs/$step.result" ]; then
     echo "FAIL $step (no result)"
     failed=$((failed + 1))

@@ -1,0 +1,22 @@
+# ============================================================================
+# rca_slice_1300.tcl
+# Slice partition settings of the 1.3 GHz speed grade by stage
+# ============================================================================
+
+# The speed grade's slice is laid out as the base's slice: the same strips,
+# channel, bank pitch, pins, layers, grid, placement and tree settings, with
+# the changes below.
+source [file dirname [info script]]/rca_slice.tcl
+
+# The base's core height. The outline follows from the speed grade's own
+# cell area at 62% utilization, and where that fits the base's outline the
+# base's is kept, so that a chip floorplan takes either grade.
+set base_core_height 379.35
+
+# Each SRAM's power for the flow's drop estimate: 4 mW at 1.2 GHz, scaled
+# with the clock
+set sram_power 0.00434
+
+# The base's signal pins, placed pin by pin (scripts/base_pins.py writes the
+# list from the base's released final DEF)
+set base_pins flow/pins/rca_slice_base.pins

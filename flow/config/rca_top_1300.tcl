@@ -1,0 +1,18 @@
+# ============================================================================
+# rca_top_1300.tcl
+# Top-level settings of the 1.3 GHz speed grade by stage
+# ============================================================================
+
+# The speed grade's top is laid out as the base's: eight slices in one row
+# under the fabric strip with 10 um channels, the same spine, keep-out,
+# edges, layers and power grid, with the changes below. Its outline follows
+# from the speed grade's slice.
+source [file dirname [info script]]/rca_top.tcl
+
+# Each SRAM's power for the flow's drop estimate: 4 mW at 1.2 GHz, scaled
+# with the clock
+set sram_power 0.00434
+
+# The base's signal pins, placed pin by pin (scripts/base_pins.py writes the
+# list from the base's released final DEF)
+set base_pins flow/pins/rca_top_base.pins

@@ -1,0 +1,130 @@
+# rca_top_1300: sign-off configuration of the top level of the 1.3 GHz speed
+# grade
+
+include = ["signoff/rca_top_1300.limits.toml", "signoff/rca_top_1300_power.toml"]
+design  = "designs/rca_top_1300.json"
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/rca_top_1300/synth.v"
+def   = "build/rca_top_1300/7_final.def"
+gds   = "build/rca_top_1300/7_final.gds"
+
+# The slice partition, placed eight times
+[[macro]]
+name = "rca_slice_1300"
+lef  = "build/rca_slice_1300/views/rca_slice_1300.lef"
+gds  = "build/rca_slice_1300/7_final.gds"
+lib  = { slow = "build/rca_slice_1300/views/rca_slice_1300_slow.lib", typical = "build/rca_slice_1300/views/rca_slice_1300_typical.lib", fast = "build/rca_slice_1300/views/rca_slice_1300_fast.lib" }
+
+# The kit's own model ORs each write into the word.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the base revision's budgets; the layout flow sets eco.
+[[mode]]
+name = "func"
+sdc  = ["constraints/rca_top_1300_func.sdc"]
+vars = { RCA_BUDGET = "base" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rca_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# scan data, held still in functional mode: a nominal 10% of the period
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0769]
+output_ns = [0.0, 0.0769]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, and functional mode holds scan_en low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# register access, hclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.req_q"]
+reason = "four-phase request, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.req_write", "u_ahb_slave.req_addr", "u_ahb_slave.req_wdata"]
+reason = "held from before the request rises until the acknowledge returns, and sampled once the synchronized request is seen"
+
+# register access, clk to hclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_crossing.ack_q"]
+reason = "four-phase acknowledge, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_crossing.ok_q", "u_reg_crossing.ack_rdata"]
+reason = "set before the acknowledge rises and held until the request falls, and sampled once the synchronized acknowledge is seen"
+
+# status levels toward the AHB slave
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_dlg_ingress.init_all_q", "u_regs.irq_level"]
+reason = "slow levels: the agent's init_done, which makes the slave answer ERROR while it is low, and the interrupt level"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous agent reset, asserted at once and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode holds the synchronizer's output released, so rst_n reaches no register in shift"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# CLOSED always takes lane 0, so lane 1 carries WRITEBACK records only
+[[allow]]
+what   = "constant_output"
+names  = ["hl_wb_kind[1]"]
+reason = "CLOSED is stamped first and always takes lane 0, so lane 1's record kind is WRITEBACK"
+
+# AHB-Lite inputs that no register reads
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "accesses are 32-bit and word-aligned, SEQ and NONSEQ are served alike, and no writable register field lies above bit 4"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The grid is fed from the bump array on M9, at the points on the straps under
+# each bump that signoff/rca_top_1300_power.toml lists (written by make
+# power-sources-1300). The slices count with their own runs' power, each SRAM
+# at 4.34 mW there.
