@@ -379,12 +379,46 @@ check-floorplan-1300-keepout-case: $(BUILD)/rca_top_1300/7_final.odb
 	  echo "check-floorplan-1300-keepout-case: the wire across the keep-out failed the check, as it must"; \
 	else echo "check-floorplan-1300-keepout-case: the bad input did not fail the keep-out item alone"; exit 1; fi
 
-own-checks-1300: four-state-1300 scan-shift-1300 flat-timing-1300 flat-timing-1300-layout equiv-1300 check-floorplan-1300
+# ----------------------------------------------------------------------------
+# The base's pins
+# ----------------------------------------------------------------------------
+
+# Each level's signal pins as the base's released final DEF has them, so
+# that a chip floorplan takes either grade. The lists are written from the
+# base's released DEFs by make base-pins-1300.
+.PHONY: check-pins-1300 check-pins-1300-case base-pins-1300
+
+check-pins-1300: $(BUILD)/rca_slice_1300/7_final.odb $(BUILD)/rca_top_1300/7_final.odb
+	@status=0; \
+	python3 scripts/base_pins.py check $(BUILD)/rca_slice_1300/7_final.def flow/pins/rca_slice_base.pins || status=1; \
+	python3 scripts/base_pins.py check $(BUILD)/rca_top_1300/7_final.def flow/pins/rca_top_base.pins || status=1; \
+	exit $$status
+
+# One fabric pin of the slice moved by one track must fail
+check-pins-1300-case: $(BUILD)/rca_slice_1300/7_final.odb
+	@mkdir -p $(CHECKS)/check_pins_1300_case
+	@awk '$$1 == "fab_ntf_addr[0]" { $$3 += 144; $$5 += 144 } { print }' flow/pins/rca_slice_base.pins \
+	  > $(CHECKS)/check_pins_1300_case/rca_slice_base.pins
+	@if python3 scripts/base_pins.py check $(BUILD)/rca_slice_1300/7_final.def \
+	      $(CHECKS)/check_pins_1300_case/rca_slice_base.pins > $(CHECKS)/check_pins_1300_case/result.txt; then \
+	  echo "check-pins-1300-case: the bad input passed"; exit 1; \
+	elif grep -q '^FAIL  fab_ntf_addr\[0\]:' $(CHECKS)/check_pins_1300_case/result.txt \
+	     && [ $$(grep -c '^FAIL  ' $(CHECKS)/check_pins_1300_case/result.txt) -eq 1 ]; then \
+	  echo "check-pins-1300-case: the moved pin failed the check, as it must"; \
+	else echo "check-pins-1300-case: the check did not fail on the moved pin alone"; exit 1; fi
+
+# Writes both lists again from the base's released layouts
+base-pins-1300: $(BUILD)/rca_slice/7_final.odb $(BUILD)/rca_top/7_final.odb
+	python3 scripts/base_pins.py write $(BUILD)/rca_slice/7_final.def flow/pins/rca_slice_base.pins
+	python3 scripts/base_pins.py write $(BUILD)/rca_top/7_final.def flow/pins/rca_top_base.pins
+
+own-checks-1300: four-state-1300 scan-shift-1300 flat-timing-1300 flat-timing-1300-layout equiv-1300 check-floorplan-1300 \
+                 check-pins-1300
 
 # The speed grade's checks are the base's under other names, and each must
 # still fail on the base's bad input
 check-cases-1300: four-state-1300-case scan-shift-1300-case flat-timing-1300-case equiv-1300-case \
-                  check-floorplan-1300-keepout-case check-derived-1300-case check-base-inputs-case
+                  check-floorplan-1300-keepout-case check-derived-1300-case check-base-inputs-case check-pins-1300-case
 
 # ============================================================================
 # Hand-off

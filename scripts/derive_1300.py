@@ -126,6 +126,15 @@ SPECIAL = [
      "if {$level eq \"rca_slice_1300\"} {\n"
      "  set_max_transition 60 [get_ports scan_out*]\n"
      "}\n", 1),
+    # Repair at 769.2 ps puts clock inverters (CKINVDC) on scan paths too,
+    # as on scan_in[7] of the slice, so the chain tracer follows them as
+    # inverters
+    ("scripts/scan_netlist_1300.tcl",
+     "} elseif {[regexp {^(BUF|INV)x} $master -> kind]} {",
+     "} elseif {[regexp {^(BUF|INV|CKINVDC)x} $master -> kind]} {", 1),
+    ("scripts/scan_netlist_1300.tcl",
+     "lappend next $output [expr {$inversions + ($kind eq \"INV\")}]",
+     "lappend next $output [expr {$inversions + ($kind ne \"BUF\")}]", 1),
     # The top's timing model is a library of its own name
     ("flow/top_model_1300.tcl", "rca_top_$corner", "rca_top_1300_$corner", 2),
     ("flow/top_model_1300.tcl", "rca_top_model_$corner", "rca_top_1300_model_$corner", 1),

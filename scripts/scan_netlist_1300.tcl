@@ -65,10 +65,10 @@ proc next_stage {net} {
           lappend found [list flop $inst $inversions]
         } elseif {$master eq "rca_slice_1300" && [string match scan_in* $pin]} {
           lappend found [list slice $iterm $inversions]
-        } elseif {[regexp {^(BUF|INV)x} $master -> kind]} {
+        } elseif {[regexp {^(BUF|INV|CKINVDC)x} $master -> kind]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
-            lappend next $output [expr {$inversions + ($kind eq "INV")}]
+            lappend next $output [expr {$inversions + ($kind ne "BUF")}]
           }
         }
       }

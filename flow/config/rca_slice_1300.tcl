@@ -20,3 +20,9 @@ set sram_power 0.00434
 # The base's signal pins, placed pin by pin (scripts/base_pins.py writes the
 # list from the base's released final DEF)
 set base_pins flow/pins/rca_slice_base.pins
+
+# Global routing keeps back 15% of M2 rather than the base's 20%. With the
+# base's pins and the scan outputs buffered, one bank's logic at y = 217 um
+# overflowed M2 by one track (118% of what detailed routing can fill over
+# 2.3 um); the rest of the slice uses under a tenth of M2.
+set routing_adjustments {M2 0.15 M3 0.0 M4 0.1 M5 0.0 M6 0.1}
