@@ -359,6 +359,52 @@ listed below. E2, E3 and E5 concern the speed grade and are covered with it.
        +test=workload is unchanged.
      - The record check in the release run of every configuration
 
+Plan review of the speed grade 1300
+===================================
+
+Findings E2, E3 and E5 of the same review concern the speed grade, and are
+covered with it as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2
+     - A speed-grade field in CONFIG would fail every run of the bench,
+       whose reference model checks all 32 bits of CONFIG in its final
+       checks.
+     - serious
+     - The register map stays the base's, CONFIG included. The bench and
+       the reference model are the specification's locked files, copied
+       unchanged.
+     - The lock check and every bench run of rca_slice_1300 and
+       rca_top_1300 (16 of 16 at the top, through the locked bench at
+       769.2 ps), in their function groups and whole runs
+   * - E3
+     - A speed grade laid out at the 45% fabric budget would leave a later
+       pin revision at 53% short on the slice's fabric address path.
+     - moderate
+     - The speed grade is laid out at the revision's fractions (fabric
+       inputs 407.7 ps, egress 400.0 ps) and judged at the base's
+       fractions; the slice's fabric budget, 482.7 ps, follows from the
+       layout budget.
+     - make flat-timing-1300-layout: fabric inputs at 407.7 ps and egress
+       at 400.0 ps, flat, at SS and FF in both modes
+   * - E5
+     - Sizing toward 769.2 ps could outgrow the base's slice outline,
+       which has room for under 6% more cell area at 62%.
+     - moderate
+     - The outline follows from the speed grade's own cell area at 62%,
+       keeps the base's where that fits, and is bounded by goals of
+       29,000 and 320,000 um²; the README says whether it is a drop-in.
+     - The goals in the whole runs of both levels, the floorplan check
+       (utilization of the placed slice) and make check-pins-1300
+
 Checked and found sound
 =======================
 

@@ -289,3 +289,60 @@ written and read as in section 3, and ``make view-checks-b2`` checks them
 against the final DEF and against flat timing at each corner. The keep-out
 lies at x 275.5 to 355.5 um and y 0 to 50 um, as in the base. The bump
 array and its feed points follow the lower die (424 points).
+
+Speed grade 1300
+================
+
+The speed grade rca_top_1300 is the base's agent closed at a clk period of
+769.2 ps (1.3 GHz) at SS. It is a hard block of its own with eight copies
+of the hardened partition rca_slice_1300 and 64 SRAMs, and it tracks 64 MB.
+It is a drop-in for the base: its outline (631.0 × 468.7 um), every signal
+pin's place, layer and shape, the supply straps, the keep-out (x 275.5 to
+355.5 um, y 0 to 50 um) and the bump array are the base's, and so are its
+ports, registers, resets, scan chains and layers. make check-pins-1300
+compares each level's pins with the base's released layout. What differs is
+the clock, the port budgets (45%, 40% and 42% of the period, section 13 of
+the Seward-RCA Interface) and the SRAM power counted for the static drop
+(4.34 mW each). The chip times the speed grade with its own timing models,
+never the base's.
+
+It is laid out at the budgets of a later pin revision (fabric inputs at
+407.7 ps, egress at 400.0 ps), as the base is at 442 and 433 ps, and its
+flat timing at those budgets passes (make flat-timing-1300-layout). That
+revision is not part of this release.
+
+``make handoff-1300`` builds its views in build/handoff_1300 with a
+SHA256SUMS list, under the speed grade's names so that a chip library can't
+mistake them for the base's. The cells and libraries are named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - rca_slice_1300
+     - rca_top_1300
+   * - GDS, netlist, DEF
+     - rca_slice_1300.gds, .v, .def
+     - rca_top_1300.gds (merged with the eight slices), .v, .def
+   * - SPEF
+     - rca_slice_1300_slow.spef, _typical, _fast
+     - rca_top_1300_slow.spef, _typical, _fast
+   * - SDC
+     - rca_slice_1300_func.sdc, rca_slice_1300_shift.sdc
+     - rca_top_1300_func.sdc, rca_top_1300_shift.sdc
+   * - LEF
+     - rca_slice_1300.lef, macro rca_slice_1300
+     - rca_top_1300.lef, macro rca_top_1300, open over the keep-out
+   * - Liberty
+     - libraries rca_slice_1300_slow, _typical, _fast, cell rca_slice_1300
+     - libraries rca_top_1300_slow, _typical, _fast, cell rca_top_1300
+   * - Pin table
+     - rca_slice_1300_pins.txt
+     - rca_top_1300_pins.txt
+
+The functional constraints are the speed grade's own, with its period and
+budgets; the shift constraints are the base's under the speed grade's
+names. The top's abstract and timing model are written and read as in
+section 3, and ``make view-checks-1300`` checks them against the final DEF
+and against flat timing at each corner.

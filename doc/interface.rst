@@ -19,7 +19,9 @@ The internal design is given in the Seward-RCA Specification. Every
 clk-side port is synchronous to the rising edge of clk
 and every AHB-Lite port to the rising edge of hclk. A cycle is one clk
 period unless hclk is named. The two-bank derivative rca_top_b2 has the same
-ports, and what differs in it is given in section 12.
+ports, and what differs in it is given in section 12. The 1.3 GHz speed
+grade rca_top_1300 has the same ports, registers and pins, and its clock and
+budgets are given in section 13.
 
 Top-level ports
 ===============
@@ -1241,3 +1243,51 @@ base's rate, and the throughput goals are given in the Seward-RCA
 Specification, section 13.5. A close runs the steps of section 5.3 after its
 DRAIN write. The walk's reads end within 2,048 cycles, as at four banks, and
 with hl_wb_ready high its records then add at most the cycles in the table.
+
+Speed grade 1300
+================
+
+The speed grade rca_top_1300 is the agent with the base's function closed
+at a clk period of 769.2 ps (1.3 GHz). Its slice level rca_slice_1300 is
+placed eight times in it, as u_slice_0 to u_slice_7. The two levels have
+exactly the ports of rca_top and rca_slice, with the same names, widths,
+pins and edges, and the block leaves the base's 80 × 50 um keep-out at the
+centre of its south edge. Transfers, records, registers (ID and CONFIG
+included, which read as in rca_top), errors, resets, scan chains and every
+cycle count are the base's. hclk stays at 3.333 ns.
+
+The port budgets are the base's fractions of the period, as below; the
+AHB-Lite budgets stay 1.67 ns on hclk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Ports
+     - rca_top
+     - rca_top_1300
+   * - fab_ inputs and ready outputs
+     - 375 ps
+     - 346.2 ps
+   * - hl_ inputs (delegation, hl_wb_ready)
+     - 333 ps
+     - 307.7 ps
+   * - hl_ outputs (egress, hl_dlg_ready)
+     - 350 ps
+     - 323.1 ps
+
+The names of the speed grade's levels in the hand-off are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Cell
+     - Liberty libraries
+   * - rca_slice_1300
+     - rca_slice_1300
+     - rca_slice_1300_slow, rca_slice_1300_typical, rca_slice_1300_fast
+   * - rca_top_1300
+     - rca_top_1300
+     - rca_top_1300_slow, rca_top_1300_typical, rca_top_1300_fast

@@ -984,3 +984,110 @@ keep-out, the spine's band above it and the pin edges are the base
 revision's. The host-link and AHB-Lite pins stay within the south quarter
 of their edges (75 um), which the lower die brings below the spine's top
 at 76 um.
+
+Speed grade 1300
+================
+
+Levels and function
+-------------------
+
+The speed grade closes the agent at 769.2 ps (1.3 GHz) at SS (0.63 V,
+100 C) for a host stack that writes up to eight lines a cycle at that clock.
+Its levels are rca_slice_1300, hardened once and placed eight times in
+rca_top_1300, at BANKS = 4 with 64 fakeram_256x128. Its function is the
+base's: the same RTL, package and units, so every rule, cycle bound and
+register of sections 1 to 11 holds as written, CONFIG included. The two
+level files differ from rca_slice and rca_top only in their module names.
+A notification is still recorded within five cycles of its port register,
+and the merge buffer's match and forward stay one cycle.
+
+The ports, prefixes, pin edges, keep-out, modes (func and shift), clocks
+(clk, hclk at 3.333 ns, 10 ns in shift), uncertainties (25 ps setup, 8 ps
+hold), layer limits (slice M1 to M6, top M1 to M7 with M8 and M9 for
+power), the 71 scan chains and the static-drop split (1% slice, 2% top) are
+the base's. Each SRAM is counted at 4.34 mW, its 4 mW at 1.2 GHz scaled
+with the clock.
+
+Microarchitecture
+-----------------
+
+No RTL change was needed. Placed and routed at 769.2 ps with scan flops,
+clock gates, OCV and uncertainty, every path that the plan named as close
+(the slice's read-modify-write loop, the fabric address into the head
+register, the top's 32-bit event and error counters, hl_wb_ready into the
+egress skid enables, the region-state broadcast and the merge arbiter into
+the sequence counter) closed by synthesis at the new clock, sizing,
+threshold voltage and placement. The paths and figures are in the run
+record of the speed grade. The implementation differs from the base's in
+three places, none of which changes the netlist's function:
+
+* The slice's repair holds each scan output to 60 ps of slew. A chain can
+  end in the front-end strip, 350 um from its output on the south edge, and
+  the unbuffered wire made the top's paths to its scan outputs too slow.
+* The slice's global routing keeps back 15% of M2 rather than 20%.
+* Both levels take the base's signal pins one by one from lists written
+  from the base's released layouts (section 14.4).
+
+Port budgets
+------------
+
+Every budget is a fraction of the period. Sign-off judges the top at the
+base's fractions, and the layout flow times the fabric port and the egress
+at the fractions of a later pin revision, so that such a revision needs no
+new layout of the paths behind them. The pin revision of the speed grade
+is not part of this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top ports
+     - Fraction
+     - Sign-off
+     - Layout flow
+   * - fab_ inputs and ready outputs
+     - 45%
+     - 346.2 ps
+     - 407.7 ps (53%)
+   * - hl_ inputs (delegation, hl_wb_ready)
+     - 40%
+     - 307.7 ps
+     - 307.7 ps
+   * - hl_ outputs (egress, hl_dlg_ready)
+     - 42%
+     - 323.1 ps
+     - egress 400.0 ps (52%)
+   * - ahb_
+     -
+     - 1.67 ns on hclk
+     - 1.67 ns
+   * - scan data in functional mode
+     - 10%
+     - 76.9 ps
+     - 76.9 ps
+
+The slice's budgets follow from the top's as the base's do. Its fabric
+inputs and ready outputs get the top's layout budget of 407.7 ps with the
+top's 75 ps share (section 9.3), 482.7 ps, which leaves 261.5 ps inside
+the slice. The spine ports get 60% of the period, 461.5 ps, in both
+directions, and the scan data pins 326.9 ps, the top's nominal 76.9 ps with
+210 ps of wire and the 40 ps balance term. Every port in shift mode gets
+4 ns, as in the base.
+
+Outline and pins
+----------------
+
+The slice's outline follows from its own cell area at the specification's
+62%, and where that fits the base's outline the base's is kept. The first
+synthesis at 769.2 ps gave 4,618 um² of standard cells (the base's 4,620
+um²) beside 11,236 um² of SRAMs, which at 62% needs a core 379.35 um high,
+the base's height. The outline is therefore the base's, 69.6 × 381.5 um
+(26,555 um², within the goal of 29,000 um²), and the top's follows at
+631.0 × 468.7 um (295,783 um², within 320,000 um²).
+
+Both levels keep the base's pin placement: each signal pin stands where
+the base's released final layout has it, with the same layer and shape, so
+that a chip floorplan takes either grade (make check-pins-1300). The speed
+grade is a drop-in for the base in outline, pins, supply straps and
+keep-out. Its abstract and timing models are its own, since the clock and
+budgets differ.

@@ -217,3 +217,53 @@ four-bank design and a placeholder bound that failed the evict run at its
 drain step, the other eleven runs passed and the drain step gave 218
 cycles, against 217 for number 112; the evict run's steps after it were
 not run at that period.
+
+Speed grade 1300
+================
+
+The speed grade's RTL is the base's under its own level names, and its
+bench and reference model are the locked ones, which the release may not
+change. The mutant check ran with the function groups of the sign-off
+command (lock, design, bench, coverage and mutants) on each level at
+769.2 ps: rca_slice_1300 at six jobs and rca_top_1300 at four, side by side,
+at commit 808eb62 (the RTL and bench of the release).
+
+.. list-table:: Mutants caught at 769.2 ps with the locked bench
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26)
+     - Control logic (bar 14)
+     - Besides those caught
+   * - rca_slice_1300
+     - 30
+     - 20
+     - 2 and 4 proved equivalent, 1 set aside
+   * - rca_top_1300
+     - 29
+     - 18
+     - 1 and 1 proved equivalent, 1 set aside; survivors 30
+       (rca_slice_check.sv:79), 98 (rca_slice_bank.sv:260) and 106
+       (rca_slice_front.sv:68)
+
+Numbers 30 and 98 are the base top's two survivors, shown equivalent above.
+Number 106 is the base top's former survivor rca_slice_front.sv:68
+(head_valid stuck at 1 in '!head_valid' of u_slice_7's head_load): the
+port register loads only when E1 does not wait, so a notification taken
+while the register is empty and E1 waits for its bank is lost. At 833.3 ps
+the step bank_load_walk of test=close_load catches it (release 1.1.1:
+29 of 30 and 19 of 20 at rca_top, with 30 and 98 the only survivors). At
+769.2 ps no run of the locked bench reaches the case. The RTL there is the
+base's, unchanged.
+
+Why no run reaches it at 769.2 ps was not traced cycle by cycle. A likely
+reason, from reading the step: bank_load_walk loads one bank of each slice
+in bursts of 12 notifications with 4 idle cycles, 16 cycles that are a
+multiple of the walker's one slot in four on that bank, so whether a burst's
+first notification is taken while E1 waits with the port register empty is
+fixed by the phase at which the walk begins. The walk begins after a DRAIN
+write that crosses from hclk, which is 4.0 clk cycles at 833.3 ps and 4.33
+at 769.2 ps, so that phase differs. The bench is locked in this release, so
+the survivor stays listed here, in the README and in the closing record; a
+step that varies the burst's phase against the walker's slots would answer
+it once the bench may change.

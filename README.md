@@ -24,6 +24,15 @@ against the base's 631.0 × 468.7 um.
 ![Routed two-bank top: the same slice row, spine and keep-out on a lower die](doc/images/rca_top_b2.png)
 ![Routed two-bank slice: two bank rows between the front-end and writeback-queue strips](doc/images/rca_slice_b2.png)
 
+A 1.3 GHz speed grade is built beside them from the same RTL at BANKS = 4,
+closed at 769.2 ps at SS, with levels of its own: `rca_slice_1300`, placed
+eight times, and `rca_top_1300`. It is a drop-in for the base: the same
+outline (631.0 × 468.7 um), pins, supply straps and keep-out, with its own
+clock, budgets and timing models.
+
+![Routed 1.3 GHz top: the base's outline, slice row, spine and keep-out](doc/images/rca_top_1300.png)
+![Routed 1.3 GHz slice: the base's outline and bank rows](doc/images/rca_slice_1300.png)
+
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the plan review's findings in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
@@ -295,7 +304,7 @@ The repository builds from its own checkout with the installed tools.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels of the base and of the derivative, the build inputs against the last release and the derivative's copies, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check, then the pin revision with its checks, flat timing and scan shift, the top's abstract and timing models of both revisions with their checks, and the derivative's flow through routing with its early constraint runs and own checks, then the released layouts' checksums of every level. It ends with a line `N passed, N failed`. |
+| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels of the base, of the derivative and of the speed grade, the build inputs against the last release and the derivative's and the speed grade's copies, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check, then the pin revision with its checks, flat timing and scan shift, the top's abstract and timing models of both revisions with their checks, and the derivative's flow through routing with its early constraint runs and own checks, the speed grade's slice through its views and its top through placement with their early constraint runs, then the released layouts' checksums of every level. It ends with a line `N passed, N failed`. |
 | `make route` | Both levels from RTL to detailed routing (`make slice-place`, `top-gds` and the other stage targets build part of it). |
 | `make signoff` | Both levels to GDS and the pin revision, the sign-off command on `rca_slice`, `rca_top` and `rca_top_eco`, and the project's own checks with the revision's, the hand-off views with their checks and every bad case; the top and the revision are judged side by side. `make signoff-release` is the same at the release bars. |
 | `make check-layouts` | The final DEFs of every level, the derivative's included, against the released ones' checksums. |
@@ -308,12 +317,16 @@ The repository builds from its own checkout with the installed tools.
 | `make signoff-b2` | The two-bank derivative: its slice to GDS and views, the sign-off command on `rca_slice_b2` beside the top's layout, then on `rca_top_b2` beside the derivative's own checks, hand-off with its checks and bad cases, and the checks of the base's inputs and the derived copies. `make signoff-b2-release` is the same at the release bars. |
 | `make own-checks-b2` | The derivative's four-state reset check, scan shift through all 71 chains, flat timing at SS and FF in both modes, equivalence of both final netlists, floorplan check and bank occupancy; `make check-cases-b2` runs their bad cases. |
 | `make handoff-b2` | The derivative's hand-off views in build/handoff_b2/, under its own cell and library names; `make view-checks-b2` checks the top's abstract and models. |
+| `make signoff-1300` | The 1.3 GHz speed grade: its slice to GDS and views, the sign-off command on `rca_slice_1300` beside the top's layout, then on `rca_top_1300` beside the speed grade's own checks, hand-off with its checks and bad cases, and the checks of the released inputs and the derived copies. `make signoff-1300-release` is the same at the release bars. |
+| `make own-checks-1300` | The speed grade's four-state reset check, scan shift through all 71 chains, flat timing at SS and FF in both modes at the sign-off budgets (`flat-timing-1300`) and at the layout budgets (`flat-timing-1300-layout`), equivalence of both final netlists, floorplan check and the base's pins (`check-pins-1300`); `make check-cases-1300` runs their bad cases. |
+| `make handoff-1300` | The speed grade's hand-off views in build/handoff_1300/, under its own cell and library names; `make view-checks-1300` checks the top's abstract and models, `make worst-paths-1300` prints each level's worst paths. |
 | `make check-base-inputs` | The build inputs of the base and the derivative against the last release's checksums (runs/base-inputs.sha256, written from that release's commit by `make base-inputs RELEASE_COMMIT=... RELEASE_NAME=...`). |
-| `make check-derived` | The derivative's copies of the base's files against what `scripts/derive_b2.py` writes (`make derived-b2` writes them again). |
+| `make check-derived` | The derivative's copies of the base's files against what `scripts/derive_b2.py` writes (`make derived-b2` writes them again); `make check-derived-1300` the speed grade's against `scripts/derive_1300.py`. |
 | `make top-eco` | The pin revision from the base's routed top, in build/rca_top_eco/ (`make check-eco` compares it with the base, `make eco-checks` adds its floorplan check, equivalence, flat timing and scan shift). |
 
 make reads `GNUmakefile`, which takes in the `Makefile` with the base's
-rules and then `derivative.mk` with the derivative's rules. Build
+rules, then `derivative.mk` with the derivative's rules and `speed1300.mk`
+with the speed grade's. Build
 results go to `build/`, which may be a link to a cache folder. A stage
 is run again only when the content of its inputs changes.
 
@@ -333,9 +346,9 @@ used as installed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module a file: `rtl/slice/` for the partition, `rtl/top/` for the shared logic, wrappers at the root, and the derivative's package and level files (`*_b2.sv`) |
-| `tb/` | The self-checking testbench, one file for every level (each design list names its level by the define `RCA_DUT`), and the project's SRAM simulation model |
-| `model/` | The transaction-level reference model and the two Murphi models |
+| `rtl/` | SystemVerilog RTL, one module a file: `rtl/slice/` for the partition, `rtl/top/` for the shared logic, wrappers at the root, the derivative's package and level files (`*_b2.sv`) and the speed grade's level files (`*_1300.sv`) |
+| `tb/` | The self-checking testbench, one file for every level (each design list names its level by the define `RCA_DUT`), and the project's SRAM simulation model; since release 1.2 they are the specification's locked files |
+| `model/` | The transaction-level reference model (a locked file since release 1.2) and the two Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts, one a stage, and their settings by level |
 | `eco/` | The pin revision's script, run on the base's routed top |
@@ -349,4 +362,10 @@ used as installed.
 Files named `*_b2.*` belong to the two-bank derivative. Those whose banner
 says so are written by `scripts/derive_b2.py` from the base's file of the
 same name without `_b2`, with the level names, the bank count and a few
-bench figures changed, and are not edited by hand.
+bench figures changed, and are not edited by hand. Files named `*_1300.*`
+belong to the speed grade, and those whose banner says so are written the
+same way by `scripts/derive_1300.py`, with the level names and the changes
+that its list gives with their reasons. `flow/pins/` holds the base's
+signal pins, written from the base's released layouts by
+`scripts/base_pins.py` (`make base-pins-1300`), which the speed grade's
+floorplan places one by one.
