@@ -206,9 +206,132 @@ hold ends are scan shift paths (SI pins): +13.3 ps in the slice
 (u_front.skid_addr[6] to u_wbq.g_queue[0].block[1][5]) and +11.6 ps at the
 top (u_east_merge.fifo_entry_1[107] to fifo_entry_0[97]).
 
+The paths that the plan named
+-----------------------------
+
+Each path that the plan named as close at 769.2 ps is listed below with its
+worst slack in layout 3, timed as ``make worst-paths-1300`` times (each
+level alone, SS, the base's budgets, the final stage's extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Worst slack
+     - Worst ends
+   * - The slice's read-modify-write loop (SRAM clock-to-output into the
+       SRAMs' inputs)
+     - +72.2 ps
+     - g_bank[3] tag SRAM rd_out[82] to its mask SRAM's wd_in[103]
+   * - The fabric address into the head register through its load mux
+     - +4.0 ps
+     - fab_ntf_addr[12] to u_front.head_addr[12]
+   * - The top's 32-bit event and error counters
+     - +22.1 ps
+     - u_regs.ev_evict_q[0] to u_regs.ev_evict_q[31]
+   * - hl_wb_ready into the egress skid enables
+     - +41.2 ps
+     - hl_wb_ready to u_egress.skid_pair_q[105]
+   * - The region-state broadcast
+     - +5.1 ps
+     - u_broadcast.trunk_word[45] to branch_word[45]
+   * - The merge arbiter into the sequence counter
+     - +35.4 ps
+     - u_sequence.next_q[0] to next_q[31]
+   * - A slice's writeback into the half merges (not named by the plan)
+     - +1.1 ps
+     - u_slice_2/wb_valid to u_west_merge.fifo_entry_0[189]
+
 RTL changes
 ===========
 
 None. No placed or routed path at 769.2 ps called for one: every miss of
 sections 2.1 to 2.3 had its cause in the layout (an unbuffered scan output,
 pin places, one track of M2), and each was fixed there.
+
+Closure by class
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Seen
+     - Cause and fix
+   * - Setup, scan outputs of the top in functional mode
+     - −76.3 ps, 5 ends (layout 1)
+     - The slice's unbuffered scan-out wires; the slice's repair holds its
+       scan outputs to 60 ps of slew. +122.5 ps at sign-off in layout 3
+       (u_slice_7/scan_out[3] to scan_out[59]).
+   * - Setup, slice_id into the check's error registers
+     - −5.0 ps, 2 ends (layout 1)
+     - Pin places of the pin placer's own; the base's pins, which put
+       slice_id where the base's layout has it. +13.7 ps in layout 3.
+   * - Global-route overflow
+     - 1 track on M2 in the slice (layout 2)
+     - M2 kept back 15% rather than 20% in the slice. No overflow at
+       either level in layout 3.
+   * - Hold, DRC, electrical, IR, antennas, clocks
+     - none at either level
+     - Nothing to fix. Antennas: the kit has no antenna rules.
+
+No violation was left after layout 3, so no ECO stage on the routed
+databases was needed or written.
+
+Sign-off and own checks
+=======================
+
+Whole sign-off runs with ``--record`` on the layouts of layout 3 (commit
+901a3ce): ``signoff run signoff/rca_slice_1300.toml -j 8`` and then
+``signoff run signoff/rca_top_1300.toml -j 12``, whose levels check read
+the slice's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Static drop
+     - Time
+   * - rca_slice_1300
+     - SIGNOFF PASS, 28 checks
+     - +6.6 ps (fab_ntf_addr[12] to u_front.head_addr[12])
+     - +13.0 ps
+     - 0.55% VDD, 0.57% VSS (at most 1%)
+     - 1,024 s
+   * - rca_top_1300
+     - SIGNOFF PASS, 29 checks, levels on the slice's PASS
+     - +18.2 ps (u_slice_5/wb_valid to u_east_merge.fifo_entry_1[161])
+     - +11.5 ps
+     - 1.48% VDD, 1.36% VSS (at most 2%)
+     - 2,034 s
+
+The slice draws 72.7 mW and the top 600.9 mW on the workload run at TT.
+The DRC deck ran on a sample of windows, as in every release (55 of the
+slice's 273). LVS traces metal and vias to the cells' pins, since the kit
+has no LVS deck.
+
+The speed grade's own checks on the same layouts, each with its bad case
+failing as it must (``make own-checks-1300 view-checks-1300 handoff-1300``
+and ``make check-cases-1300``):
+
+* four-state reset check: PASS from an unknown start and two random starts;
+* scan shift: PASS, 8 chains of the slice and 71 of the top;
+* flat timing at the sign-off budgets, SS and FF in both modes: PASS, setup
+  +3.6 ps, hold +11.6 ps at FF, fabric inputs +72.4 ps, fabric ready
+  +58.8 ps, egress +104.4 ps, clk insertion 597 ps at SS and skew 64 ps;
+* flat timing at the layout budgets: PASS, fabric inputs +10.9 ps at
+  407.7 ps, egress +27.5 ps at 400.0 ps; the fabric ready outputs, held to
+  346.2 ps as the base's revision holds them, would be 2.7 ps short at
+  407.7 ps, which a revision of this grade that raised them would need to
+  recover (a fabric ready output is a register in the slice's north strip
+  through the top's fabric strip buffer);
+* equivalence of both final netlists with the RTL: PASS;
+* floorplan check: PASS (utilization 63.2%, channels 10.03 um, keep-out
+  clear of cells, wires, pins and supply shapes, SLVT 10.6% and 16.6%);
+* the base's pins: PASS, 271 and 1,109 signal pins as the base's;
+* the top's abstract against its DEF and its three timing models against
+  flat timing: PASS, every arc within 3 ps;
+* hand-off: 27 files in build/handoff_1300.

@@ -123,6 +123,41 @@ alone at both levels (runs/derivative-function.rst).
 | Mutants | 26 of 30, 14 of 20 | slice 30 and 20, top 30 and 20 | mutant check of commit 8b93b17 (runs/mutants.rst, release 1.1.1) | yes |
 | Gate-level runs | every run from every start | 24 of 24 at each level | slice b2 run, top b2 run | yes |
 
+### Speed grade 1300
+
+The speed grade's targets are the base's at 769.2 ps, with the locked
+limits' outline goals, and are listed below. "Slice 1300 run" is the whole
+sign-off run of `rca_slice_1300` with `--record` on the layouts of commit
+901a3ce (SIGNOFF PASS, 28 checks), "top 1300 run" that of `rca_top_1300`
+on the same layouts (SIGNOFF PASS, 29 checks), "flat 1300" is `make
+flat-timing-1300` and "flat 1300 layout" `make flat-timing-1300-layout` on
+the same layouts, "floorplan check 1300" is `make check-floorplan-1300`,
+and "functions 1300" the function groups of both levels at commit 808eb62
+(runs/speed-1300.rst and runs/mutants.rst).
+
+| Target | Limit | Measured | Run | Met |
+|---|---|---|---|---|
+| Clock at SS (0.63 V, 100 C) | 769.2 ps | slice setup +6.6 ps, hold +13.0 ps; top setup +18.2 ps, hold +11.5 ps; flat setup +3.6 ps, hold +11.6 ps | slice 1300 run, top 1300 run, flat 1300 | yes |
+| Setup and hold uncertainty | 25 ps, 8 ps | in every SDC; sign-off `sdc` passes | slice 1300 run, top 1300 run | yes |
+| SLVT share of cells | at most 35% | slice 10.6% (3,690 of 34,709 logic cells), top 16.6% (7,839 of 47,235) | floorplan check 1300 | yes |
+| Fabric inputs | 45%, 346.2 ps (layout 53%, 407.7 ps) | +72.4 ps flat at 346.2 ps; +10.9 ps flat at 407.7 ps | top 1300 run, flat 1300, flat 1300 layout | yes |
+| Fabric ready outputs | 45%, 346.2 ps | +58.8 ps flat (−2.7 ps if a revision held them to 407.7 ps, which the base's revision does not) | flat 1300, flat 1300 layout | yes |
+| Host-link inputs | 40%, 307.7 ps | constrained, `slack` passes | top 1300 run | yes |
+| Egress outputs | 42%, 323.1 ps (layout 52%, 400.0 ps) | +104.4 ps flat at 323.1 ps; +27.5 ps flat at 400.0 ps | top 1300 run, flat 1300, flat 1300 layout | yes |
+| AHB-Lite input and output delay | 1.67 ns | constrained, `slack` passes | top 1300 run | yes |
+| Clock insertion delay, flat | at most 650 ps | 597 ps at SS, 364 ps at FF | flat 1300 | yes |
+| Clock skew, flat | at most 120 ps | 64 ps at SS, 51 ps at FF | flat 1300 | yes |
+| Static IR drop | 1% slice, 2% top, SRAM 4.34 mW | slice 0.57%, top 1.48% | slice 1300 run, top 1300 run | yes |
+| Die area | goals: slice at most 29,000 um2, top at most 320,000 um2; the base's where it fits | 26,555 and 295,783 um2, the base's outline and pins (a drop-in) | slice 1300 run, top 1300 run, `make check-pins-1300` | yes |
+| Streaming notifications | 7.99 a cycle | 8.00 | locked bench +test=stream at 769.2 ps | yes |
+| Random notifications | 7.84 a cycle | 8.00 | locked bench +test=workload at 769.2 ps | yes |
+| Slice utilization | 62% | 63.2% placed, 65% final | floorplan check 1300, slice 1300 run | yes |
+| Channels between slices | at most 12 um | 10.03 um | floorplan check 1300 | yes |
+| Cells | planned about 35,000 a slice, 25,000 top | 27,118 and 26,227 at first synthesis; 34,709 and 47,235 placed logic cells; about 325,000 placed in the agent | runs/speed-1300.rst, floorplan check 1300 | estimate corrected |
+| Coverage | 90% lines and branches | slice 99.6% lines, 99.1% branches; top 99.1%, 98.4% | slice 1300 run, top 1300 run | yes |
+| Mutants | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 18 (survivors 30 and 98 shown equivalent; 106 at rca_slice_front.sv:68 not reached by the locked bench at 769.2 ps) | functions 1300, top 1300 run (runs/mutants.rst) | yes, with one survivor listed |
+| Gate-level runs | every run from every start | 24 of 24 at each level | slice 1300 run, top 1300 run | yes |
+
 ## Status
 
 Both levels and the pin revision are signed off, the base in release 1.0
@@ -131,7 +166,10 @@ release run (runs/release-1.0.1.rst). The two-bank derivative's levels are
 signed off in their whole runs and the release run of release 1.1
 (runs/release-1.1.rst), and its own checks pass. Release 1.1.1 judged all
 five configurations again with the one bench in clean release runs
-(runs/release-1.1.1.rst). `signoff/pending` is empty. The
+(runs/release-1.1.1.rst). The 1.3 GHz speed grade's levels are signed off
+in their whole runs (runs/speed-1300.rst) and its own checks pass; its
+release run is recorded in the Release 1.2 section. `signoff/pending` is
+empty. The
 project's own checks (four-state reset check, scan shift through all 71
 chains of both revisions, flat timing at SS and FF in both modes of both
 revisions, equivalence of both levels' and the revision's final netlists
@@ -154,9 +192,59 @@ markers of the 17 rules that stock ASAP7 blocks also break (about 430,000 at
 the top) are not judged. LVS traces metal and vias to the cells' pins with
 no device extracted, because the kit has no LVS deck.
 
+The speed grade's top keeps one mutant survivor that is not shown
+equivalent: number 106 at rca_slice_front.sv:68 (the port register's load
+without its empty term), which the base's test=close_load catches at
+833.3 ps and which no run of the locked bench reaches at 769.2 ps
+(runs/mutants.rst). The RTL there is the base's; the bench may not change
+in this release, so no test was added. The speed grade's worst setup paths
+are the slice's fabric address into the head register (+6.6 ps) and a
+slice's writeback valid into the half merges' FIFO entries (+18.2 ps at the
+top, +3.6 ps flat).
+
 RTL freeze is declared at commit 079ca41. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, given in its commit
 message.
+
+## Release 1.2
+
+Release 1.2 is the 1.3 GHz speed grade: `rca_slice_1300`, placed eight
+times, and `rca_top_1300`, the base's function at BANKS = 4 with 64 SRAMs
+closed at 769.2 ps at SS. The levels, configurations
+(`signoff/rca_slice_1300.toml`, `signoff/rca_top_1300.toml`) and limits
+are their own, and the base, its pin revision and the two-bank derivative
+stay as released.
+
+* Function: the base's RTL under the speed grade's level names, with no RTL
+  change; the register map, CONFIG included, is the base's. The bench and
+  the reference model are the specification's locked files, copied
+  unchanged, and every run passes at 769.2 ps with 8.00 notifications a
+  cycle streaming and random.
+* Timing: sign-off at 45% of the period on the fabric port, 40% on the
+  host-link inputs and 42% on its outputs; layout at 53% on the fabric
+  inputs and 52% on the egress, for a later pin revision, which is not part
+  of this release (its flat timing passes at those budgets). No path needed
+  an RTL change, and nothing was left for an ECO stage: each miss of the
+  first layouts was fixed at its cause (runs/speed-1300.rst, section 2).
+* Floorplan: the first synthesis needs the base's slice outline at 62%, so
+  both levels keep the base's outlines (26,555 and 295,783 um2) and every
+  signal pin's place, layer and shape from the base's released layouts
+  (`flow/pins/`, `make check-pins-1300`). The speed grade is a drop-in for
+  the base; it has its own abstract and timing models.
+* Hand-off: `make handoff-1300` in build/handoff_1300/ under the speed
+  grade's names (Seward-RCA Integration Notes, section 11).
+
+The only released build input that changed is `GNUmakefile`, whose new
+last line includes `speed1300.mk`. That file adds rules for the speed
+grade's own targets and build folders alone, and no variable or target of
+the base's `Makefile` or of `derivative.mk` is defined in it, so no
+released level's build reads anything new. runs/base-inputs.sha256 is
+written again from release 1.2's commit.
+
+| Configuration | Verdict | Setup at SS, hold at FF |
+|---|---|---|
+| `rca_slice_1300` | SIGNOFF PASS (whole run) | +6.6 ps, +13.0 ps |
+| `rca_top_1300` | SIGNOFF PASS (whole run) | +18.2 ps, +11.5 ps |
 
 ## Release 1.1.1
 
