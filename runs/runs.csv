@@ -47,3 +47,5 @@ function-1300-slice,2026-12-26,808eb62,rca_slice_1300,function,,,,,,,,lock desig
 function-1300-top,2026-12-26,808eb62,rca_top_1300,function,,,,,,,,lock design bench coverage mutants: bench 16/16; mutants 29/30 18/20; survivors 30 and 98 (equivalent) and 106 (rca_slice_front.sv:68)
 whole-1300-slice,2026-12-26,901a3ce,rca_slice_1300,signoff,6.6,0.0,13.0,0,0,26555,,whole run with --record: SIGNOFF PASS (28 checks); 904 s to ir; 1024 s in all
 whole-1300-top,2026-12-26,901a3ce,rca_top_1300,signoff,18.2,0.0,11.5,0,0,295783,,whole run with --record: SIGNOFF PASS (29 checks); levels on the slice's PASS; mutants 29/30 18/20; 2034 s
+release-1.2,2026-12-26,7195eba,rca_slice_1300 rca_top_1300,release,18.2,0.0,11.5,0,0,295783,,make signoff-1300-release from a fresh clone beside the lock folder: SIGNOFF PASS rca_slice_1300 (29) rca_top_1300 (30) with lock and record passing; every project check passes; then check-base-inputs (192 files) and check-layouts (five released DEFs; second call) pass; 5711 s
+landing-1.2,2026-12-26,7195eba,all,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the release run: 25 passed 0 failed; 3503 s

@@ -48,6 +48,7 @@ The releases are listed below with the commit that each release run judged.
 | 1.0.1 | 55fd4a8 | The top's own LEF and Liberty at SS, TT and FF for both revisions with their checks; flat timing and scan shift of the pin revision; the pin revision's port buffer chains moved onto their way (its layout is new, the base's is release 1.0's byte for byte); the floorplan check on the final layouts | the clean `make signoff-release` (runs/release-1.0.1.rst) |
 | 1.1 | 6a7e7b7 | The two-bank derivative `rca_slice_b2` / `rca_top_b2` beside the base, signed off at both levels with its own checks and hand-off; the base's build inputs held to release 1.0.1's | whole runs with `--record` at 63eb7a3, the clean `make signoff-b2-release` (runs/release-1.1.rst) |
 | 1.1.1 | 5007516 | One testbench for every level, naming the level by a define and its bank figures by BANKS; tests that catch the derivative's two surviving mutants (a counter's lost increment, the walk's drain bound of 218 cycles); the derivative's layouts added to the released-layout check; no layout changed | function groups of every level at 8b93b17, the clean `make signoff-release` and `make signoff-b2-release` (runs/release-1.1.1.rst) |
+| 1.2 | 7195eba | The 1.3 GHz speed grade `rca_slice_1300` / `rca_top_1300` beside the base, the base's RTL closed at 769.2 ps with the locked bench and model, on the base's outlines and pins (a drop-in), signed off at both levels with its own checks and hand-off; the released levels' build inputs unchanged but for the GNUmakefile's include | whole runs with `--record` on the layouts of 901a3ce, the clean `make signoff-1300-release`, then `make check-base-inputs` and `make check-layouts` in the same clone (runs/release-1.2.rst) |
 
 ## Targets and results
 
@@ -167,8 +168,8 @@ signed off in their whole runs and the release run of release 1.1
 (runs/release-1.1.rst), and its own checks pass. Release 1.1.1 judged all
 five configurations again with the one bench in clean release runs
 (runs/release-1.1.1.rst). The 1.3 GHz speed grade's levels are signed off
-in their whole runs (runs/speed-1300.rst) and its own checks pass; its
-release run is recorded in the Release 1.2 section. `signoff/pending` is
+in their whole runs (runs/speed-1300.rst) and in the release run of
+release 1.2 (runs/release-1.2.rst), and its own checks pass. `signoff/pending` is
 empty. The
 project's own checks (four-state reset check, scan shift through all 71
 chains of both revisions, flat timing at SS and FF in both modes of both
@@ -201,6 +202,13 @@ in this release, so no test was added. The speed grade's worst setup paths
 are the slice's fabric address into the head register (+6.6 ps) and a
 slice's writeback valid into the half merges' FIFO entries (+18.2 ps at the
 top, +3.6 ps flat).
+
+`make check-layouts` alone in a fresh clone stops once before the pin
+revision (no rule names the base top's SPEF, which the revision's stamp
+reads); a second call passes. The base's Makefile is a released input and
+keeps this until a release may change it (runs/release-1.2.rst). The speed
+grade's final DEFs are recorded in that record but are not yet in
+`make check-layouts`, whose list the base's Makefile names.
 
 RTL freeze is declared at commit 079ca41. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, given in its commit
@@ -241,10 +249,22 @@ the base's `Makefile` or of `derivative.mk` is defined in it, so no
 released level's build reads anything new. runs/base-inputs.sha256 is
 written again from release 1.2's commit.
 
+The release run is `make signoff-1300-release` at commit 7195eba, from a
+fresh clone beside the specification's lock folder with an empty build
+folder. It gave SIGNOFF PASS on both levels at the release bars with the
+lock and record checks passing, every project check passed and every bad
+case failed as it must; it took 95 minutes. In the same clone `make
+check-base-inputs` passed on the 192 listed inputs and `make check-layouts`
+found the final DEFs of the base, the pin revision and the derivative equal
+to the released ones (runs/release-1.2.rst). The base and the derivative
+were not judged again: their inputs are unchanged since release 1.1.1's
+release run, which these two checks show. The landing checks passed
+beside it from another fresh clone, 25 of 25 in 58 minutes.
+
 | Configuration | Verdict | Setup at SS, hold at FF |
 |---|---|---|
-| `rca_slice_1300` | SIGNOFF PASS (whole run) | +6.6 ps, +13.0 ps |
-| `rca_top_1300` | SIGNOFF PASS (whole run) | +18.2 ps, +11.5 ps |
+| `rca_slice_1300` | SIGNOFF PASS, 29 checks | +6.6 ps, +13.0 ps |
+| `rca_top_1300` | SIGNOFF PASS, 30 checks | +18.2 ps, +11.5 ps |
 
 ## Release 1.1.1
 
@@ -408,7 +428,7 @@ The repository builds from its own checkout with the installed tools.
 | `make signoff-1300` | The 1.3 GHz speed grade: its slice to GDS and views, the sign-off command on `rca_slice_1300` beside the top's layout, then on `rca_top_1300` beside the speed grade's own checks, hand-off with its checks and bad cases, and the checks of the released inputs and the derived copies. `make signoff-1300-release` is the same at the release bars. |
 | `make own-checks-1300` | The speed grade's four-state reset check, scan shift through all 71 chains, flat timing at SS and FF in both modes at the sign-off budgets (`flat-timing-1300`) and at the layout budgets (`flat-timing-1300-layout`), equivalence of both final netlists, floorplan check and the base's pins (`check-pins-1300`); `make check-cases-1300` runs their bad cases. |
 | `make handoff-1300` | The speed grade's hand-off views in build/handoff_1300/, under its own cell and library names; `make view-checks-1300` checks the top's abstract and models, `make worst-paths-1300` prints each level's worst paths. |
-| `make check-base-inputs` | The build inputs of the base and the derivative against the last release's checksums (runs/base-inputs.sha256, written from that release's commit by `make base-inputs RELEASE_COMMIT=... RELEASE_NAME=...`). |
+| `make check-base-inputs` | The build inputs of the base, the derivative and the speed grade against the last release's checksums (runs/base-inputs.sha256, written from that release's commit by `make base-inputs RELEASE_COMMIT=... RELEASE_NAME=...`). |
 | `make check-derived` | The derivative's copies of the base's files against what `scripts/derive_b2.py` writes (`make derived-b2` writes them again); `make check-derived-1300` the speed grade's against `scripts/derive_1300.py`. |
 | `make top-eco` | The pin revision from the base's routed top, in build/rca_top_eco/ (`make check-eco` compares it with the base, `make eco-checks` adds its floorplan check, equivalence, flat timing and scan shift). |
 
