@@ -13,7 +13,7 @@ threads (detailed routing at its pinned eight), on one machine of 15 cores
 and 47 GB. Slacks in sections 2 and 3 are the flow's own, at SS, from the
 layout stage's reports; the top's flow times the fabric port at 407.7 ps
 and the egress at 400.0 ps (the layout budgets), the slice's at its own
-budgets. Sign-off figures are in section 5.
+budgets. Sign-off figures are in section 6.
 
 First synthesis
 ===============

@@ -233,7 +233,7 @@ stay as released.
   inputs and 52% on the egress, for a later pin revision, which is not part
   of this release (its flat timing passes at those budgets). No path needed
   an RTL change, and nothing was left for an ECO stage: each miss of the
-  first layouts was fixed at its cause (runs/speed-1300.rst, section 2).
+  first layouts was fixed at its cause (runs/speed-1300.rst, sections 2 and 5).
 * Floorplan: the first synthesis needs the base's slice outline at 62%, so
   both levels keep the base's outlines (26,555 and 295,783 um2) and every
   signal pin's place, layer and shape from the base's released layouts
@@ -247,7 +247,7 @@ last line includes `speed1300.mk`. That file adds rules for the speed
 grade's own targets and build folders alone, and no variable or target of
 the base's `Makefile` or of `derivative.mk` is defined in it, so no
 released level's build reads anything new. runs/base-inputs.sha256 is
-written again from release 1.2's commit.
+written again from commit 29a85a6, whose build inputs are release 1.2's.
 
 The release run is `make signoff-1300-release` at commit 7195eba, from a
 fresh clone beside the specification's lock folder with an empty build
@@ -258,7 +258,7 @@ check-base-inputs` passed on the 192 listed inputs and `make check-layouts`
 found the final DEFs of the base, the pin revision and the derivative equal
 to the released ones (runs/release-1.2.rst). The base and the derivative
 were not judged again: their inputs are unchanged since release 1.1.1's
-release run, which these two checks show. The landing checks passed
+release run but for that include, which these two checks show. The landing checks passed
 beside it from another fresh clone, 25 of 25 in 58 minutes.
 
 | Configuration | Verdict | Setup at SS, hold at FF |
