@@ -1266,13 +1266,13 @@ AHB-Lite budgets stay 1.67 ns on hclk.
    * - Ports
      - rca_top
      - rca_top_1300
-   * - fab_ inputs and ready outputs
+   * - ``fab_`` inputs and ready outputs
      - 375 ps
      - 346.2 ps
-   * - hl_ inputs (delegation, hl_wb_ready)
+   * - ``hl_`` inputs (delegation, hl_wb_ready)
      - 333 ps
      - 307.7 ps
-   * - hl_ outputs (egress, hl_dlg_ready)
+   * - ``hl_`` outputs (egress, hl_dlg_ready)
      - 350 ps
      - 323.1 ps
 

@@ -1045,19 +1045,19 @@ is not part of this release.
      - Fraction
      - Sign-off
      - Layout flow
-   * - fab_ inputs and ready outputs
+   * - ``fab_`` inputs and ready outputs
      - 45%
      - 346.2 ps
      - 407.7 ps (53%)
-   * - hl_ inputs (delegation, hl_wb_ready)
+   * - ``hl_`` inputs (delegation, hl_wb_ready)
      - 40%
      - 307.7 ps
      - 307.7 ps
-   * - hl_ outputs (egress, hl_dlg_ready)
+   * - ``hl_`` outputs (egress, hl_dlg_ready)
      - 42%
      - 323.1 ps
      - egress 400.0 ps (52%)
-   * - ahb_
+   * - ``ahb_``
      -
      - 1.67 ns on hclk
      - 1.67 ns
