@@ -38,8 +38,8 @@ release-1.1.1-b2,2026-12-26,5007516,rca_*_b2,release,25.1,0.0,11.5,0,0,191509,,m
 release-1.1.1-base,2026-12-26,5007516,rca_slice rca_top rca_top_eco,release,13.8,0.0,10.4,0,0,295783,,make signoff-release from a fresh clone beside the lock folder: SIGNOFF PASS rca_slice (29) rca_top (30) rca_top_eco (31) with lock and record passing; every project check passes; check-layouts passes on all five levels; 5274 s
 synthesis-1300-slice,2026-12-26,808eb62,rca_slice_1300,synthesis,-52.8,-1972.1,,,,15142,27118,first synthesis at 769.2 ps; 4618 um2 of standard cells fits the base's outline at 62%
 synthesis-1300-top,2026-12-26,808eb62,rca_top_1300,synthesis,-28.7,-951.7,,,,3954,26227,first synthesis at 769.2 ps; own logic; slices as black boxes
-layout1-1300-slice,2026-12-26,808eb62,rca_slice_1300,route,-5.0,,,0,0,,,placed +2.9 ps; tree -18.7 ps; slice_id to u_check error registers with the pin placer's own pins
-layout1-1300-top,2026-12-26,808eb62,rca_top_1300,route,-76.3,,,0,0,,,placed +24.2 ps (32-bit event counter); routed misses on 5 scan outputs behind the slice's unbuffered scan_out wires
+layout1-1300-slice,2026-12-26,808eb62,rca_slice_1300,route,-5.0,,,0,0,,,files of 808eb62 before its pin lists and scan-output slew limit; placed +2.9 ps; tree -18.7 ps; slice_id to u_check error registers with the pin placer's own pins
+layout1-1300-top,2026-12-26,808eb62,rca_top_1300,route,-76.3,,,0,0,,,files of 808eb62 before its pin lists and scan-output slew limit; placed +24.2 ps (32-bit event counter); routed misses on 5 scan outputs behind the slice's unbuffered scan_out wires
 layout2-1300-slice,2026-12-26,808eb62,rca_slice_1300,global route,,,,1,,,,base pins and scan outputs held to 60 ps: one M2 track over in bank 2's logic; route stage stopped
 layout3-1300-slice,2026-12-26,901a3ce,rca_slice_1300,route,4.0,0.0,13.3,0,0,16695,83523,M2 kept back 15%; placed -8.1 ps; tree -13.6 ps; worst fab_ntf_addr[12] to u_front.head_addr[12]
 layout3-1300-top,2026-12-26,901a3ce,rca_top_1300,route,1.1,0.0,11.6,0,0,219560,320439,placed +46.2 ps; tree +0.2 ps; worst u_slice_2/wb_valid to u_west_merge.fifo_entry_0[189]

@@ -54,8 +54,10 @@ Layouts
 Layout 1: the base's flow at 769.2 ps
 -------------------------------------
 
-Commit 808eb62: the base's floorplans and settings, the speed grade's
-constraints, pins placed by the pin placer as in the base.
+The files of commit 808eb62 without its two layout changes of layout 2
+(the pin lists and the scan outputs' slew limit), made before that commit:
+the base's floorplans and settings, the speed grade's constraints, and
+pins placed by the pin placer as in the base.
 
 .. list-table::
    :header-rows: 1
@@ -96,10 +98,10 @@ from the routed paths:
 Layout 2: the base's pins, scan outputs buffered
 ------------------------------------------------
 
-Both levels take the base's signal pins from lists written from the base's
-released final DEFs (scripts/base_pins.py), so that a chip floorplan takes
-either grade, and the slice's repair holds each scan output to 60 ps of
-slew. The slice's global routing then overflowed M2 by one track over
+Commit 808eb62: both levels take the base's signal pins from lists written
+from the base's released final DEFs (scripts/base_pins.py), so that a chip
+floorplan takes either grade, and the slice's repair holds each scan output
+to 60 ps of slew. The slice's global routing then overflowed M2 by one track over
 2.3 um in bank 2's logic at y = 217 um (118% of what detailed routing can
 fill there), and the route stage stopped.
 
