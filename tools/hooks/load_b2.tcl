@@ -9,6 +9,11 @@ set_effort high
 # Repair spends area on slack, and closes every end it can reach
 set_opt_config -area_per_period 20 -close_reachable 1
 
+# No buffers against crosstalk onto resets, block inputs and wires over the
+# hardened blocks: sign-off times without crosstalk, and no limit asks for
+# them.
+set_signoff_parts -noise_cures 0
+
 # At the top, repair keeps the logic as synthesized. Cones that it rebuilds
 # between the fabric ports and the spine land over the slice row, where no
 # row can take them, and legalization moves them by hundreds of microns.
