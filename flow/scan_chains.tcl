@@ -32,24 +32,53 @@ proc clock_root {net} {
   return ""
 }
 
-# Scan flops of one clock, in a serpentine over bands of the given height
+# Serpentine position over bands of the given height
+proc serpentine_key {x y band} {
+  set row [expr {int($y / ($band * 1000.0))}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+# Scan flops of one clock, in a serpentine over bands of the given height.
+# The flops behind one clock gate follow each other, taken at the place of
+# their mean: a chain that ran between the tree behind a gate and another
+# branch would need a hold buffer at almost every step.
 proc ordered_flops {clock band} {
-  set entries {}
+  set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
     }
-    if {[clock_root [[$inst findITerm CLK] getNet]] ne $clock} {
+    set net [[$inst findITerm CLK] getNet]
+    if {[clock_root $net] ne $clock} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set row [expr {int($y / ($band * 1000.0))}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend entries [list $inst $row $along]
+    set key [expr {[llength [$net getBTerms]] > 0 ? [$inst getName] : [$net getName]}]
+    dict lappend groups $key $inst
   }
+
+  set entries {}
+  dict for {key flops} $groups {
+    set members {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend members [list $flop {*}[serpentine_key $x $y $band]]
+    }
+    set count [llength $flops]
+    set place [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band]
+    set inner {}
+    foreach member [lsort -integer -index 1 [lsort -real -index 2 $members]] {
+      lappend inner [lindex $member 0]
+    }
+    lappend entries [list $inner {*}$place]
+  }
+
   set ordered {}
   foreach entry [lsort -integer -index 1 [lsort -real -index 2 $entries]] {
-    lappend ordered [lindex $entry 0]
+    lappend ordered {*}[lindex $entry 0]
   }
   return $ordered
 }
