@@ -155,6 +155,12 @@ $(BUILD)/rca_top/stamps/final.sum: $(SLICE_VIEWS)
 $(BUILD)/%/7_final.odb: $(BUILD)/%/stamps/final.sum
 	$(call run_stage,final)
 
+# The final stage writes the netlist and each corner's parasitics beside its
+# database, which the pin revision and the timing models read
+$(BUILD)/%/7_final.v $(BUILD)/%/7_final_slow.spef $(BUILD)/%/7_final_typical.spef \
+$(BUILD)/%/7_final_fast.spef: $(BUILD)/%/7_final.odb
+	@test -f $@
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
