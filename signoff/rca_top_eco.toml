@@ -133,11 +133,17 @@ keep   = ["ports", "logic", "clock_tree", "outline"]
 reason = "pin revision on the routed base: host-link pins to the south edge and repair of their paths"
 
 # Added, removed, resized and moved instances, at most 3% of the base's
-# 47,399 logic instances (fill and taps aside)
+# logic instances (fill and taps aside). The base's count is the revision's
+# placed cells less those added and with those removed, so the bound
+# follows the base that the revision is made on.
 [[goal]]
 figure = "disturbed_cells"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 1421
+
+[[goal]]
+figure = "disturbed_share"
+value  = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max    = 0.03
 
 # ----------------------------------------------------------------------------
 # Power
