@@ -644,6 +644,7 @@ module rca_top
   rca_region_table u_region_table (
     .clk                (clk),
     .rst_n              (top_rst_n[RST_HOST]),
+    .scan_en            (scan_en),
     .msg_valid          (msg_valid),
     .msg_type           (msg_type),
     .msg_region         (msg_region),
@@ -655,6 +656,7 @@ module rca_top
     .close_region       (close_region),
     .close_start        (close_start),
     .close_free         (close_free),
+    .closed_req         (closed_req),
     .close_epoch        (close_epoch),
     .view_index         (rt_index),
     .view_state         (rt_state),
@@ -679,6 +681,7 @@ module rca_top
   rca_close_engine u_close_engine (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_HOST]),
+    .scan_en       (scan_en),
     .queue_push    (queue_push),
     .queue_region  (queue_region),
     .msg_valid     (msg_valid),
@@ -713,6 +716,9 @@ module rca_top
   rca_broadcast u_broadcast (
     .clk                    (clk),
     .rst_n                  (top_rst_n[RST_HOST]),
+    .scan_en                (scan_en),
+    .msg_valid              (msg_valid),
+    .close_busy             (close_busy),
     .bc_load                (source_bc_load),
     .bc_region              (source_bc_region),
     .bc_live                (source_bc_live),
@@ -749,6 +755,7 @@ module rca_top
   rca_half_merge u_west_merge (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_WEST]),
+    .scan_en       (scan_en),
     .wb_valid      (wb_valid[3:0]),
     .wb_ready      (wb_ready[3:0]),
     .wb_marker     (wb_marker[3:0]),
@@ -764,6 +771,7 @@ module rca_top
   rca_half_merge u_east_merge (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_EAST]),
+    .scan_en       (scan_en),
     .wb_valid      (wb_valid[7:4]),
     .wb_ready      (wb_ready[7:4]),
     .wb_marker     (wb_marker[7:4]),
@@ -779,6 +787,7 @@ module rca_top
   rca_head_queue u_west_queue (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_HOST]),
+    .scan_en       (scan_en),
     .push_valid    (west_pair_valid),
     .push_record   (west_pair_record),
     .head_valid    (west_head_valid),
@@ -790,6 +799,7 @@ module rca_top
   rca_head_queue u_east_queue (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_HOST]),
+    .scan_en       (scan_en),
     .push_valid    (east_pair_valid),
     .push_record   (east_pair_record),
     .head_valid    (east_head_valid),
@@ -801,6 +811,7 @@ module rca_top
   rca_sequence u_sequence (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_HOST]),
+    .scan_en       (scan_en),
     .west_valid    (west_head_valid),
     .west_record   (west_head_record),
     .west_pop      (west_pop),
@@ -835,6 +846,7 @@ module rca_top
   rca_egress u_egress (
     .clk            (clk),
     .rst_n          (top_rst_n[RST_HOST]),
+    .scan_en        (scan_en),
     .accept         (egress_accept),
     .lane_valid     (lane_valid),
     .lane_closed    (lane_closed),
@@ -862,6 +874,7 @@ module rca_top
   rca_error_log u_error_log (
     .clk              (clk),
     .rst_n            (top_rst_n[RST_REGS]),
+    .scan_en          (scan_en),
     .slice_err_valid  (err_valid),
     .slice_err_second (err_second),
     .slice_err_code   (err_code),
@@ -891,6 +904,7 @@ module rca_top
   rca_regs u_regs (
     .clk              (clk),
     .rst_n            (top_rst_n[RST_REGS]),
+    .scan_en          (scan_en),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_addr      (access_addr),
@@ -927,6 +941,7 @@ module rca_top
   rca_reg_crossing u_reg_crossing (
     .clk          (clk),
     .rst_n        (top_rst_n[RST_REGS]),
+    .scan_en      (scan_en),
     .alive        (agent_ready),
     .req          (req),
     .req_write    (req_write),
@@ -948,6 +963,7 @@ module rca_top
   rca_ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .ahb_hresetn   (ahb_hresetn),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

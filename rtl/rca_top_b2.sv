@@ -645,6 +645,7 @@ module rca_top_b2
   rca_region_table u_region_table (
     .clk                (clk),
     .rst_n              (top_rst_n[RST_HOST]),
+    .scan_en            (scan_en),
     .msg_valid          (msg_valid),
     .msg_type           (msg_type),
     .msg_region         (msg_region),
@@ -656,6 +657,7 @@ module rca_top_b2
     .close_region       (close_region),
     .close_start        (close_start),
     .close_free         (close_free),
+    .closed_req         (closed_req),
     .close_epoch        (close_epoch),
     .view_index         (rt_index),
     .view_state         (rt_state),
@@ -680,6 +682,7 @@ module rca_top_b2
   rca_close_engine u_close_engine (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_HOST]),
+    .scan_en       (scan_en),
     .queue_push    (queue_push),
     .queue_region  (queue_region),
     .msg_valid     (msg_valid),
@@ -714,6 +717,9 @@ module rca_top_b2
   rca_broadcast u_broadcast (
     .clk                    (clk),
     .rst_n                  (top_rst_n[RST_HOST]),
+    .scan_en                (scan_en),
+    .msg_valid              (msg_valid),
+    .close_busy             (close_busy),
     .bc_load                (source_bc_load),
     .bc_region              (source_bc_region),
     .bc_live                (source_bc_live),
@@ -750,6 +756,7 @@ module rca_top_b2
   rca_half_merge u_west_merge (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_WEST]),
+    .scan_en       (scan_en),
     .wb_valid      (wb_valid[3:0]),
     .wb_ready      (wb_ready[3:0]),
     .wb_marker     (wb_marker[3:0]),
@@ -765,6 +772,7 @@ module rca_top_b2
   rca_half_merge u_east_merge (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_EAST]),
+    .scan_en       (scan_en),
     .wb_valid      (wb_valid[7:4]),
     .wb_ready      (wb_ready[7:4]),
     .wb_marker     (wb_marker[7:4]),
@@ -780,6 +788,7 @@ module rca_top_b2
   rca_head_queue u_west_queue (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_HOST]),
+    .scan_en       (scan_en),
     .push_valid    (west_pair_valid),
     .push_record   (west_pair_record),
     .head_valid    (west_head_valid),
@@ -791,6 +800,7 @@ module rca_top_b2
   rca_head_queue u_east_queue (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_HOST]),
+    .scan_en       (scan_en),
     .push_valid    (east_pair_valid),
     .push_record   (east_pair_record),
     .head_valid    (east_head_valid),
@@ -802,6 +812,7 @@ module rca_top_b2
   rca_sequence u_sequence (
     .clk           (clk),
     .rst_n         (top_rst_n[RST_HOST]),
+    .scan_en       (scan_en),
     .west_valid    (west_head_valid),
     .west_record   (west_head_record),
     .west_pop      (west_pop),
@@ -836,6 +847,7 @@ module rca_top_b2
   rca_egress u_egress (
     .clk            (clk),
     .rst_n          (top_rst_n[RST_HOST]),
+    .scan_en        (scan_en),
     .accept         (egress_accept),
     .lane_valid     (lane_valid),
     .lane_closed    (lane_closed),
@@ -863,6 +875,7 @@ module rca_top_b2
   rca_error_log u_error_log (
     .clk              (clk),
     .rst_n            (top_rst_n[RST_REGS]),
+    .scan_en          (scan_en),
     .slice_err_valid  (err_valid),
     .slice_err_second (err_second),
     .slice_err_code   (err_code),
@@ -892,6 +905,7 @@ module rca_top_b2
   rca_regs u_regs (
     .clk              (clk),
     .rst_n            (top_rst_n[RST_REGS]),
+    .scan_en          (scan_en),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_addr      (access_addr),
@@ -928,6 +942,7 @@ module rca_top_b2
   rca_reg_crossing u_reg_crossing (
     .clk          (clk),
     .rst_n        (top_rst_n[RST_REGS]),
+    .scan_en      (scan_en),
     .alive        (agent_ready),
     .req          (req),
     .req_write    (req_write),
@@ -949,6 +964,7 @@ module rca_top_b2
   rca_ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .ahb_hresetn   (ahb_hresetn),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

@@ -6,6 +6,7 @@
 module rca_ahb_slave (
   input  logic        hclk,
   input  logic        ahb_hresetn,
+  input  logic        scan_en,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -53,6 +54,8 @@ module rca_ahb_slave (
   logic       taking;
   logic       transfer;
   logic       crossing_idle;
+  logic       wdata_clk;
+  logic       rdata_clk;
 
   rca_sync u_ack_sync (
     .clk      (hclk),
@@ -163,21 +166,45 @@ module rca_ahb_slave (
       req_write <= ahb_hwrite;
       req_addr  <= ahb_haddr[11:2];
     end
+  end
+
+  rca_clock_gate u_wdata_gate (
+    .clk         (hclk),
+    .enable      (!ahb_hresetn | (state_q == WRITE)),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     if (ahb_hresetn && (state_q == WRITE)) begin
       req_wdata <= ahb_hwdata;
     end
   end
 
   // Read data and interrupt
-  always_ff @(posedge hclk) begin
+  // The read data gate leaves out ack_ok, which is of the agent clock, and
+  // the load condition keeps it.
+  rca_clock_gate u_rdata_gate (
+    .clk         (hclk),
+    .enable      (!ahb_hresetn | ((state_q == WAIT) & ack_sync & !req_write)),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (!ahb_hresetn) begin
       ahb_hrdata <= '0;
-      irq_q      <= 1'b0;
+    end
+    else if ((state_q == WAIT) && ack_sync && ack_ok && !req_write) begin
+      ahb_hrdata <= ack_rdata;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      irq_q <= 1'b0;
     end
     else begin
-      if ((state_q == WAIT) && ack_sync && ack_ok && !req_write) begin
-        ahb_hrdata <= ack_rdata;
-      end
       irq_q <= irq_sync;
     end
   end

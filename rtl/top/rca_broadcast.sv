@@ -8,6 +8,10 @@ module rca_broadcast
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  input  logic                             msg_valid,
+  input  logic                             close_busy,
 
   input  logic                             bc_load,
   input  logic [REGION_W-1:0]              bc_region,
@@ -61,7 +65,19 @@ module rca_broadcast
 
   logic                    source_bc_valid;
   logic                    source_wk_valid;
+  logic [REGION_W-1:0]     source_bc_region;
+  logic                    source_bc_live;
+  logic [BASE_W-1:0]       source_bc_base;
+  logic [SIZE_W-1:0]       source_bc_size;
+  logic [EPOCH_W-1:0]      source_bc_open_epoch;
+  logic                    source_bc_closing;
+  logic [EPOCH_W-1:0]      source_bc_closing_epoch;
+  logic [REGION_W-1:0]     source_wk_region;
+  logic                    source_wk_parity;
+  logic [REGION_W-1:0]     source_cl_region;
+  logic                    source_cl_parity;
   spine_word_t             source_word;
+  logic                    source_clk;
 
   logic [HALVES-1:0]       trunk_bc_valid;
   logic [HALVES-1:0]       trunk_wk_valid;
@@ -87,22 +103,50 @@ module rca_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The source gate sees the message register and the close engine's state
+  // alone, since the table checks and the sequence stage's grant behind
+  // bc_load arrive late. A broadcast needs a DELEGATE in the message register
+  // or a close under way, and a walk command a close under way.
+  rca_clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (!rst_n | msg_valid | close_busy),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
     if (bc_load) begin
-      source_word.bc_region        <= bc_region;
-      source_word.bc_live          <= bc_live;
-      source_word.bc_base          <= bc_base;
-      source_word.bc_size          <= bc_size;
-      source_word.bc_open_epoch    <= bc_open_epoch;
-      source_word.bc_closing       <= bc_closing;
-      source_word.bc_closing_epoch <= bc_closing_epoch;
+      source_bc_region        <= bc_region;
+      source_bc_live          <= bc_live;
+      source_bc_base          <= bc_base;
+      source_bc_size          <= bc_size;
+      source_bc_open_epoch    <= bc_open_epoch;
+      source_bc_closing       <= bc_closing;
+      source_bc_closing_epoch <= bc_closing_epoch;
     end
     if (wk_load) begin
-      source_word.wk_region <= wk_region;
-      source_word.wk_parity <= wk_parity;
+      source_wk_region <= wk_region;
+      source_wk_parity <= wk_parity;
     end
-    source_word.cl_region <= cl_region;
-    source_word.cl_parity <= cl_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    source_cl_region <= cl_region;
+    source_cl_parity <= cl_parity;
+  end
+
+  always_comb begin
+    source_word.bc_region        = source_bc_region;
+    source_word.bc_live          = source_bc_live;
+    source_word.bc_base          = source_bc_base;
+    source_word.bc_size          = source_bc_size;
+    source_word.bc_open_epoch    = source_bc_open_epoch;
+    source_word.bc_closing       = source_bc_closing;
+    source_word.bc_closing_epoch = source_bc_closing_epoch;
+    source_word.wk_region        = source_wk_region;
+    source_word.wk_parity        = source_wk_parity;
+    source_word.cl_region        = source_cl_region;
+    source_word.cl_parity        = source_cl_parity;
   end
 
   // Trunk stage, one register set a half

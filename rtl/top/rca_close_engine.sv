@@ -10,6 +10,7 @@ module rca_close_engine
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // accepted CLOSE and REVOKE messages
   input  logic                queue_push,
@@ -94,6 +95,9 @@ module rca_close_engine
   logic                  slot_free;
   logic                  drain_match;
   logic [TAG_WIDTH-1:0]  acked_past_last;
+  logic                  queue_clk;
+  logic                  epoch_clk;
+  logic                  mark_clk;
 
   // Close queue
   // A region holds at most one entry, so 32 entries never overflow and the
@@ -117,7 +121,16 @@ module rca_close_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The queue gate sees the message register alone and leaves the table's
+  // state check to the load condition.
+  rca_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (msg_valid & ((msg_type == MSG_CLOSE) | (msg_type == MSG_REVOKE)))),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (queue_push) begin
       queue[queue_write_ptr] <= queue_region;
     end
@@ -242,7 +255,14 @@ module rca_close_engine
   end
 
   // Closing epoch, read when the close starts
-  always_ff @(posedge clk) begin
+  rca_clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (state_q == START)),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
     if (close_start) begin
       epoch_q <= close_epoch;
     end
@@ -257,10 +277,20 @@ module rca_close_engine
   // MARK is one past every record of the epoch. The serial compare of that
   // tag with SEQ_ACKED is registered, and ACK_WAIT skips its first cycle
   // until the compare holds the new mark.
-  always_ff @(posedge clk) begin
+  rca_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (state_q == MARK)),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
     if (state_q == MARK) begin
       mark_q <= next_tag;
     end
+  end
+
+  always_ff @(posedge clk) begin
     ack_diff_q <= acked_tag - mark_q;
   end
 

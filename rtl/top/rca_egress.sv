@@ -8,6 +8,7 @@ module rca_egress
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // stamped pair from the sequence stage
   output logic                      accept,
@@ -43,6 +44,7 @@ module rca_egress
   logic [1:0]        skid_valid_q;
   logic              out_free;
   logic              take;
+  logic              skid_clk;
 
   assign lane_pair = {lane_closed, lane_block, lane_mask, lane_region, lane_epoch, lane_tag};
   assign accept    = (skid_valid_q == '0);
@@ -77,6 +79,18 @@ module rca_egress
     if (out_free) begin
       out_pair_q <= (skid_valid_q != '0) ? skid_pair_q : lane_pair;
     end
+  end
+
+  // The skid gate leaves out hl_wb_ready and the lane flags, which arrive
+  // late, and the load condition keeps them.
+  rca_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!rst_n | ((out_valid_q != '0) & accept)),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (!out_free && take) begin
       skid_pair_q <= lane_pair;
     end

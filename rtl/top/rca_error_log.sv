@@ -8,6 +8,7 @@ module rca_error_log
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic [SLICES-1:0]                  slice_err_valid,
   input  logic [SLICES-1:0]                  slice_err_second,
@@ -55,6 +56,7 @@ module rca_error_log
   logic [31:0]                       count_q;
   logic [32:0]                       count_sum;
   logic [31:0]                       count_base;
+  logic                              log_clk;
 
   // Report registers
   always_ff @(posedge clk) begin
@@ -129,7 +131,17 @@ module rca_error_log
   assign count_base = clear ? 32'd0 : count_q;
   assign count_sum  = {1'b0, count_base} + 33'(increment_q);
 
-  always_ff @(posedge clk) begin
+  // The log holds without a report or a clear. A report always counts, so
+  // the increment covers the first-error load, and the gate stays off the
+  // count's carry.
+  rca_clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (!rst_n | clear | (increment_q != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
     if (!rst_n) begin
       first_valid_q <= 1'b0;
       first_q       <= '0;

@@ -11,6 +11,7 @@ module rca_half_merge
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // slice streams
   input  logic [3:0]                    wb_valid,
@@ -85,15 +86,42 @@ module rca_half_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+  // The entry gates see the write pointer alone and push stays in the load
+  // conditions, since wb_valid comes across the spine from the slice.
+  for (genvar i = 0; i < 4; i++) begin : g_stream
+    logic             entry_0_clk;
+    logic             entry_1_clk;
+    logic [REC_W-1:0] entry_0;
+    logic [REC_W-1:0] entry_1;
+
+    rca_clock_gate u_entry_0_gate (
+      .clk         (clk),
+      .enable      (!rst_n | !fifo_write_q[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_0_clk)
+    );
+
+    rca_clock_gate u_entry_1_gate (
+      .clk         (clk),
+      .enable      (!rst_n | fifo_write_q[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_1_clk)
+    );
+
+    always_ff @(posedge entry_0_clk) begin
       if (push[i] && !fifo_write_q[i]) begin
-        fifo_entry_0[i] <= incoming[i];
-      end
-      if (push[i] && fifo_write_q[i]) begin
-        fifo_entry_1[i] <= incoming[i];
+        entry_0 <= incoming[i];
       end
     end
+
+    always_ff @(posedge entry_1_clk) begin
+      if (push[i] && fifo_write_q[i]) begin
+        entry_1 <= incoming[i];
+      end
+    end
+
+    assign fifo_entry_0[i] = entry_0;
+    assign fifo_entry_1[i] = entry_1;
   end
 
   // Round robin, two slices a cycle

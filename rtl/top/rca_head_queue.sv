@@ -11,6 +11,7 @@ module rca_head_queue
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [1:0]            push_valid,
   input  logic [1:0][REC_W-1:0] push_record,
@@ -33,6 +34,7 @@ module rca_head_queue
   logic [1:0]          push_count;
   logic [1:0]          pop_count;
   logic [1:0]          valid_q;
+  logic                read_clk;
 
   assign write_next = write_ptr_q + 1'b1;
   assign push_count = 2'(push_valid[0]) + 2'(push_valid[1]);
@@ -45,19 +47,12 @@ module rca_head_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q   <= '0;
-      read_select_q <= DEPTH'(1);
       count_q       <= '0;
       valid_q       <= '0;
       credit_return <= '0;
     end
     else begin
-      write_ptr_q <= write_ptr_q + PTR_BITS'(push_count);
-      if (pop[1]) begin
-        read_select_q <= {read_select_q[DEPTH-3:0], read_select_q[DEPTH-1:DEPTH-2]};
-      end
-      else if (pop[0]) begin
-        read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
-      end
+      write_ptr_q   <= write_ptr_q + PTR_BITS'(push_count);
       count_q       <= count_next;
       valid_q[0]    <= (count_next != '0);
       valid_q[1]    <= (count_next > (PTR_BITS+1)'(1));
@@ -65,16 +60,54 @@ module rca_head_queue
     end
   end
 
-  // Entries
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push_valid[0] && (write_ptr_q == PTR_BITS'(i))) begin
-        entry[i] <= push_record[0];
+  // The read gate sees the head flag alone and leaves the pops, which come
+  // from the sequence stage's selection, to the load conditions.
+  rca_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!rst_n | valid_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
+      read_select_q <= DEPTH'(1);
+    end
+    else if (pop[1]) begin
+      read_select_q <= {read_select_q[DEPTH-3:0], read_select_q[DEPTH-1:DEPTH-2]};
+    end
+    else if (pop[0]) begin
+      read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
+    end
+  end
+
+  // Entries, one clock gate an entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             write_0;
+    logic             write_1;
+    logic             entry_clk;
+    logic [REC_W-1:0] value;
+
+    assign write_0 = push_valid[0] && (write_ptr_q == PTR_BITS'(i));
+    assign write_1 = push_valid[1] && (write_next == PTR_BITS'(i));
+
+    rca_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n | write_0 | write_1),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write_0) begin
+        value <= push_record[0];
       end
-      else if (push_valid[1] && (write_next == PTR_BITS'(i))) begin
-        entry[i] <= push_record[1];
+      else if (write_1) begin
+        value <= push_record[1];
       end
     end
+
+    assign entry[i] = value;
   end
 
   // Heads

@@ -6,6 +6,7 @@
 module rca_reg_crossing (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        alive,
 
   // held request from the hclk side
@@ -30,6 +31,8 @@ module rca_reg_crossing (
   logic ok_q;
   logic pending_q;
   logic start;
+  logic access_clk;
+  logic rdata_clk;
 
   rca_sync u_req_sync (
     .clk      (clk),
@@ -74,7 +77,14 @@ module rca_reg_crossing (
   // Request capture
   // The hclk side holds these stable from before the request rises until the
   // acknowledge returns, so they are sampled once the request is seen.
-  always_ff @(posedge clk) begin
+  rca_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (!rst_n | start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (start) begin
       access_write <= req_write;
       access_addr  <= req_addr;
@@ -82,7 +92,14 @@ module rca_reg_crossing (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rca_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (!rst_n | pending_q),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (pending_q) begin
       ack_rdata <= access_rdata;
     end

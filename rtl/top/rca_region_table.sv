@@ -8,6 +8,7 @@ module rca_region_table
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // registered delegation message
   input  logic                msg_valid,
@@ -25,6 +26,7 @@ module rca_region_table
   input  logic [REGION_W-1:0] close_region,
   input  logic                close_start,
   input  logic                close_free,
+  input  logic                closed_req,
   output logic [EPOCH_W-1:0]  close_epoch,
 
   // region-table window
@@ -80,6 +82,9 @@ module rca_region_table
   logic               close_ok;
   logic               revoke_ok;
   logic               msg_error;
+  logic               table_message;
+  logic               state_clk;
+  logic               error_clk;
 
   logic [1:0]         engine_state;
   logic [EPOCH_W-1:0] engine_epoch;
@@ -142,7 +147,20 @@ module rca_region_table
   assign close_epoch  = closing_of(engine_state, engine_epoch);
 
   // Table update
-  always_ff @(posedge clk) begin
+  // The table's gates see the message register and the close engine's CLOSED
+  // request alone, and leave the message checks and the sequence stage's
+  // grant to the load conditions, since the checks read the entry through a
+  // 32-way select.
+  assign table_message = msg_valid && (msg_type != MSG_ACK);
+
+  rca_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (!rst_n | table_message | closed_req),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       for (int r = 0; r < REGIONS; r++) begin
         state[r] <= FREE;
@@ -168,17 +186,34 @@ module rca_region_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < REGIONS; r++) begin
+  // Entry fields, one clock gate a region
+  for (genvar r = 0; r < REGIONS; r++) begin : g_entry
+    logic               entry_clk;
+    logic [EPOCH_W-1:0] entry_epoch;
+    logic [BASE_W-1:0]  entry_base;
+    logic [SIZE_W-1:0]  entry_size;
+
+    rca_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n | (table_message & (msg_region == REGION_W'(r)))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (delegate_ok && (msg_region == REGION_W'(r))) begin
-        epoch[r] <= msg_epoch;
-        base[r]  <= msg_base;
-        size[r]  <= msg_size;
+        entry_epoch <= msg_epoch;
+        entry_base  <= msg_base;
+        entry_size  <= msg_size;
       end
       else if (close_ok && (msg_region == REGION_W'(r))) begin
-        epoch[r] <= msg_epoch_now + 1'b1;
+        entry_epoch <= msg_epoch_now + 1'b1;
       end
     end
+
+    assign epoch[r] = entry_epoch;
+    assign base[r]  = entry_base;
+    assign size[r]  = entry_size;
   end
 
   // Message error
@@ -191,7 +226,14 @@ module rca_region_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  rca_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (!rst_n | table_message),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     if (msg_error) begin
       err_region <= msg_region;
       err_epoch  <= msg_epoch;

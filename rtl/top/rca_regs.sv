@@ -8,6 +8,7 @@ module rca_regs
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // access from the crossing
   input  logic                access_valid,
@@ -102,6 +103,9 @@ module rca_regs
   logic [31:0]       ev_wb_q;
   logic [31:0]       ev_evict_q;
   logic [31:0]       ev_closed_q;
+  logic              ntf_clk;
+  logic              evict_clk;
+  logic              closed_clk;
 
   assign write_strobe = access_valid && access_write;
 
@@ -163,10 +167,7 @@ module rca_regs
       ntf_count_q       <= '0;
       evict_count_q     <= '0;
       writeback_count_q <= '0;
-      ev_ntf_q          <= '0;
       ev_wb_q           <= '0;
-      ev_evict_q        <= '0;
-      ev_closed_q       <= '0;
     end
     else begin
       ntf_q             <= ntf_accepted;
@@ -176,10 +177,57 @@ module rca_regs
       ntf_count_q       <= ntf_count;
       evict_count_q     <= evict_count;
       writeback_count_q <= 2'(writeback_q[0]) + 2'(writeback_q[1]);
-      ev_ntf_q          <= ev_ntf_q + 32'(ntf_count_q);
       ev_wb_q           <= ev_wb_q + 32'(writeback_count_q);
-      ev_evict_q        <= ev_evict_q + 32'(evict_count_q);
-      ev_closed_q       <= ev_closed_q + 32'(closed_q);
+    end
+  end
+
+  // A counter holds while its registered count is zero, so its gate takes
+  // that count and leaves the adder as it is.
+  rca_clock_gate u_ntf_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (ntf_count_q != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (ntf_clk)
+  );
+
+  rca_clock_gate u_evict_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (evict_count_q != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (evict_clk)
+  );
+
+  rca_clock_gate u_closed_gate (
+    .clk         (clk),
+    .enable      (!rst_n | closed_q),
+    .test_enable (scan_en),
+    .gated_clk   (closed_clk)
+  );
+
+  always_ff @(posedge ntf_clk) begin
+    if (!rst_n) begin
+      ev_ntf_q <= '0;
+    end
+    else begin
+      ev_ntf_q <= ev_ntf_q + 32'(ntf_count_q);
+    end
+  end
+
+  always_ff @(posedge evict_clk) begin
+    if (!rst_n) begin
+      ev_evict_q <= '0;
+    end
+    else begin
+      ev_evict_q <= ev_evict_q + 32'(evict_count_q);
+    end
+  end
+
+  always_ff @(posedge closed_clk) begin
+    if (!rst_n) begin
+      ev_closed_q <= '0;
+    end
+    else begin
+      ev_closed_q <= ev_closed_q + 32'(closed_q);
     end
   end
 

@@ -11,6 +11,7 @@ module rca_sequence
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // heads of the west (slices 0-3) and east (slices 4-7) queues
   input  logic [1:0]             west_valid,
@@ -89,6 +90,7 @@ module rca_sequence
   logic [TAG_WIDTH-1:0]   ack_behind_next;
   logic                   ack_newer;
   logic                   ack_stamped;
+  logic                   ack_clk;
 
   // Candidates in order: CLOSED, first half's heads, second half's heads
   // The half that goes first alternates every cycle. CLOSED comes first, so
@@ -207,18 +209,32 @@ module rca_sequence
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acked_q   <= '1;
       err_valid <= 1'b0;
     end
     else begin
-      if (is_ack && ack_newer && ack_stamped) begin
-        acked_q <= msg_tag;
-      end
       err_valid <= is_ack && ack_newer && !ack_stamped;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate sees the ACK alone and leaves the tag compares to the load
+  // condition.
+  rca_clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (!rst_n | is_ack),
+    .test_enable (scan_en),
+    .gated_clk   (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
+    if (!rst_n) begin
+      acked_q <= '1;
+    end
+    else if (is_ack && ack_newer && ack_stamped) begin
+      acked_q <= msg_tag;
+    end
+  end
+
+  always_ff @(posedge ack_clk) begin
     if (is_ack) begin
       err_region <= msg_region;
       err_epoch  <= msg_epoch;
