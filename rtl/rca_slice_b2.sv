@@ -166,6 +166,7 @@ module rca_slice_b2
   rca_slice_front u_front (
     .clk            (clk),
     .rst_n_q        (rst_n_q),
+    .scan_en        (scan_en),
     .init_done      (init_done),
     .near_full      (near_full),
     .walk_begun     (walk_begun),
@@ -341,6 +342,7 @@ module rca_slice_b2
   rca_slice_wbq u_wbq (
     .clk           (clk),
     .rst_n_q       (rst_n_q),
+    .scan_en       (scan_en),
     .rec_valid     (rec_valid),
     .rec_full      (rec_full),
     .rec_block     (rec_block),

@@ -68,6 +68,7 @@ module rca_slice_bank
   logic                 h_load;
   logic                 k_load;
   logic                 k_next;
+  logic                 skid_clk;
 
   assign take   = e1_valid & (e1_bank == BANK_ID) & e2_ready;
   assign h_load = !h_valid | h_taken;
@@ -109,23 +110,37 @@ module rca_slice_bank
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       k_valid  <= 1'b0;
-      k_set    <= '0;
-      k_tag    <= '0;
-      k_line   <= '0;
-      k_region <= '0;
-      k_parity <= 1'b0;
       e2_ready <= 1'b0;
     end
     else begin
       k_valid  <= k_next;
       e2_ready <= !k_next;
-      if (k_load) begin
-        k_set    <= e1_set;
-        k_tag    <= e1_tag;
-        k_line   <= e1_line;
-        k_region <= e1_region;
-        k_parity <= e1_parity;
-      end
+    end
+  end
+
+  // The skid gate leaves out h_taken, which comes from the merge buffer's
+  // match, and the load condition keeps it.
+  rca_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!rst_n_q | (h_valid & take)),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (!rst_n_q) begin
+      k_set    <= '0;
+      k_tag    <= '0;
+      k_line   <= '0;
+      k_region <= '0;
+      k_parity <= 1'b0;
+    end
+    else if (k_load) begin
+      k_set    <= e1_set;
+      k_tag    <= e1_tag;
+      k_line   <= e1_line;
+      k_region <= e1_region;
+      k_parity <= e1_parity;
     end
   end
 
@@ -154,6 +169,7 @@ module rca_slice_bank
   rca_slice_merge u_merge (
     .clk           (clk),
     .rst_n_q       (rst_n_q),
+    .scan_en       (scan_en),
     .in_valid      (h_valid),
     .in_set        (h_set),
     .in_tag        (h_tag),
@@ -215,9 +231,28 @@ module rca_slice_bank
   // E4 read, entry under update
   // --------------------------------------------------------------------------
 
+  logic update_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      upd_valid  <= 1'b0;
+      upd_valid <= 1'b0;
+    end
+    else begin
+      upd_valid <= read_go;
+    end
+  end
+
+  // The entry under update loads on every edge of its gated clock, which
+  // runs in read cycles alone.
+  rca_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (!rst_n_q | read_go),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    if (!rst_n_q) begin
       upd_walk   <= 1'b0;
       upd_set    <= '0;
       upd_tag    <= '0;
@@ -226,15 +261,12 @@ module rca_slice_bank
       upd_mask   <= '0;
     end
     else begin
-      upd_valid <= read_go;
-      if (read_go) begin
-        upd_walk   <= walker_grant;
-        upd_set    <= walker_grant ? walker_set  : pick_set;
-        upd_tag    <= walker_grant ? '0          : pick_tag;
-        upd_region <= walker_grant ? walk_region : pick_region;
-        upd_parity <= walker_grant ? walk_parity : pick_parity;
-        upd_mask   <= walker_grant ? '0          : pick_mask;
-      end
+      upd_walk   <= walker_grant;
+      upd_set    <= walker_grant ? walker_set  : pick_set;
+      upd_tag    <= walker_grant ? '0          : pick_tag;
+      upd_region <= walker_grant ? walk_region : pick_region;
+      upd_parity <= walker_grant ? walk_parity : pick_parity;
+      upd_mask   <= walker_grant ? '0          : pick_mask;
     end
   end
 
@@ -547,6 +579,7 @@ module rca_slice_bank
   rca_slice_walker u_walker (
     .clk             (clk),
     .rst_n_q         (rst_n_q),
+    .scan_en         (scan_en),
     .walk_start      (walk_start),
     .walk_end        (walk_end),
     .front_pending   (front_pending),
@@ -562,12 +595,21 @@ module rca_slice_bank
   // Tag clear after reset
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  logic init_clk;
+
+  rca_clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (!rst_n_q | init_active),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (!rst_n_q) begin
       init_active <= 1'b1;
       init_set    <= '0;
     end
-    else if (init_active) begin
+    else begin
       init_set <= init_set + SET_BITS'(1);
       if (init_set == '1) begin
         init_active <= 1'b0;

@@ -8,6 +8,7 @@ module rca_slice_front
 (
   input  logic                clk,
   input  logic                rst_n_q,
+  input  logic                scan_en,
   input  logic                init_done,
   input  logic                near_full,
   input  logic [REGIONS-1:0]  walk_begun,
@@ -63,10 +64,13 @@ module rca_slice_front
   logic                skid_late_q;
   logic                skid_late;
   logic                skid_next;
+  logic                skid_load;
+  logic                skid_clk;
 
   assign accept    = fab_ntf_valid & fab_ntf_ready;
   assign head_load = !head_valid | !head_hold;
   assign skid_next = (skid_valid & !head_load) | (head_valid & !head_load & accept);
+  assign skid_load = head_valid & !head_load & !skid_valid;
 
   // The late mark is taken in a notification's first cycle and tells
   // whether the walk had begun when the notification was accepted.
@@ -103,20 +107,34 @@ module rca_slice_front
     if (!rst_n_q) begin
       skid_valid  <= 1'b0;
       skid_fresh  <= 1'b0;
-      skid_addr   <= '0;
-      skid_region <= '0;
-      skid_epoch  <= '0;
       skid_late_q <= 1'b0;
     end
     else begin
       skid_valid  <= skid_next;
       skid_fresh  <= head_valid & !head_load & accept;
       skid_late_q <= skid_late;
-      if (head_valid & !head_load & !skid_valid) begin
-        skid_addr   <= fab_ntf_addr;
-        skid_region <= fab_ntf_region;
-        skid_epoch  <= fab_ntf_epoch;
-      end
+    end
+  end
+
+  // The skid's address, region and epoch load on every edge of their
+  // gated clock.
+  rca_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!rst_n_q | skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (!rst_n_q) begin
+      skid_addr   <= '0;
+      skid_region <= '0;
+      skid_epoch  <= '0;
+    end
+    else begin
+      skid_addr   <= fab_ntf_addr;
+      skid_region <= fab_ntf_region;
+      skid_epoch  <= fab_ntf_epoch;
     end
   end
 

@@ -8,6 +8,7 @@ module rca_slice_merge
 (
   input  logic                 clk,
   input  logic                 rst_n_q,
+  input  logic                 scan_en,
 
   input  logic                 in_valid,
   input  logic [SET_BITS-1:0]  in_set,
@@ -118,42 +119,85 @@ module rca_slice_merge
   // Entries
   // --------------------------------------------------------------------------
 
+  // The gates see the valid flags alone and leave the match to the load
+  // conditions, since the match and forward path is held to one cycle.
   for (genvar i = 0; i < N; i++) begin : g_entry
-    logic leave;
+    logic                 leave;
+    logic                 key_clk;
+    logic                 mask_clk;
+    logic [SET_BITS-1:0]  entry_set;
+    logic [WAY_TAG_W-1:0] entry_tag;
+    logic [REGION_W-1:0]  entry_region;
+    logic                 entry_parity;
+    logic [LINES-1:0]     entry_mask;
 
     assign leave = pick_take & oldest[i];
 
+    rca_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (!rst_n_q | (in_valid & alloc[i])),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    rca_clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (!rst_n_q | (in_valid & (valid[i] | alloc[i]))),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
+
     always_ff @(posedge clk) begin
       if (!rst_n_q) begin
-        valid[i]  <= 1'b0;
-        set[i]    <= '0;
-        tag[i]    <= '0;
-        region[i] <= '0;
-        parity[i] <= 1'b0;
-        mask[i]   <= '0;
-        older[i]  <= '0;
+        valid[i] <= 1'b0;
+        older[i] <= '0;
       end
       else if (allocate & alloc[i]) begin
-        valid[i]  <= 1'b1;
-        set[i]    <= in_set;
-        tag[i]    <= in_tag;
-        region[i] <= in_region;
-        parity[i] <= in_parity;
-        mask[i]   <= line_bit;
-        older[i]  <= '0;
+        valid[i] <= 1'b1;
+        older[i] <= '0;
       end
       else begin
         if (leave) begin
           valid[i] <= 1'b0;
-        end
-        if (in_valid & match[i]) begin
-          mask[i] <= mask[i] | line_bit;
         end
         if (allocate) begin
           older[i] <= older[i] | alloc;
         end
       end
     end
+
+    always_ff @(posedge key_clk) begin
+      if (!rst_n_q) begin
+        entry_set    <= '0;
+        entry_tag    <= '0;
+        entry_region <= '0;
+        entry_parity <= 1'b0;
+      end
+      else if (allocate & alloc[i]) begin
+        entry_set    <= in_set;
+        entry_tag    <= in_tag;
+        entry_region <= in_region;
+        entry_parity <= in_parity;
+      end
+    end
+
+    always_ff @(posedge mask_clk) begin
+      if (!rst_n_q) begin
+        entry_mask <= '0;
+      end
+      else if (allocate & alloc[i]) begin
+        entry_mask <= line_bit;
+      end
+      else if (in_valid & match[i]) begin
+        entry_mask <= entry_mask | line_bit;
+      end
+    end
+
+    assign set[i]    = entry_set;
+    assign tag[i]    = entry_tag;
+    assign region[i] = entry_region;
+    assign parity[i] = entry_parity;
+    assign mask[i]   = entry_mask;
   end
 
   // --------------------------------------------------------------------------

@@ -8,6 +8,7 @@ module rca_slice_walker
 (
   input  logic                clk,
   input  logic                rst_n_q,
+  input  logic                scan_en,
 
   input  logic                walk_start,
   input  logic                walk_end,
@@ -40,7 +41,6 @@ module rca_slice_walker
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       state <= IDLE;
-      set   <= '0;
     end
     else begin
       case (state)
@@ -53,17 +53,13 @@ module rca_slice_walker
           state <= DRAIN;
         end
         DRAIN: begin
-          set <= '0;
           if (!front_pending & !local_pending) begin
             state <= SCAN;
           end
         end
         SCAN: begin
-          if (grant) begin
-            set <= set + SET_BITS'(1);
-            if (set == '1) begin
-              state <= FINISH;
-            end
+          if (grant & (set == '1)) begin
+            state <= FINISH;
           end
         end
         FINISH: begin
@@ -75,6 +71,33 @@ module rca_slice_walker
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Set count
+  // --------------------------------------------------------------------------
+
+  logic set_clk;
+
+  // The gated clock runs in DRAIN and on each grant, so the set clears or
+  // steps on every edge of it.
+  rca_clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (!rst_n_q | (state == DRAIN) | ((state == SCAN) & grant)),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
+    if (!rst_n_q) begin
+      set <= '0;
+    end
+    else if (state == DRAIN) begin
+      set <= '0;
+    end
+    else begin
+      set <= set + SET_BITS'(1);
     end
   end
 

@@ -8,6 +8,7 @@ module rca_slice_wbq
 (
   input  logic                               clk,
   input  logic                               rst_n_q,
+  input  logic                               scan_en,
 
   input  logic [BANKS-1:0]                   rec_valid,
   output logic [BANKS-1:0]                   rec_full,
@@ -48,16 +49,24 @@ module rca_slice_wbq
   logic [BANKS-1:0]                head_parity;
   logic [BANKS-1:0]                head_walk;
   logic [BANKS-1:0]                walk_queued;
+  logic [BANKS-1:0]                may_pop;
   logic [BANKS-1:0]                pop;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     logic [1:0]          count;
     logic                push;
-    logic [BLOCK_W-1:0]  block [2];
-    logic [LINES-1:0]    mask  [2];
-    logic [REGION_W-1:0] region[2];
-    logic [1:0]          parity;
-    logic [1:0]          walk;
+    logic                first_clk;
+    logic                second_clk;
+    logic [BLOCK_W-1:0]  first_block;
+    logic [LINES-1:0]    first_mask;
+    logic [REGION_W-1:0] first_region;
+    logic                first_parity;
+    logic                first_walk;
+    logic [BLOCK_W-1:0]  second_block;
+    logic [LINES-1:0]    second_mask;
+    logic [REGION_W-1:0] second_region;
+    logic                second_parity;
+    logic                second_walk;
 
     assign rec_full[b] = (count == 2'd2);
     assign push        = rec_valid[b] & !rec_full[b];
@@ -71,49 +80,69 @@ module rca_slice_wbq
       end
     end
 
-    // entry 0 is the head
-    always_ff @(posedge clk) begin
+    rca_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (!rst_n_q | may_pop[b] | (rec_valid[b] & (count == 2'd0))),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    rca_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (!rst_n_q | (rec_valid[b] & (count == 2'd1))),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    // the first entry is the head
+    always_ff @(posedge first_clk) begin
       if (!rst_n_q) begin
-        for (int e = 0; e < 2; e++) begin
-          block[e]  <= '0;
-          mask[e]   <= '0;
-          region[e] <= '0;
-        end
-        parity <= '0;
-        walk   <= '0;
+        first_block  <= '0;
+        first_mask   <= '0;
+        first_region <= '0;
+        first_parity <= 1'b0;
+        first_walk   <= 1'b0;
       end
-      else begin
-        if (pop[b]) begin
-          block[0]  <= (push & (count == 2'd1)) ? rec_block[b]  : block[1];
-          mask[0]   <= (push & (count == 2'd1)) ? rec_mask[b]   : mask[1];
-          region[0] <= (push & (count == 2'd1)) ? rec_region[b] : region[1];
-          parity[0] <= (push & (count == 2'd1)) ? rec_parity[b] : parity[1];
-          walk[0]   <= (push & (count == 2'd1)) ? rec_walk[b]   : walk[1];
-        end
-        else if (push & (count == 2'd0)) begin
-          block[0]  <= rec_block[b];
-          mask[0]   <= rec_mask[b];
-          region[0] <= rec_region[b];
-          parity[0] <= rec_parity[b];
-          walk[0]   <= rec_walk[b];
-        end
-        if (push & (count == 2'd1) & !pop[b]) begin
-          block[1]  <= rec_block[b];
-          mask[1]   <= rec_mask[b];
-          region[1] <= rec_region[b];
-          parity[1] <= rec_parity[b];
-          walk[1]   <= rec_walk[b];
-        end
+      else if (pop[b]) begin
+        first_block  <= (push & (count == 2'd1)) ? rec_block[b]  : second_block;
+        first_mask   <= (push & (count == 2'd1)) ? rec_mask[b]   : second_mask;
+        first_region <= (push & (count == 2'd1)) ? rec_region[b] : second_region;
+        first_parity <= (push & (count == 2'd1)) ? rec_parity[b] : second_parity;
+        first_walk   <= (push & (count == 2'd1)) ? rec_walk[b]   : second_walk;
+      end
+      else if (push & (count == 2'd0)) begin
+        first_block  <= rec_block[b];
+        first_mask   <= rec_mask[b];
+        first_region <= rec_region[b];
+        first_parity <= rec_parity[b];
+        first_walk   <= rec_walk[b];
+      end
+    end
+
+    always_ff @(posedge second_clk) begin
+      if (!rst_n_q) begin
+        second_block  <= '0;
+        second_mask   <= '0;
+        second_region <= '0;
+        second_parity <= 1'b0;
+        second_walk   <= 1'b0;
+      end
+      else if (push & (count == 2'd1) & !pop[b]) begin
+        second_block  <= rec_block[b];
+        second_mask   <= rec_mask[b];
+        second_region <= rec_region[b];
+        second_parity <= rec_parity[b];
+        second_walk   <= rec_walk[b];
       end
     end
 
     assign head_valid[b]  = (count != 2'd0);
-    assign head_block[b]  = block[0];
-    assign head_mask[b]   = mask[0];
-    assign head_region[b] = region[0];
-    assign head_parity[b] = parity[0];
-    assign head_walk[b]   = walk[0];
-    assign walk_queued[b] = ((count != 2'd0) & walk[0]) | ((count == 2'd2) & walk[1]);
+    assign head_block[b]  = first_block;
+    assign head_mask[b]   = first_mask;
+    assign head_region[b] = first_region;
+    assign head_parity[b] = first_parity;
+    assign head_walk[b]   = first_walk;
+    assign walk_queued[b] = ((count != 2'd0) & first_walk) | ((count == 2'd2) & second_walk);
   end
 
   // --------------------------------------------------------------------------
@@ -149,7 +178,10 @@ module rca_slice_wbq
     end
   end
 
-  assign pop = (take & !marker_ready) ? grant : '0;
+  // The head entries' gates take the grant alone and leave the marker,
+  // which waits on the walk of every bank, to the pop.
+  assign may_pop = skid_valid ? '0 : grant;
+  assign pop     = (take & !marker_ready) ? grant : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -201,6 +233,7 @@ module rca_slice_wbq
   // only steers the output register.
   logic                out_load;
   logic                out_evict;
+  logic                skid_clk;
   logic                skid_marker;
   logic [BLOCK_W-1:0]  skid_block;
   logic [LINES-1:0]    skid_mask;
@@ -244,13 +277,7 @@ module rca_slice_wbq
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      skid_valid  <= 1'b0;
-      skid_marker <= 1'b0;
-      skid_block  <= '0;
-      skid_mask   <= '0;
-      skid_region <= '0;
-      skid_epoch  <= '0;
-      skid_evict  <= 1'b0;
+      skid_valid <= 1'b0;
     end
     else if (skid_valid) begin
       if (out_load) begin
@@ -258,7 +285,30 @@ module rca_slice_wbq
       end
     end
     else if (take & !out_load) begin
-      skid_valid  <= 1'b1;
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // The skid gate opens while the skid is empty and a record or a walk is
+  // pending. The marker's terms from every bank and wb_ready, a late input,
+  // stay in the load condition.
+  rca_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!rst_n_q | (!skid_valid & (any_head | walk_active))),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (!rst_n_q) begin
+      skid_marker <= 1'b0;
+      skid_block  <= '0;
+      skid_mask   <= '0;
+      skid_region <= '0;
+      skid_epoch  <= '0;
+      skid_evict  <= 1'b0;
+    end
+    else if (take & !out_load) begin
       skid_marker <= marker_ready;
       skid_block  <= pick_block;
       skid_mask   <= pick_mask;
