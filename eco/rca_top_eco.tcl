@@ -342,7 +342,7 @@ foreach entry $host_link_ports {
 set fill_left [to_dbu [expr {$die_width - $core_margin - $host_region_width}]]
 set fill_top 0
 foreach move $moves {
-  set fill_top [expr {max($fill_top, [lindex $move 3 3])}]
+  set fill_top [expr {max($fill_top, [lindex $move 3 3] + 2 * [to_dbu $way_room])}]
 }
 set fill {}
 foreach inst [$block getInsts] {
@@ -446,6 +446,15 @@ foreach move $moves {
     if {$run ne ""} {
       break
     }
+  }
+
+  # A way that runs along a few rows alone can hold no run of fill wide
+  # enough, so its box grows by the same margin twice more.
+  for {set grow 1} {$run eq "" && $grow <= 2} {incr grow} {
+    set margin [expr {$grow * [to_dbu $way_room]}]
+    set window [list [expr {$x1 - $margin}] [expr {max(0, $y1 - $margin)}] \
+                     [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    set run [fill_run $width $window $target]
   }
   if {$run eq ""} {
     error "eco: no fill as wide as [$inst getName] on the way of $name"
