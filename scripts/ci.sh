@@ -84,6 +84,12 @@ run_step top_b2_early timeout 1800 signoff run signoff/rca_top_b2.toml --early b
   --out build/ci/early_top_b2
 run_step b2_checks timeout 3600 make check-floorplan-b2 equiv-b2 flat-timing-b2 scan-shift-b2 four-state-b2 bank-occupancy-b2
 
+# Clock gates of every final netlist that the flow built, and the bad cases
+# of the gating checks
+run_step clock_gates timeout 600 make check-clock-gates-rca_slice check-clock-gates-rca_top \
+  check-clock-gates-rca_top_eco check-clock-gates-rca_slice_b2 check-clock-gates-rca_top_b2 \
+  check-clock-gates-case ungated-registers-case
+
 # The speed grade through placement, the slice through its views first
 # because the top places against them, and its placed levels' constraints
 run_step 1300_flow timeout 3600 make slice-1300-views top-1300-place
@@ -101,7 +107,7 @@ passed=0
 failed=0
 for step in slice_function top_function slice_flow top_flow slice_early top_early slice_layout top_layout equivalence floorplan \
             eco_revision released_layouts views slice_b2_function top_b2_function base_inputs b2_flow slice_b2_early \
-            top_b2_early b2_checks slice_1300_function top_1300_function 1300_flow slice_1300_early top_1300_early; do
+            top_b2_early b2_checks clock_gates slice_1300_function top_1300_function 1300_flow slice_1300_early top_1300_early; do
   if [ ! -f "$logs/$step.result" ]; then
     echo "FAIL $step (no result)"
     failed=$((failed + 1))
