@@ -124,6 +124,67 @@ foreach {iterm root} $sram_clock_pins {
 set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+
+# A few registers far from the rest, such as the top's fabric event flops in
+# the north strip, can end on a branch well ahead of the tree's mean, while
+# sign-off holds every port register to 5% of the period around the mean.
+# Where the level sets a lead, a leaf whose registers are earlier than the
+# mean by more than that gets a buffer ahead of them. The arrivals are read
+# on a trial global route, because the wires that cross the slices run on
+# M7, far faster than the M5 that the tree builder prices them at.
+proc clock_arrival {pin clock scene} {
+  sta::with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+if {[info exists clock_leaf_lead]} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set delay_index 0
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set leaves [dict create]
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set inst [$pin instance]
+      if {[get_property $inst is_macro] || [get_property $inst ref_name] eq $sram_master} {
+        continue
+      }
+      set time [clock_arrival $pin $name func_slow]
+      if {$time eq ""} {
+        continue
+      }
+      lappend times $time
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin $time]
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {net entries} $leaves {
+      set leaf_times [lmap entry $entries {lindex $entry 1}]
+      set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]
+      if {$leaf_mean >= $mean - $clock_leaf_lead} {
+        continue
+      }
+      insert_buffer -buffer_cell $clock_leaf_delay -load_pins [lmap entry $entries {lindex $entry 0}] \
+        -buffer_name ${clock_buffer_prefix}_delay_$delay_index -net_name clknet_delay_$delay_index
+      puts [format "cts: %d %s registers on %s delayed, %.1f ps ahead of the mean of %.1f ps" \
+        [llength $entries] $name $net [expr {$mean - $leaf_mean}] $mean]
+      incr delay_index
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_scenes $report_dir/cts_before_repair.txt
 
 # ----------------------------------------------------------------------------

@@ -116,4 +116,9 @@ set clock_max_skew      40
 set clock_cluster_size  20
 set clock_buffer_prefix clkbuf
 set sram_clock_buffer   BUFx6f_ASAP7_75t_L
+
+# A leaf whose registers come more than this ahead of the tree's mean at SS
+# gets a buffer of this cell ahead of them, in ps
+set clock_leaf_lead     20
+set clock_leaf_delay    BUFx4_ASAP7_75t_L
 set hold_margin         10
