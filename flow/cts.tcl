@@ -185,6 +185,29 @@ if {[info exists clock_leaf_lead]} {
   estimate_parasitics -placement
 }
 
+# Registers that the level names get a buffer ahead of their clock pins,
+# one for each leaf that they are on
+if {[info exists clock_delay_patterns]} {
+  set leaves [dict create]
+  foreach pattern $clock_delay_patterns {
+    foreach inst [get_cells -quiet $pattern] {
+      set pin [get_pins -quiet -of_objects $inst -filter "direction == input && is_clock"]
+      if {$pin ne ""} {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+  }
+  set delay_index 0
+  dict for {net pins} $leaves {
+    insert_buffer -buffer_cell $clock_leaf_delay -load_pins $pins \
+      -buffer_name ${clock_buffer_prefix}_named_$delay_index -net_name clknet_named_$delay_index
+    puts [format "cts: %d registers on %s delayed by name" [llength $pins] $net]
+    incr delay_index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_scenes $report_dir/cts_before_repair.txt
 
 # ----------------------------------------------------------------------------

@@ -204,9 +204,10 @@ if {$level eq "rca_slice_1300"} {
   if {$core_height < $least_height} {
     set core_height $least_height
   }
-  puts [format "floorplan: core height %.3f um at %.0f%%, the base's %.3f um" \
-    $core_height [expr {100 * $utilization}] $base_core_height]
-  if {$core_height <= $base_core_height} {
+  set base_fill [expr {($std_area + $macro_area) / ($core_width * $base_core_height)}]
+  puts [format "floorplan: core height %.3f um at %.0f%%, the base's %.3f um at %.1f%%" \
+    $core_height [expr {100 * $utilization}] $base_core_height [expr {100 * $base_fill}]]
+  if {$base_fill <= $utilization + $base_fill_margin} {
     set core_height $base_core_height
   }
 
@@ -261,6 +262,10 @@ if {$level eq "rca_slice_1300"} {
     }
     $inst setPlacementStatus FIRM
   }
+
+  # Front unit in its strip
+  add_region front_strip [list [list $core_left $banks_top $core_right [expr {$core_margin + $core_height}]]] \
+    [pattern_cells $front_strip_patterns]
 
   # Pins
   set south_split [expr {$die_width * 0.45}]

@@ -57,9 +57,10 @@ COPIES = [
 
 # Changes of one copy alone: (copy, old text, new text, expected count)
 SPECIAL = [
-    # The slice keeps the base's outline where its own cells fit it at 62%
-    # utilization, so that a chip floorplan takes either grade; only a
-    # larger netlist makes a taller slice.
+    # The slice keeps the base's outline where its own cells fill it to no
+    # more than the margin over 62% that flow/config sets, so that a chip
+    # floorplan takes either grade and the base's pins stay on its edges;
+    # only a larger netlist makes a taller slice.
     ("flow/floorplan_1300.tcl",
      "  if {$core_height < $least_height} {\n"
      "    set core_height $least_height\n"
@@ -67,11 +68,26 @@ SPECIAL = [
      "  if {$core_height < $least_height} {\n"
      "    set core_height $least_height\n"
      "  }\n"
-     "  puts [format \"floorplan: core height %.3f um at %.0f%%, the base's %.3f um\" \\\n"
-     "    $core_height [expr {100 * $utilization}] $base_core_height]\n"
-     "  if {$core_height <= $base_core_height} {\n"
+     "  set base_fill [expr {($std_area + $macro_area) / ($core_width * $base_core_height)}]\n"
+     "  puts [format \"floorplan: core height %.3f um at %.0f%%, the base's %.3f um at %.1f%%\" \\\n"
+     "    $core_height [expr {100 * $utilization}] $base_core_height [expr {100 * $base_fill}]]\n"
+     "  if {$base_fill <= $utilization + $base_fill_margin} {\n"
      "    set core_height $base_core_height\n"
      "  }\n", 1),
+    # The front unit's registers take the fabric inputs from the north pins.
+    # Left free, the placer keeps the front-end strip empty and puts them
+    # beside bank 0, 100 um from their pins, and the gated skid registers
+    # then pad the ports' way into the head register for hold. A region
+    # over the strip holds the cells that flow/config names.
+    ("flow/floorplan_1300.tcl",
+     "  # Pins\n"
+     "  set south_split [expr {$die_width * 0.45}]\n",
+     "  # Front unit in its strip\n"
+     "  add_region front_strip [list [list $core_left $banks_top $core_right [expr {$core_margin + $core_height}]]] \\\n"
+     "    [pattern_cells $front_strip_patterns]\n"
+     "\n"
+     "  # Pins\n"
+     "  set south_split [expr {$die_width * 0.45}]\n", 1),
     # Every signal pin where the base has it, from the committed list of
     # the base's pins that flow/config names, so that a chip floorplan takes
     # either grade

@@ -13,6 +13,16 @@ source [file dirname [info script]]/rca_slice.tcl
 # base's is kept, so that a chip floorplan takes either grade.
 set base_core_height 379.35
 
+# The base's outline is kept while the cells fill its core to at most 1.5
+# points over 62%. The pins are the base's, so a taller slice leaves its
+# north pins inside the outline under the abstract's obstructions, where the
+# top cannot reach them. The floorplan check allows 2.5 points, and repair
+# and the scan swap add under one.
+set base_fill_margin 0.015
+
+# Cells placed inside the front-end strip, by the fabric pins
+set front_strip_patterns {u_front.*}
+
 # Each SRAM's power for the flow's drop estimate: 4 mW at 1.2 GHz, scaled
 # with the clock
 set sram_power 0.00434
@@ -26,3 +36,9 @@ set base_pins flow/pins/rca_slice_base.pins
 # overflowed M2 by one track (118% of what detailed routing can fill over
 # 2.3 um); the rest of the slice uses under a tenth of M2.
 set routing_adjustments {M2 0.15 M3 0.0 M4 0.1 M5 0.0 M6 0.1}
+
+# The check's error registers are ungated and clocked about 35 ps ahead of
+# the gated registers at SS, so the slice_id input into them misses at
+# 769.2 ps. Their clock pins get a buffer of this cell after the tree.
+set clock_delay_patterns {u_check.err_*}
+set clock_leaf_delay     BUFx4_ASAP7_75t_L
