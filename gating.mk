@@ -31,8 +31,8 @@ GATING_BLOCK_rca_top_eco      := $(SLICE_LEF)
 GATING_BLOCK_rca_top_b2       := $(B2_SLICE_LEF)
 GATING_BLOCK_rca_top_1300     := $(G1300_SLICE_LEF)
 
-# The pin revision's activity is that of its recorded revision run
-GATING_ACTIVITY_rca_top_eco   := $(BUILD)/signoff_eco_record/activity/activity.tcl
+# The pin revision's activity is that of its own sign-off run
+GATING_ACTIVITY_rca_top_eco   := $(BUILD)/signoff/rca_top_eco/activity/activity.tcl
 gating_activity = $(or $(GATING_ACTIVITY_$(1)),$(BUILD)/signoff/$(1)/activity/activity.tcl)
 
 # One level's check: $(call check_clock_gates,LEVEL)

@@ -22,7 +22,7 @@ LEVELS = ["rca_slice", "rca_top", "rca_top_eco", "rca_slice_b2", "rca_top_b2",
           "rca_slice_1300", "rca_top_1300"]
 
 # Sign-off's run folders under build/, where not signoff/LEVEL
-RUN_FOLDERS = {"rca_top_eco": "signoff_eco_record"}
+RUN_FOLDERS = {}
 
 LIMIT_PCT        = 2.0
 ACTIVITY_FLOOR   = 0.95
