@@ -204,11 +204,18 @@ if {$level eq "rca_slice_1300"} {
   if {$core_height < $least_height} {
     set core_height $least_height
   }
-  set base_fill [expr {($std_area + $macro_area) / ($core_width * $base_core_height)}]
-  puts [format "floorplan: core height %.3f um at %.0f%%, the base's %.3f um at %.1f%%" \
-    $core_height [expr {100 * $utilization}] $base_core_height [expr {100 * $base_fill}]]
-  if {$base_fill <= $utilization + $base_fill_margin} {
-    set core_height $base_core_height
+
+  # A released outline is kept while the cells fill its core to at most the
+  # margin over the utilization, so that a chip floorplan takes the new
+  # layout in place of the released one and the released pins stay on its
+  # edges. Only a larger netlist makes a taller slice.
+  if {[info exists released_core_height]} {
+    set released_fill [expr {($std_area + $macro_area) / ($core_width * $released_core_height)}]
+    puts [format "floorplan: core height %.3f um at %.0f%%, the released %.3f um at %.1f%%" \
+      $core_height [expr {100 * $utilization}] $released_core_height [expr {100 * $released_fill}]]
+    if {$released_fill <= $utilization + $released_fill_margin} {
+      set core_height $released_core_height
+    }
   }
 
   set die_width  [expr {$core_width + 2 * $core_margin}]

@@ -205,6 +205,19 @@ if {$level eq "rca_slice_b2"} {
     set core_height $least_height
   }
 
+  # A released outline is kept while the cells fill its core to at most the
+  # margin over the utilization, so that a chip floorplan takes the new
+  # layout in place of the released one and the released pins stay on its
+  # edges. Only a larger netlist makes a taller slice.
+  if {[info exists released_core_height]} {
+    set released_fill [expr {($std_area + $macro_area) / ($core_width * $released_core_height)}]
+    puts [format "floorplan: core height %.3f um at %.0f%%, the released %.3f um at %.1f%%" \
+      $core_height [expr {100 * $utilization}] $released_core_height [expr {100 * $released_fill}]]
+    if {$released_fill <= $utilization + $released_fill_margin} {
+      set core_height $released_core_height
+    }
+  }
+
   set die_width  [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]
   initialize_floorplan -site $site \

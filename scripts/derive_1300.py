@@ -57,23 +57,6 @@ COPIES = [
 
 # Changes of one copy alone: (copy, old text, new text, expected count)
 SPECIAL = [
-    # The slice keeps the base's outline where its own cells fill it to no
-    # more than the margin over 62% that flow/config sets, so that a chip
-    # floorplan takes either grade and the base's pins stay on its edges;
-    # only a larger netlist makes a taller slice.
-    ("flow/floorplan_1300.tcl",
-     "  if {$core_height < $least_height} {\n"
-     "    set core_height $least_height\n"
-     "  }\n",
-     "  if {$core_height < $least_height} {\n"
-     "    set core_height $least_height\n"
-     "  }\n"
-     "  set base_fill [expr {($std_area + $macro_area) / ($core_width * $base_core_height)}]\n"
-     "  puts [format \"floorplan: core height %.3f um at %.0f%%, the base's %.3f um at %.1f%%\" \\\n"
-     "    $core_height [expr {100 * $utilization}] $base_core_height [expr {100 * $base_fill}]]\n"
-     "  if {$base_fill <= $utilization + $base_fill_margin} {\n"
-     "    set core_height $base_core_height\n"
-     "  }\n", 1),
     # The front unit's registers take the fabric inputs from the north pins.
     # Left free, the placer keeps the front-end strip empty and puts them
     # beside bank 0, 100 um from their pins, and the gated skid registers
@@ -142,15 +125,6 @@ SPECIAL = [
      "if {$level eq \"rca_slice_1300\"} {\n"
      "  set_max_transition 60 [get_ports scan_out*]\n"
      "}\n", 1),
-    # Repair at 769.2 ps puts clock inverters (CKINVDC) on scan paths too,
-    # as on scan_in[7] of the slice, so the chain tracer follows them as
-    # inverters
-    ("scripts/scan_netlist_1300.tcl",
-     "} elseif {[regexp {^(BUF|INV)x} $master -> kind]} {",
-     "} elseif {[regexp {^(BUF|INV|CKINVDC)x} $master -> kind]} {", 1),
-    ("scripts/scan_netlist_1300.tcl",
-     "lappend next $output [expr {$inversions + ($kind eq \"INV\")}]",
-     "lappend next $output [expr {$inversions + ($kind ne \"BUF\")}]", 1),
     # The top's timing model is a library of its own name
     ("flow/top_model_1300.tcl", "rca_top_$corner", "rca_top_1300_$corner", 2),
     ("flow/top_model_1300.tcl", "rca_top_model_$corner", "rca_top_1300_model_$corner", 1),

@@ -40,7 +40,8 @@ if {$level eq "rca_top_1300"} {
   close $table
 }
 
-# Next chain stage from a net, through buffers and inverters. Returns
+# Next chain stage from a net, through buffers and inverters, the clock
+# inverters that repair puts on scan paths among them. Returns
 # {kind object inversions}, where kind is flop, slice or port, or an error
 # text when no stage or more than one is found.
 proc next_stage {net} {

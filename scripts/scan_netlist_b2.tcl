@@ -40,7 +40,8 @@ if {$level eq "rca_top_b2"} {
   close $table
 }
 
-# Next chain stage from a net, through buffers and inverters. Returns
+# Next chain stage from a net, through buffers and inverters, the clock
+# inverters that repair puts on scan paths among them. Returns
 # {kind object inversions}, where kind is flop, slice or port, or an error
 # text when no stage or more than one is found.
 proc next_stage {net} {
@@ -65,10 +66,10 @@ proc next_stage {net} {
           lappend found [list flop $inst $inversions]
         } elseif {$master eq "rca_slice_b2" && [string match scan_in* $pin]} {
           lappend found [list slice $iterm $inversions]
-        } elseif {[regexp {^(BUF|INV)x} $master -> kind]} {
+        } elseif {[regexp {^(BUF|INV|CKINVDC)x} $master -> kind]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
-            lappend next $output [expr {$inversions + ($kind eq "INV")}]
+            lappend next $output [expr {$inversions + ($kind ne "BUF")}]
           }
         }
       }

@@ -8,6 +8,13 @@
 # ----------------------------------------------------------------------------
 
 set utilization      0.62
+
+# The released core height (release 1.0's outline, 69.6 x 381.5 um). It is
+# kept while the cells fill it to at most 1.5 points over 62%, since the
+# clock gates of release 1.3 brought the cells just over it; the floorplan
+# check allows 2.5 points, and repair and the scan swap add under one.
+set released_core_height 379.35
+set released_fill_margin 0.015
 set core_margin      1.08
 set logic_channel    34.0
 # The SRAMs are 84 um tall. Abutted, the obstruction of each one reaches

@@ -8,17 +8,8 @@
 # the changes below.
 source [file dirname [info script]]/rca_slice.tcl
 
-# The base's core height. The outline follows from the speed grade's own
-# cell area at 62% utilization, and where that fits the base's outline the
-# base's is kept, so that a chip floorplan takes either grade.
-set base_core_height 379.35
-
-# The base's outline is kept while the cells fill its core to at most 1.5
-# points over 62%. The pins are the base's, so a taller slice leaves its
-# north pins inside the outline under the abstract's obstructions, where the
-# top cannot reach them. The floorplan check allows 2.5 points, and repair
-# and the scan swap add under one.
-set base_fill_margin 0.015
+# The outline is the base's (the released core height that rca_slice.tcl
+# sets), so that a chip floorplan takes either grade.
 
 # Cells placed inside the front-end strip, by the fabric pins
 set front_strip_patterns {u_front.*}

@@ -8,3 +8,6 @@
 # outline follows from its own cell area at the same 62% utilization, and
 # its bank rows from the bank count that the flow is given (FLOW_BANKS = 2).
 source [file dirname [info script]]/rca_slice.tcl
+
+# The two-bank slice's released core height (release 1.1's outline)
+set released_core_height 214.11
