@@ -53,8 +53,12 @@ set supply_layers {M8 M9}
 # Global routing capacity kept back by layer. The spine's wires run east and
 # west, and the band above the keep-out, the host-link block and the pins
 # under the slices' south edges overflow M2 and M4 with more held back. M6
-# keeps all of its tracks between straps.
-set routing_adjustments {M2 0.05 M3 0.1 M4 0.0 M5 0.1 M6 0.0 M7 0.1}
+# keeps all of its tracks between straps. M3 keeps all of its tracks as
+# well: with the clock gates of release 1.3, the M3 edge at the keep-out's
+# north-east corner, which the keep-out's obstruction leaves four tracks,
+# took four wires and went over with 5% or 10% held back. M3 carries 4.4%
+# of the top's wire.
+set routing_adjustments {M2 0.05 M3 0.0 M4 0.0 M5 0.1 M6 0.0 M7 0.1}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -9,6 +9,9 @@
 # from the speed grade's slice.
 source [file dirname [info script]]/rca_top.tcl
 
+# Global routing keeps back 10% of M3, as this top was laid out with
+set routing_adjustments {M2 0.05 M3 0.1 M4 0.0 M5 0.1 M6 0.0 M7 0.1}
+
 # Each SRAM's power for the flow's drop estimate: 4 mW at 1.2 GHz, scaled
 # with the clock
 set sram_power 0.00434

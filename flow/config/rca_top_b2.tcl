@@ -8,3 +8,6 @@
 # edges, layers and power grid. Its height follows from the two-bank
 # slice's height.
 source [file dirname [info script]]/rca_top.tcl
+
+# Global routing keeps back 10% of M3, as this top was laid out with
+set routing_adjustments {M2 0.05 M3 0.1 M4 0.0 M5 0.1 M6 0.0 M7 0.1}
