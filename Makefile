@@ -860,11 +860,10 @@ check-floorplan-eco-case: $(ECO)/7_final.odb
 # Released layouts
 # ============================================================================
 
-# The list holds the released final DEFs' checksums: the base's of release
-# 1.0, which release 1.0.1 hands off unchanged, the pin revision's of
-# release 1.0.1, whose ports' buffer chains were moved onto their way, and
-# the two-bank derivative's of release 1.1. A fresh build must give the
-# same files.
+# The list holds the checksums of the final DEFs of release 1.3 that whole
+# runs have judged: the base, its pin revision and the two-bank
+# derivative. The 1.3 GHz grade's join them once its levels pass. A fresh
+# build must give the same files.
 RELEASED_LAYOUTS := runs/released-layouts.sha256
 LAYOUT_FILES     := rca_slice/7_final.def rca_top/7_final.def rca_top_eco/7_final.def \
                     rca_slice_b2/7_final.def rca_top_b2/7_final.def
@@ -888,6 +887,6 @@ check-layouts-case: $(LAYOUT_DATABASES)
 
 # Writes the list again from the layouts in the build folder
 released-layouts: $(LAYOUT_DATABASES)
-	@{ echo "# Released final DEFs (base of release 1.0, pin revision of release 1.0.1,"; \
-	   echo "# derivative of release 1.1), written by make released-layouts"; \
+	@{ echo "# Final DEFs of release 1.3 (base, pin revision and two-bank derivative),"; \
+	   echo "# written by make released-layouts"; \
 	   cd $(BUILD) && sha256sum $(LAYOUT_FILES); } > $(RELEASED_LAYOUTS)
