@@ -213,7 +213,7 @@ check-base-inputs-case:
 base-inputs:
 	@test -n "$(RELEASE_COMMIT)" -a -n "$(RELEASE_NAME)" || { echo "base-inputs: give RELEASE_COMMIT and RELEASE_NAME"; exit 1; }
 	@commit=$$(git rev-parse --short $(RELEASE_COMMIT)) || exit 1; \
-	{ echo "# The build inputs as released in $(RELEASE_NAME) (commit $$commit): every file of"; \
+	{ echo "# The build inputs of $(RELEASE_NAME) (commit $$commit): every file of"; \
 	  echo "# that commit but its records, documents and landing script. Written by make base-inputs."; \
 	  git ls-tree -r --name-only $$commit | grep -Ev '$(BASE_INPUTS_OUT)' | while read -r file; do \
 	    printf '%s  %s\n' "$$(git show $$commit:"$$file" | sha256sum | cut -d' ' -f1)" "$$file"; \
