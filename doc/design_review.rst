@@ -405,6 +405,70 @@ covered with it as below.
      - The goals in the whole runs of both levels, the floorplan check
        (utilization of the placed slice) and make check-pins-1300
 
+Plan review of release 1.3
+==========================
+
+The plan of release 1.3 (power and area recovery) was reviewed by reading,
+against the requirements and the records of release 1.2. Its five findings
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A breakdown held within 2% of the top's whole figure could not
+       judge the top's targets: 2% of 555.0 mW is 11.1 mW, over twice the
+       4.4 mW that the 25% target asks of the top's own 17.5 mW.
+     - serious
+     - Each part that a target judges agrees within 2% with the figures
+       that it divides: the top's own logic with the top's figure less its
+       slices', a slice's logic with the slice's figure less its SRAMs'.
+     - make power-breakdown, which fails over 2%, and
+       make power-breakdown-case
+   * - F2
+     - Gating the half merges' FIFO entries on push would move the 1.3 GHz
+       top's worst path (a slice's wb_valid into a FIFO entry, +1.1 ps) to
+       the gate's enable, with an earlier clock and 38 to 52 ps of enable
+       setup.
+     - serious
+     - The entries are gated on the registered write pointer
+       (fifo_write_q), push stays in the load, and in general a late load
+       term stays in the multiplexer.
+     - The 1.3 GHz top's worst paths and its whole run
+   * - F3
+     - Removing every cell that a constraint added would take away the pin
+       revision's margin at its 442 ps fabric and 433 ps egress budgets.
+     - moderate
+     - The cells that the layout budgets need stay, as a class of their
+       own; the base and the speed grade are laid out at the revision's
+       budgets as before.
+     - make flat-timing-eco at 442 and 433 ps, and
+       make flat-timing-1300-layout at 407.7 and 400.0 ps
+   * - F4
+     - The pin revision's disturbed-cell goal was fixed at 1,421, 3% of the
+       released base's logic instances; with fewer cells in the new base,
+       a revision disturbing up to 1,421 would pass and break the 3% rule.
+     - moderate
+     - The goal is a share, the disturbed cells over the base's logic
+       cells (the revision's placed cells less those added and with those
+       removed), at most 0.03.
+     - The goal disturbed_share in the revision's whole run
+   * - F5
+     - A synchronized clk reset in an hclk gate's enable would be an
+       unlisted crossing, and the gate would not open in a reset of
+       ahb_hresetn alone.
+     - serious
+     - Each gate's enable includes the reset of its own domain:
+       the synchronized rst_n on clk, ahb_hresetn on hclk.
+     - The crossings check of each whole run and +test=reset_ahb and
+       +test=reset_clk of the locked bench
+
 Checked and found sound
 =======================
 

@@ -204,8 +204,12 @@ chains in the top and one hclk chain. A chain stays in one clock domain,
 holds at most 2,000 flops, and never ends on a synchronizer's first stage.
 The reset synchronizer flops are not scanned. In shift mode scan_mode holds
 the synchronized reset released, and scan_en enables every clock gate
-(rca_clock_gate around an ICG cell). The scan ports are declared in the RTL
-at both levels, with the outputs tied low until the chains are stitched.
+(rca_clock_gate around an ICG cell) through its test enable. The slice has
+130 gates (98 at BANKS = 2) and the top 82, 80 of them on clk and 2 on
+hclk; section 15 lists them. The flops behind one gate follow each other
+in their chain, so that a chain crosses between the trees behind two gates
+only where one group ends. The scan ports are declared in the RTL at both
+levels, with the outputs tied low until the chains are stitched.
 
 Slice
 =====
@@ -1091,3 +1095,210 @@ that a chip floorplan takes either grade (make check-pins-1300). The speed
 grade is a drop-in for the base in outline, pins, supply straps and
 keep-out. Its abstract and timing models are its own, since the clock and
 budgets differ.
+
+Clock gating and power
+======================
+
+Gating rules
+------------
+
+Every register group of 8 bits or more that holds its value on an enable
+is clocked through rca_clock_gate, the wrapper of the library's ICG cell.
+The gate's test enable is scan_en, so that shift clocks every flop. Its
+enable is the group's load condition or a registered part of it, ORed with
+the reset of its own domain: the synchronized rst_n for clk and ahb_hresetn
+for hclk. A gated register therefore sees its synchronous reset, and no
+signal of one clock enters a gate of the other. A gated register keeps its
+load multiplexer, and takes exactly the values that it took before gating
+on every cycle.
+
+A gate's enable is timed against the gate's clock pin, which is earlier
+than its flops' by the tree behind it, and an ICG needs 38 to 52 ps of
+enable setup against about 22 ps at a scan flop's D pin. Each enable is
+therefore formed from registers near the gate. Where a load condition
+arrives late, the gate takes its registered part alone and the late term
+stays in the load multiplexer:
+
+* The half merges' FIFO entries are gated on the registered write pointer
+  (fifo_write_q). Push comes across the spine from a slice's wb_valid pin
+  and stays in the load.
+* The egress skid pair is gated on its registered state. hl_wb_ready stays
+  in the load.
+* The slice's merge entries are gated on the valid flags and the
+  allocation. The match stays in the load, so that the match and forward
+  path is still one cycle.
+* No SRAM read data, fabric address or wb_ready port enters an enable.
+
+The tree behind each gate is built at its leaves by the tree builder, so
+that the flat insertion grows by about one gate delay.
+
+Gated groups
+------------
+
+The slice's gates are listed below, per slice at BANKS = 4. Open is the
+share of cycles in which the gate is enabled in the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 38 12 18
+
+   * - Unit and gate
+     - Gates
+     - Enable, besides the reset
+     - Bits each
+     - Open
+   * - bank walk and evict holding registers
+     - 8
+     - a walk write, a merge write
+     - 248, 68
+     - as released
+   * - bank skid (u_skid_gate)
+     - 4
+     - a held entry taken
+     - 42
+     - 2.6%
+   * - bank update (u_update_gate)
+     - 4
+     - a read started
+     - 70
+     - 12.5%
+   * - bank initialization (u_init_gate)
+     - 4
+     - initialization active
+     - 9
+     - 3.9%
+   * - walker set (u_set_gate)
+     - 4
+     - drain, or a granted scan step
+     - 8
+     - 3.9%
+   * - merge entry key (u_key_gate)
+     - 16
+     - an allocation to the entry
+     - 37
+     - 2.6%
+   * - merge entry mask (u_mask_gate)
+     - 16
+     - a valid notification while the entry is valid or allocated
+     - 32
+     - 3.4%
+   * - writeback queue entries (u_first_gate, u_second_gate)
+     - 8
+     - a pop, or a record into an empty or one-entry queue
+     - 74
+     - 3.6 to 3.7%
+   * - writeback queue skid (u_skid_gate)
+     - 1
+     - skid empty with a head or a walk
+     - 82
+     - 13.3%
+   * - front skid (u_skid_gate)
+     - 1
+     - a skid load
+     - 53
+     - 0.4%
+   * - counters, one per region
+     - 32
+     - an increment or decrement of the region
+     - 20
+     - as released
+   * - region shadow, one per region
+     - 32
+     - a broadcast or walk of the region
+     - 55
+     - as released
+
+The top's gates are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 38 12 18
+
+   * - Unit and gate
+     - Gates
+     - Enable, besides the reset
+     - Bits each
+     - Open
+   * - region table entries
+     - 32
+     - a DELEGATE, CLOSE or REVOKE of the region
+     - 44
+     - under 0.1%
+   * - region table state and error
+     - 2
+     - a table message, or a close that ends
+     - 96, 13
+     - under 0.1%
+   * - half merge FIFO entries
+     - 16
+     - the registered write pointer at the entry
+     - 81
+     - 50%
+   * - head queue entries
+     - 16
+     - a push onto the entry, lane 0 or 1
+     - 81
+     - 6.4%
+   * - head queue read select
+     - 2
+     - entry 0 valid
+     - 8
+     - 51%
+   * - broadcast source word
+     - 1
+     - a message or a close in progress
+     - 65
+     - 54%
+   * - egress skid pair
+     - 1
+     - the output register holds a record and the skid is empty
+     - 225
+     - 51%
+   * - close engine queue, epoch and mark
+     - 3
+     - a CLOSE or REVOKE, the start state, the mark state
+     - 160, 8, 32
+     - under 0.1%
+   * - error log
+     - 1
+     - a clear or a registered increment
+     - 54
+     - 0%
+   * - event counts (notifications, evictions, closes)
+     - 3
+     - a registered nonzero increment
+     - 32
+     - 34%, 0%, under 0.1%
+   * - sequence acknowledge
+     - 1
+     - an ACK message
+     - 45
+     - 3.2%
+   * - register crossing access and read data
+     - 2
+     - a request started, a request pending
+     - 43, 32
+     - 0.3%
+   * - AHB-Lite write and read data (hclk)
+     - 2
+     - the write state, a read acknowledge in the wait state
+     - 32, 32
+     - 0.2%, 0.9%
+
+Ungated registers
+-----------------
+
+A register group stays ungated when it is a synchronizer or reset copy,
+which must see every edge, a pipeline register that loads on most cycles,
+a count written every cycle, or a group of fewer than 8 bits. The slice
+leaves 623 of its 6,634 flops ungated (465 of 4,748 at BANKS = 2) and the
+top 1,982 of its 6,877. The largest such groups load on every cycle: the
+slice's head register, its E1 register and each bank's E2 entry, the top's
+broadcast trunk and branch words (whose count-query fields have no valid),
+its merge pair registers and its egress output pair. The writeback output
+register loads on most cycles, with wb_ready as its only hold term. The
+check's 17-bit error register stays ungated: its only registered enable is
+open on a third of cycles. The table of every ungated
+group with its class, its bits and its activity in the workload run is
+written from each final netlist by make ungated-registers, which fails on a
+group that its class does not fit.

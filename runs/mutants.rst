@@ -267,3 +267,60 @@ at 769.2 ps, so that phase differs. The bench is locked in this release, so
 the survivor stays listed here, in the README and in the closing record; a
 step that varies the burst's phase against the walker's slots would answer
 it once the bench may change.
+
+Release 1.3
+===========
+
+The mutant checks of release 1.3 ran in the whole runs of the gated RTL
+(commits 00b4c49 and later), with the locked bench. The pin revision's
+counts come from its run on the first layout of release 1.3 (the grown
+outline, power-recovery record section 4.1), whose RTL and bench were the
+same. The bars hold at every level judged so far; the counts are given
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Of 30
+     - Control, of 20
+     - Survivors
+   * - rca_slice
+     - 29
+     - 20
+     - 30 (rca_slice_walker.sv:92)
+   * - rca_slice_b2
+     - 29
+     - 20
+     - 17 (rca_slice_walker.sv:92)
+   * - rca_top_eco
+     - 29
+     - 19
+     - 29 (rca_slice_check.sv:79), 100 (rca_slice_bank.sv:292)
+   * - rca_top_b2
+     - 29
+     - 19
+     - 29 (rca_slice_check.sv:79), 107 (rca_slice_wbq.sv:113)
+
+The survivors at the walker invert bit 5 of the walker's set register,
+which now loads behind its clock gate (u_set_gate) on each drain and each
+granted scan step. With the bit inverted the walk still visits every set of
+the bank once, in another order, and the bench checks the blocks that a
+walk writes back and the walk's bounds, not the order of sets within a
+walk; that this is why no run tells them apart was reasoned from the RTL,
+not traced. The check's survivor (here_size inverted in its range compare)
+and the bank's (init_active dropped from the mask SRAM's enable) are the
+base top's two survivors shown equivalent above, rca_slice_check.sv:79 and
+rca_slice_bank.sv:260, the latter now at line 292. Neither line was
+changed by the gating.
+
+The derivative top's survivor 107 holds 'count == 0' at 1 in the load of
+the writeback queue's first entry, so that a push would load the first
+entry with a record already queued. That entry now stands behind its gate
+(u_first_gate), whose enable is a possible pop or a record into an empty
+queue: when a push finds one record queued and no pop comes, the gate is
+closed and the wrong load never reaches the register. The gate's enable
+shadows the load condition there, which is why no run of the locked bench
+can tell the two apart; it was reasoned from the RTL, not proved. The bench
+is locked in this release, so no test was added for this survivor or the
+walker's.

@@ -161,7 +161,19 @@ and "functions 1300" the function groups of both levels at commit 808eb62
 
 ## Status
 
-Both levels and the pin revision are signed off, the base in release 1.0
+Release 1.3 (power and area recovery) is in progress and has no release
+run yet. Its RTL, flow and layouts of every level are in the repository.
+The whole runs of release 1.3's layouts give SIGNOFF PASS at the
+two-bank slice; those of the base slice, the base top, the pin revision
+and the two-bank top were still running when this status was written
+(runs/power-recovery.rst gives each result). The 1.3 GHz slice misses
+setup by 1.7 ps and the port skew by 4.5 ps in its whole run, both listed
+in signoff/pending, and the 1.3 GHz top has had no whole run on this
+layout. `make check-layouts` now passes on its first call in a fresh clone.
+The figures and verdicts below, and the sections of the earlier releases,
+are those of release 1.2's layouts, which release 1.3 replaces.
+
+Before release 1.3, both levels and the pin revision are signed off, the base in release 1.0
 and the pin revision of release 1.0.1 in its whole revision run and the
 release run (runs/release-1.0.1.rst). The two-bank derivative's levels are
 signed off in their whole runs and the release run of release 1.1
@@ -203,16 +215,54 @@ are the slice's fabric address into the head register (+6.6 ps) and a
 slice's writeback valid into the half merges' FIFO entries (+18.2 ps at the
 top, +3.6 ps flat).
 
-`make check-layouts` alone in a fresh clone stops once before the pin
-revision (no rule names the base top's SPEF, which the revision's stamp
-reads); a second call passes. The base's Makefile is a released input and
-keeps this until a release may change it (runs/release-1.2.rst). The speed
-grade's final DEFs are recorded in that record but are not yet in
-`make check-layouts`, whose list the base's Makefile names.
+In release 1.2, `make check-layouts` alone in a fresh clone stopped once
+before the pin revision (no rule named the base top's SPEF, which the
+revision's stamp reads); release 1.3's Makefile has that rule.
 
 RTL freeze is declared at commit 079ca41. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, given in its commit
 message.
+
+## Release 1.3 (in progress)
+
+Release 1.3 recovers power and area at every level from the shared RTL and
+flow, with function, ports, register map, clocks, modes, budgets, layer
+limits, outlines and signal pins as released and the locked bench and
+reference model (runs/power-recovery.rst).
+
+* Clock gating: 82 gates in the top's own logic hold 4,949 of its 6,931
+  register bits, and the slice's gates go from 72 to 130 (98 at two banks),
+  each with scan_en as test enable and its own domain's reset in the enable
+  (Seward-RCA Specification, section 15). `make check-clock-gates` holds
+  each gate of every final netlist to scan_en's tree and its level's clock
+  tree, and `make ungated-registers` writes the table of the flops that no
+  gate feeds, by class.
+* Added cells: the layout tool's buffers against crosstalk onto nets into
+  and over the slices (about 10,800 at the base top) are left out, since
+  sign-off times without crosstalk (tools/README.rst); the flops behind one
+  gate follow each other in their scan chain, which took the slice's hold
+  buffers from 4,841 to about 1,500; the top's leaves far ahead of the
+  tree's mean get a buffer, so that port registers stay within 5% of the
+  period of their mean.
+* Breakdown: `make power-breakdown` splits each level's own logic power by
+  class, unit and added cell, and holds it within 2% of the sign-off figure
+  that it divides; its tables for release 1.2 are runs/power-breakdown-1.2.rst.
+* Outlines: every slice keeps its released core height while its cells
+  fill it to at most 1.5 points over 62%, so that the base and the speed
+  grade keep 69.6 × 381.5 um and the derivative its 69.6 × 216.3 um.
+* The pin revision's disturbed-cell goal is a share of the new base's
+  logic cells, at most 3%, and its ECO stage grows a way's box where no fill
+  run is wide enough for a cell.
+
+The figures measured so far are given below; runs/power-recovery.rst names
+the run of each. The release runs of release 1.3 have not been made.
+
+| Figure | Target | rca_slice | rca_top | rca_slice_b2 | rca_top_b2 | rca_slice_1300 | rca_top_1300 |
+|---|---|---|---|---|---|---|---|
+| Own logic power, release 1.2 | | 8.08 mW | 17.49 mW | 4.79 mW | 17.10 mW | 8.77 mW | 18.91 mW |
+| Own logic power, release 1.3 | slice 10% lower, top 25% lower | run not finished | run not finished | 2.63 mW (−45%) | run not finished | run stopped | not run |
+| Placed logic cells of the top's own logic | 15% fewer than 47,391, 48,207 and 47,283 | | 35,383 (−25.3%) | | 34,526 (−28.4%) | | 36,176 (−23.5%) |
+| Agent power | reported beside 555.0, 291.7 and 600.9 mW | | run not finished | | run not finished | | not run |
 
 ## Release 1.2
 
@@ -412,7 +462,7 @@ The repository builds from its own checkout with the installed tools.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels of the base, of the derivative and of the speed grade, the build inputs against the last release and the derivative's and the speed grade's copies, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check, then the pin revision with its checks, flat timing and scan shift, the top's abstract and timing models of both revisions with their checks, and the derivative's flow through routing with its early constraint runs and own checks, the speed grade's slice through its views and its top through placement with their early constraint runs, then the released layouts' checksums of every level. It ends with a line `N passed, N failed`. |
+| `bash scripts/ci.sh` | The landing checks (the test command): the sign-off command's function groups (lock, design, bench, coverage, mutants) at both levels of the base, of the derivative and of the speed grade, the build inputs against the last release and the derivative's and the speed grade's copies, the flow through detailed routing at both levels, the early constraint runs, the routed layout groups, the equivalence proof of both final netlists and the floorplan check, then the pin revision with its checks, flat timing and scan shift, the top's abstract and timing models of both revisions with their checks, and the derivative's flow through routing with its early constraint runs and own checks, the speed grade's slice through its views and its top through placement with their early constraint runs, the clock gates of every final netlist that it builds with the gating checks' bad cases, then the released layouts' checksums. It ends with a line `N passed, N failed`. |
 | `make route` | Both levels from RTL to detailed routing (`make slice-place`, `top-gds` and the other stage targets build part of it). |
 | `make signoff` | Both levels to GDS and the pin revision, the sign-off command on `rca_slice`, `rca_top` and `rca_top_eco`, and the project's own checks with the revision's, the hand-off views with their checks and every bad case; the top and the revision are judged side by side. `make signoff-release` is the same at the release bars. |
 | `make check-layouts` | The final DEFs of every level, the derivative's included, against the released ones' checksums. |
@@ -430,11 +480,14 @@ The repository builds from its own checkout with the installed tools.
 | `make handoff-1300` | The speed grade's hand-off views in build/handoff_1300/, under its own cell and library names; `make view-checks-1300` checks the top's abstract and models, `make worst-paths-1300` prints each level's worst paths. |
 | `make check-base-inputs` | The build inputs of the base, the derivative and the speed grade against the last release's checksums (runs/base-inputs.sha256, written from that release's commit by `make base-inputs RELEASE_COMMIT=... RELEASE_NAME=...`). |
 | `make check-derived` | The derivative's copies of the base's files against what `scripts/derive_b2.py` writes (`make derived-b2` writes them again); `make check-derived-1300` the speed grade's against `scripts/derive_1300.py`. |
+| `make power-breakdown` | Each level's own logic power at TT on the workload activity of its sign-off run, by class, unit and added cell, held within 2% of the sign-off figure that it divides, and its cells by the stage and kind that added them; tables in build/power_breakdown/. `make power-breakdown-case` runs its bad cases. |
+| `make check-clock-gates` | Every clock gate of each level's final netlist on scan_en's tree and its level's clock tree; `make ungated-registers` writes the table of the flops that no gate feeds, by class, from `flow/ungated_registers.txt`. Their bad cases are `check-clock-gates-case` and `ungated-registers-case`. |
 | `make top-eco` | The pin revision from the base's routed top, in build/rca_top_eco/ (`make check-eco` compares it with the base, `make eco-checks` adds its floorplan check, equivalence, flat timing and scan shift). |
 
 make reads `GNUmakefile`, which takes in the `Makefile` with the base's
-rules, then `derivative.mk` with the derivative's rules and `speed1300.mk`
-with the speed grade's. Build
+rules, then `derivative.mk` with the derivative's rules, `speed1300.mk` with the
+speed grade's, and `gating.mk` and `power.mk` with the gating checks and the
+power breakdown. Build
 results go to `build/`, which may be a link to a cache folder. A stage
 is run again only when the content of its inputs changes.
 
