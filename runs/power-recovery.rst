@@ -349,3 +349,50 @@ fabric front in the north and the spine in the south. The next attempts are
 a budget for slice_id that follows from its being tied at the top, with the
 error registers' clock left on the tree, or a gate for the error registers
 on their registered valid, which would put them on the gated trees' timing.
+
+Whole runs
+==========
+
+The whole runs of release 1.3's layouts with ``--record`` are listed below
+(sign-off at SS for setup and FF for hold; own logic is the level's power
+less its SRAMs' or slices').
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, hold
+     - Power
+     - Own logic, release 1.2 and 1.3
+     - IR drop
+   * - rca_slice
+     - SIGNOFF PASS, 28 checks
+     - +34.0 ps, +6.4 ps
+     - 62.82 mW
+     - 8.08, 3.74 mW (−54%)
+     - 0.55%
+   * - rca_slice_b2
+     - SIGNOFF PASS, 28 checks
+     - +35.0 ps, +13.8 ps
+     - 32.17 mW
+     - 4.79, 2.63 mW (−45%)
+     - 0.42%
+   * - rca_top_b2
+     - SIGNOFF PASS, 29 checks
+     - +18.9 ps, +10.2 ps
+     - 265.96 mW (291.7 in release 1.2)
+     - 17.10, 8.60 mW (−50%)
+     - 1.18%
+
+The derivative's own breakdown agrees with sign-off within −0.56% at the
+slice and +0.68% at the top. At the base slice it reads 3.654 mW against
+sign-off's 3.737 mW, −2.20%, and ``make power-breakdown-rca_slice`` fails:
+its combinational part is 0.1 mW under sign-off's. The script's timer
+keeps no activity on the 5,998 pins that only SRAM outputs feed, although
+the activity file names them, while sign-off's run annotates every pin;
+with the logic at under half of release 1.2's, that gap alone is over 2%.
+It was not mended in this release and stays a failing check; the slice's
+target is met by sign-off's own figure with a wide margin. At the two-bank top the flat clock skew read
+by sign-off is 35 ps and the port skew 17 ps; the mutant check gave 29 of
+30 and 19 of 20, with the survivors of the mutant record.

@@ -163,9 +163,9 @@ and "functions 1300" the function groups of both levels at commit 808eb62
 
 Release 1.3 (power and area recovery) is in progress and has no release
 run yet. Its RTL, flow and layouts of every level are in the repository.
-The whole runs of release 1.3's layouts give SIGNOFF PASS at the
-two-bank slice; those of the base slice, the base top, the pin revision
-and the two-bank top were still running when this status was written
+The whole runs of release 1.3's layouts give SIGNOFF PASS at the base
+slice and at both levels of the two-bank derivative; those of the base top
+and the pin revision were still running when this status was written
 (runs/power-recovery.rst gives each result). The 1.3 GHz slice misses
 setup by 1.7 ps and the port skew by 4.5 ps in its whole run, both listed
 in signoff/pending, and the 1.3 GHz top has had no whole run on this
@@ -260,9 +260,9 @@ the run of each. The release runs of release 1.3 have not been made.
 | Figure | Target | rca_slice | rca_top | rca_slice_b2 | rca_top_b2 | rca_slice_1300 | rca_top_1300 |
 |---|---|---|---|---|---|---|---|
 | Own logic power, release 1.2 | | 8.08 mW | 17.49 mW | 4.79 mW | 17.10 mW | 8.77 mW | 18.91 mW |
-| Own logic power, release 1.3 | slice 10% lower, top 25% lower | run not finished | run not finished | 2.63 mW (−45%) | run not finished | run stopped | not run |
+| Own logic power, release 1.3 | slice 10% lower, top 25% lower | 3.74 mW (−54%) | run not finished | 2.63 mW (−45%) | 8.60 mW (−50%) | run stopped | not run |
 | Placed logic cells of the top's own logic | 15% fewer than 47,391, 48,207 and 47,283 | | 35,383 (−25.3%) | | 34,526 (−28.4%) | | 36,176 (−23.5%) |
-| Agent power | reported beside 555.0, 291.7 and 600.9 mW | | run not finished | | run not finished | | not run |
+| Agent power | reported beside 555.0, 291.7 and 600.9 mW | | run not finished | | 265.96 mW | | not run |
 
 ## Release 1.2
 
