@@ -4,18 +4,18 @@ rca_slice,bench_egress_half_records_per_cycle,2
 rca_slice,bench_random_ntf_per_cycle,8
 rca_slice,bench_revoke_walk_ntf_per_cycle,7.9897
 rca_slice,bench_stream_ntf_per_cycle,8
-rca_slice,cell_area_um2,5408.8
+rca_slice,cell_area_um2,5169.47
 rca_slice,core_area_um2,25585.6
 rca_slice,die_area_um2,26555.4
 rca_slice,excepted_endpoints,0
 rca_slice,exceptions,4
-rca_slice,hold_slack_ns,0.012393
+rca_slice,hold_slack_ns,0.006394
 rca_slice,period_ns,0.8333
-rca_slice,power_mw,67.1848
-rca_slice,setup_slack_ns,0.022894
-rca_slice,synth_cells,27259
-rca_slice,timed_endpoints,29114
-rca_slice,wire_length_um,301703
+rca_slice,power_mw,62.8224
+rca_slice,setup_slack_ns,0.03398
+rca_slice,synth_cells,29062
+rca_slice,timed_endpoints,29230
+rca_slice,wire_length_um,297073
 rca_slice_1300,bench_close_walk_ntf_per_cycle,7.9976
 rca_slice_1300,bench_egress_half_records_per_cycle,2
 rca_slice_1300,bench_random_ntf_per_cycle,8
@@ -38,18 +38,18 @@ rca_slice_b2,bench_egress_half_records_per_cycle,2
 rca_slice_b2,bench_random_ntf_per_cycle,7.3735
 rca_slice_b2,bench_revoke_walk_ntf_per_cycle,5.7106
 rca_slice_b2,bench_stream_ntf_per_cycle,8
-rca_slice_b2,cell_area_um2,3774.98
+rca_slice_b2,cell_area_um2,3617.78
 rca_slice_b2,core_area_um2,14440.9
 rca_slice_b2,die_area_um2,15053.7
 rca_slice_b2,excepted_endpoints,0
 rca_slice_b2,exceptions,4
-rca_slice_b2,hold_slack_ns,0.011717
+rca_slice_b2,hold_slack_ns,0.013794
 rca_slice_b2,period_ns,0.8333
-rca_slice_b2,power_mw,34.323
-rca_slice_b2,setup_slack_ns,0.052769
-rca_slice_b2,synth_cells,20014
-rca_slice_b2,timed_endpoints,20458
-rca_slice_b2,wire_length_um,176739
+rca_slice_b2,power_mw,32.17
+rca_slice_b2,setup_slack_ns,0.034975
+rca_slice_b2,synth_cells,19598
+rca_slice_b2,timed_endpoints,20518
+rca_slice_b2,wire_length_um,179980
 rca_top,bench_close_walk_ntf_per_cycle,7.9964
 rca_top,bench_egress_half_records_per_cycle,2
 rca_top,bench_random_ntf_per_cycle,8
@@ -91,19 +91,19 @@ rca_top_b2,bench_egress_half_records_per_cycle,2
 rca_top_b2,bench_random_ntf_per_cycle,7.3735
 rca_top_b2,bench_revoke_walk_ntf_per_cycle,5.7106
 rca_top_b2,bench_stream_ntf_per_cycle,8
-rca_top_b2,cell_area_um2,6590.39
+rca_top_b2,cell_area_um2,5410
 rca_top_b2,core_area_um2,189495
 rca_top_b2,die_area_um2,191509
 rca_top_b2,excepted_endpoints,228
 rca_top_b2,exceptions,16
-rca_top_b2,hold_slack_ns,0.011526
+rca_top_b2,hold_slack_ns,0.01021
 rca_top_b2,max_delays_ns,14.1663
 rca_top_b2,period_ns,0.8333
-rca_top_b2,power_mw,291.688
-rca_top_b2,setup_slack_ns,0.025101
-rca_top_b2,synth_cells,26112
-rca_top_b2,timed_endpoints,30578
-rca_top_b2,wire_length_um,543993
+rca_top_b2,power_mw,265.965
+rca_top_b2,setup_slack_ns,0.01891
+rca_top_b2,synth_cells,26095
+rca_top_b2,timed_endpoints,30742
+rca_top_b2,wire_length_um,566260
 rca_top_eco,bench_close_walk_ntf_per_cycle,7.9964
 rca_top_eco,bench_egress_half_records_per_cycle,2
 rca_top_eco,bench_random_ntf_per_cycle,8
