@@ -396,3 +396,41 @@ It was not mended in this release and stays a failing check; the slice's
 target is met by sign-off's own figure with a wide margin. At the two-bank top the flat clock skew read
 by sign-off is 35 ps and the port skew 17 ps; the mutant check gave 29 of
 30 and 19 of 20, with the survivors of the mutant record.
+
+The project's own checks were run on the base's and the derivative's new
+layouts (make flat-timing, equiv, scan-shift, check-floorplan, eco-checks,
+view-checks, own-checks-b2 and view-checks-b2) and all pass. Their main
+figures against release 1.2's are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Flat setup, hold (base, SS and FF)
+     - +5.7 ps, +10.5 ps
+     - +33.4 ps, +10.3 ps
+   * - Flat insertion, skew at SS (base)
+     - 540 ps, 84 ps
+     - 633.5 ps, 47.3 ps (limits 650 and 120 ps)
+   * - Flat insertion, skew at FF (base)
+     - 334 ps, 73 ps
+     - 382.2 ps, 33.7 ps
+   * - Pin revision, fabric inputs at 442 ps, egress at 433 ps (flat)
+     - +1.7 ps, +54.2 ps
+     - +20.4 ps, +40.2 ps
+   * - Pin revision against its base
+     - 0 clock cells changed, 229 of 1,421 allowed
+     - 0 of 972 clock cells changed, 484 disturbed of 1,061 allowed
+   * - SLVT share (base top, two-bank top)
+     - 15.9%, 17.1%
+     - 4.9%, 13.0%
+   * - Two-bank flat setup, hold; insertion, skew at SS
+     - +17.0 ps, +11.7 ps; 452 ps, 59 ps
+     - +8.2 ps, +10.2 ps; 469.2 ps, 62.6 ps
+
+The flat insertion of the base grew by 94 ps at SS: each gate's tree adds a
+gate delay and its own buffers at the leaves, and the eight delayed leaves
+of the top follow the tree's later mean. It leaves 16.5 ps of the 650 ps
+allowed.
