@@ -293,6 +293,10 @@ below.
      - 29
      - 20
      - 17 (rca_slice_walker.sv:92)
+   * - rca_top
+     - 29
+     - 19
+     - 29 (rca_slice_check.sv:79), 100 (rca_slice_bank.sv:292)
    * - rca_top_eco
      - 29
      - 19
