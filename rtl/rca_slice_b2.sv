@@ -86,16 +86,8 @@ module rca_slice_b2
 
   logic rst_n_q;
 
-  // The copy clears as soon as the top's copy does and leaves reset at an
-  // edge, so no register of the slice acts on a stale copy in the first cycle
-  // of a reset. Like the top's reset flops it is kept out of the scan chains.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rst_n_q <= 1'b0;
-    end
-    else begin
-      rst_n_q <= 1'b1;
-    end
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
   end
 
   assign scan_out = '0;
@@ -111,6 +103,7 @@ module rca_slice_b2
   logic [REGIONS-1:0]              closing;
   logic [REGIONS-1:0][EPOCH_W-1:0] closing_epoch;
   logic [REGIONS-1:0]              walk_begun;
+  logic [REGIONS-1:0]              begun_parity;
   logic                            walk_start;
   logic [REGION_W-1:0]             walk_region;
   logic                            walk_parity;
@@ -137,6 +130,7 @@ module rca_slice_b2
     .closing          (closing),
     .closing_epoch    (closing_epoch),
     .walk_begun       (walk_begun),
+    .begun_parity     (begun_parity),
     .walk_start       (walk_start),
     .walk_region      (walk_region),
     .walk_parity      (walk_parity)
@@ -170,6 +164,7 @@ module rca_slice_b2
     .init_done      (init_done),
     .near_full      (near_full),
     .walk_begun     (walk_begun),
+    .begun_parity   (begun_parity),
     .walk_region    (walk_region),
     .walk_parity    (walk_parity),
     .fab_ntf_valid  (fab_ntf_valid),

@@ -574,7 +574,10 @@ module rca_slice_bank
                        | merge_holds_walk
                        | (upd_valid & !upd_walk & (upd_region == walk_region) & (upd_parity == walk_parity));
 
-  assign walk_records = walk_write | !hold_empty;
+  // A walk is not done while an early eviction of its region and epoch
+  // waits in the eviction register.
+  assign walk_records = walk_write | !hold_empty
+                      | (evict_valid & (evict_region == walk_region) & (evict_parity == walk_parity));
 
   rca_slice_walker u_walker (
     .clk             (clk),

@@ -12,6 +12,7 @@ module rca_slice_front
   input  logic                init_done,
   input  logic                near_full,
   input  logic [REGIONS-1:0]  walk_begun,
+  input  logic [REGIONS-1:0]  begun_parity,
   input  logic [REGION_W-1:0] walk_region,
   input  logic                walk_parity,
 
@@ -73,9 +74,11 @@ module rca_slice_front
   assign skid_load = head_valid & !head_load & !skid_valid;
 
   // The late mark is taken in a notification's first cycle and tells
-  // whether the walk had begun when the notification was accepted.
-  assign head_late  = head_fresh ? walk_begun[head_region] : head_late_q;
-  assign skid_late  = skid_fresh ? walk_begun[skid_region] : skid_late_q;
+  // whether the walk of its own epoch had begun when it was accepted. A
+  // notification of the open epoch is never late, even if it still waits
+  // when that epoch closes.
+  assign head_late  = head_fresh ? (walk_begun[head_region] & (begun_parity[head_region] == head_epoch[0])) : head_late_q;
+  assign skid_late  = skid_fresh ? (walk_begun[skid_region] & (begun_parity[skid_region] == skid_epoch[0])) : skid_late_q;
   assign head_quick = head_fresh;
 
   // The data registers load on register-driven enables alone, so the port

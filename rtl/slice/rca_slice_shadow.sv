@@ -30,6 +30,7 @@ module rca_slice_shadow
   output logic [REGIONS-1:0]                 closing,
   output logic [REGIONS-1:0][EPOCH_W-1:0]    closing_epoch,
   output logic [REGIONS-1:0]                 walk_begun,
+  output logic [REGIONS-1:0]                 begun_parity,
 
   output logic                               walk_start,
   output logic [REGION_W-1:0]                walk_region,
@@ -110,6 +111,7 @@ module rca_slice_shadow
     logic                entry_closing;
     logic [EPOCH_W-1:0]  entry_closing_epoch;
     logic                entry_walk_begun;
+    logic                entry_walk_parity;
 
     assign write      = bc_q_valid & (bc_q_region == r);
     assign begin_walk = walk_start & (wk_q_region == r);
@@ -144,10 +146,12 @@ module rca_slice_shadow
     // followed by a broadcast once it has completed.
     always_ff @(posedge entry_clk) begin
       if (!rst_n_q) begin
-        entry_walk_begun <= 1'b0;
+        entry_walk_begun  <= 1'b0;
+        entry_walk_parity <= 1'b0;
       end
       else if (begin_walk) begin
-        entry_walk_begun <= 1'b1;
+        entry_walk_begun  <= 1'b1;
+        entry_walk_parity <= wk_q_parity;
       end
       else if (write) begin
         entry_walk_begun <= 1'b0;
@@ -161,6 +165,7 @@ module rca_slice_shadow
     assign closing[r]       = entry_closing;
     assign closing_epoch[r] = entry_closing_epoch;
     assign walk_begun[r]    = entry_walk_begun;
+    assign begun_parity[r]  = entry_walk_parity;
   end
 
 endmodule

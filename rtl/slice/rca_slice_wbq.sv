@@ -142,7 +142,10 @@ module rca_slice_wbq
     assign head_region[b] = first_region;
     assign head_parity[b] = first_parity;
     assign head_walk[b]   = first_walk;
-    assign walk_queued[b] = ((count != 2'd0) & first_walk) | ((count == 2'd2) & second_walk);
+    // An early eviction of the walked region and epoch counts as a walk
+    // record, so the marker leaves after it.
+    assign walk_queued[b] = ((count != 2'd0) & (first_walk | ((first_region == walk_region) & (first_parity == walk_parity))))
+                          | ((count == 2'd2) & (second_walk | ((second_region == walk_region) & (second_parity == walk_parity))));
   end
 
   // --------------------------------------------------------------------------
@@ -158,8 +161,8 @@ module rca_slice_wbq
   logic                 any_head;
   logic                 skid_valid;
 
-  // The marker waits for every bank to finish and for every walk record to
-  // leave the queues, which puts it after the walk's last record.
+  // The marker waits for every bank to finish and for every record of the
+  // walked region and epoch to leave the queues.
   assign marker_ready = walk_active & (&walk_done) & !(|walk_queued);
   assign any_head     = |head_valid;
   assign take         = !skid_valid & (marker_ready | any_head);

@@ -111,7 +111,10 @@ module rca_regs
 
   // Control registers
   assign irq_set   = {error_event, drain_event, closed_event};
-  assign irq_clear = (write_strobe && (access_addr == ADDR_IRQ_STATUS)) ? access_wdata[2:0] : 3'b000;
+  // A clear of drain_request has no effect while a close waits for its
+  // DRAIN write, so the request of a close that starts just after the last
+  // DRAIN write is kept.
+  assign irq_clear = (write_strobe && (access_addr == ADDR_IRQ_STATUS)) ? (access_wdata[2:0] & {1'b1, !drain_wait, 1'b1}) : 3'b000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -24,26 +24,18 @@ module rca_reset_tree
     .rst_sync_n  (rst_sync_n)
   );
 
-  // Every copy is one flop behind the synchronizer, so the top's logic and
-  // the slices' input registers leave reset at the same edge. The copies
-  // clear with the synchronizer, so no register acts on a stale copy in the
-  // first cycle of a reset, and like it they are kept out of the scan chains.
+  // Every copy is one plain flop behind the synchronizer, so the top's logic
+  // and the slices' input registers leave reset at the same edge, and every
+  // copy changes only at clk edges.
   logic [SLICES-1:0] slice_copy_n;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
-      top_rst_n    <= '0;
-      slice_copy_n <= '0;
-    end
-    else begin
-      top_rst_n    <= '1;
-      slice_copy_n <= '1;
-    end
+  always_ff @(posedge clk) begin
+    top_rst_n    <= {TOP_COPIES{rst_sync_n}};
+    slice_copy_n <= {SLICES{rst_sync_n}};
   end
 
   // Shift mode holds the slices' resets released, as it does the
-  // synchronizer's. The slices clear their own copy on the falling edge of
-  // this output, which scan_mode also gives when it drops at power-up.
+  // synchronizer's.
   assign slice_rst_n = slice_copy_n | {SLICES{scan_mode}};
 
 endmodule
