@@ -155,14 +155,17 @@ set_false_path -hold -from [get_ports rst_n]
 # Crossing between hclk and clk
 # ----------------------------------------------------------------------------
 
-# Register requests enter the clk side through two-flop synchronizers, with
-# address and write data held from before the request until the acknowledge.
-# One clk period bounds the wire into the first stage and keeps the held data
-# settled before the second stage can switch. Hold has no meaning here.
+# Register requests enter the clk side through two-flop synchronizers. The
+# address and write data load at the hclk edge at which the request rises and
+# are sampled only once the synchronizer has passed the request. One clk
+# period bounds the wire into the first stage and the data wires, so the data
+# has settled by then. Hold has no meaning here.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# The acknowledge and read data return the same way, into two-flop
-# synchronizers on hclk, bounded by one hclk period.
+# The acknowledge returns through a two-flop synchronizer on hclk. The read
+# data and its ok flag are set at the clk edge at which the acknowledge rises
+# and are sampled only once that synchronizer has passed it. One hclk period
+# bounds these wires.
 set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

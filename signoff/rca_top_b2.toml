@@ -72,7 +72,7 @@ reason = "four-phase request, held until the acknowledge returns"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_slave.req_write", "u_ahb_slave.req_addr", "u_ahb_slave.req_wdata"]
-reason = "held from before the request rises until the acknowledge returns, and sampled once the synchronized request is seen"
+reason = "loaded at the hclk edge at which the request rises and held until the acknowledge returns; the clk side samples them only after its two-flop synchronizer has passed the request, and the one-period maximum delay bounds their wires"
 
 # register access, clk to hclk
 [[crossing]]
@@ -83,7 +83,7 @@ reason = "four-phase acknowledge, held until the request falls"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_crossing.ok_q", "u_reg_crossing.ack_rdata"]
-reason = "set before the acknowledge rises and held until the request falls, and sampled once the synchronized acknowledge is seen"
+reason = "set at the clk edge at which the acknowledge rises and held until the request falls; the hclk side samples them only after its two-flop synchronizer has passed the acknowledge, and the one-period maximum delay bounds their wires"
 
 # status levels toward the AHB slave
 [[crossing]]

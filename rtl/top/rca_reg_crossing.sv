@@ -75,8 +75,9 @@ module rca_reg_crossing (
   end
 
   // Request capture
-  // The hclk side holds these stable from before the request rises until the
-  // acknowledge returns, so they are sampled once the request is seen.
+  // The hclk side loads these with the request's rising edge and holds them
+  // until the acknowledge returns. They are sampled only once the
+  // synchronizer has passed the request.
   rca_clock_gate u_access_gate (
     .clk         (clk),
     .enable      (!rst_n | start),
