@@ -85,8 +85,8 @@ set_output_delay {*}$clk_edge -max $fabric_ready $fabric_outputs
 set_output_delay {*}$clk_edge -min 0             $fabric_outputs
 
 # Spine, south edge: reset copy, broadcast, walk, count query, writebacks,
-# errors and status. The top ties slice_id to the copy's number.
-set spine_inputs [get_ports {rst_n slice_id* bc_valid bc_region* bc_live bc_base* bc_size*
+# errors and status
+set spine_inputs [get_ports {rst_n bc_valid bc_region* bc_live bc_base* bc_size*
                              bc_open_epoch* bc_closing bc_closing_epoch*
                              wk_valid wk_region* wk_parity cl_region* cl_parity
                              wb_ready}]
@@ -97,6 +97,12 @@ set_input_delay  {*}$clk_edge -max $spine_in  $spine_inputs
 set_input_delay  {*}$clk_edge -min 0          $spine_inputs
 set_output_delay {*}$clk_edge -max $spine_out $spine_outputs
 set_output_delay {*}$clk_edge -min 0          $spine_outputs
+
+# The top ties slice_id to the copy's number, so the pins have no arrival
+# there and take no budget. At 769.2 ps the spine's budget into the check's
+# error registers, which are ungated and clocked ahead of the mean, fails.
+set_input_delay  {*}$clk_edge -max 0 [get_ports slice_id*]
+set_input_delay  {*}$clk_edge -min 0 [get_ports slice_id*]
 
 # Scan data pins. They are still in this mode and are timed only to keep
 # every port constrained.

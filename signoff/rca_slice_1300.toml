@@ -44,10 +44,16 @@ output_ns = [0.0, 0.4827]
 
 # spine, south edge: 60% of the period to the top
 [[timing.port]]
-name      = ["rst_n", "slice_id", "bc_*", "wk_*", "cl_*", "wb_*", "err_*", "ev_*", "init_done"]
+name      = ["rst_n", "bc_*", "wk_*", "cl_*", "wb_*", "err_*", "ev_*", "init_done"]
 modes     = ["func"]
 input_ns  = [0.0, 0.4615]
 output_ns = [0.0, 0.4615]
+
+# slice number, tied to a constant at the top
+[[timing.port]]
+name      = ["slice_id"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
 
 # scan data, quiet in functional mode
 [[timing.port]]

@@ -27,9 +27,3 @@ set base_pins flow/pins/rca_slice_base.pins
 # overflowed M2 by one track (118% of what detailed routing can fill over
 # 2.3 um); the rest of the slice uses under a tenth of M2.
 set routing_adjustments {M2 0.15 M3 0.0 M4 0.1 M5 0.0 M6 0.1}
-
-# The check's error registers are ungated and clocked about 35 ps ahead of
-# the gated registers at SS, so the slice_id input into them misses at
-# 769.2 ps. Their clock pins get a buffer of this cell after the tree.
-set clock_delay_patterns {u_check.err_*}
-set clock_leaf_delay     BUFx4_ASAP7_75t_L
