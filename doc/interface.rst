@@ -446,7 +446,8 @@ WRITEBACK of that epoch before its CLOSED. A line is reported more than once
 only when it was notified again after its block was evicted.
 
 Lane 0 always carries the lower tag. A single record goes on lane 0, and
-lane 1 is valid only while lane 0 is valid, with a tag one greater. Tags are
+lane 1 is valid only while lane 0 is valid, with a tag one greater. While
+hl_wb_ready is low, both lanes keep their valid and fields. Tags are
 stamped in order, one greater for every record, starting from 0 after
 reset. A record gets tag t only if (t − SEQ_ACKED) mod 2^32 is at most
 2^31 − 2, so the egress stalls once 2^31 − 2 tags are unacknowledged.
@@ -530,10 +531,17 @@ check that fails, in the order of the table, gives the error that is logged.
      - line address bits [7:5] equal the port number
      - ERR_SLICE
    * - 4
-     - its epoch is the open epoch, or the closing epoch and it was
-       accepted before the walk of that region began in this slice
-     - ERR_LATE if it is the closing epoch accepted after the walk began,
-       ERR_EPOCH otherwise
+     - its epoch is the open epoch, or the closing epoch and it is not
+       marked late
+     - ERR_LATE if it is the closing epoch and marked late, ERR_EPOCH
+       otherwise
+
+A notification is marked late when the walk of its own epoch (its region,
+and an epoch of its parity) has begun in the slice by its first cycle in the
+slice's port register or skid entry, and only then. A notification of the
+open epoch that is accepted during the closing epoch's walk is therefore
+not late. It passes check 4 even if it still waits when its own epoch
+later closes, and the drain step of that walk waits for it.
 
 Completions and the in-flight count
 -----------------------------------
@@ -661,17 +669,18 @@ offsets read 0, all with an OKAY response.
    * - 0x034
      - EV_WB
      - RO
-     - [31:0] WRITEBACK records sent, wrapping
+     - [31:0] WRITEBACK records transferred on the egress, wrapping
      - 0x00000000
    * - 0x038
      - EV_EVICT
      - RO
-     - [31:0] records from early evictions, wrapping
+     - [31:0] records from early evictions, counted as they leave their
+       slice, wrapping
      - 0x00000000
    * - 0x03C
      - EV_CLOSED
      - RO
-     - [31:0] CLOSED records sent, wrapping
+     - [31:0] CLOSED records transferred on the egress, wrapping
      - 0x00000000
    * - 0x040
      - RT_INDEX
@@ -686,12 +695,14 @@ offsets read 0, all with an OKAY response.
    * - 0x048
      - RT_BASE
      - RO
-     - [29:0] base of the last DELEGATE
+     - [29:0] base of the last DELEGATE taken for the region since reset,
+       kept after the region becomes FREE (0 for a region never delegated)
      - 0x00000000
    * - 0x04C
      - RT_SIZE
      - RO
-     - [5:0] size of the last DELEGATE
+     - [5:0] size of the last DELEGATE taken for the region since reset,
+       kept after the region becomes FREE (0 for a region never delegated)
      - 0x00000000
    * - 0x050
      - SEQ_NEXT
@@ -710,7 +721,7 @@ regions. Its value in rca_top_b2 is given in section 12.2.
 Field rules
 -----------
 
-The status and interrupt fields behave as follows.
+The status, interrupt, event and sequence fields behave as follows.
 
 .. list-table::
    :header-rows: 1
@@ -729,23 +740,40 @@ The status and interrupt fields behave as follows.
    * - IRQ_STATUS.closed
      - Set when a CLOSED record is stamped
    * - IRQ_STATUS.drain_request
-     - Set when a close starts and its new state has reached every slice
+     - Set when a close starts to wait for its DRAIN write, once its new
+       state has reached every slice. A write of 1 has no effect while
+       STATUS.drain_wait is high, so the bit stays set while any close
+       waits for its DRAIN write
    * - IRQ_STATUS.error
      - Set with every logged error
    * - RT_STATE.state
      - 0 FREE, 1 LIVE, 2 REVOKING
+   * - RT_STATE.closing
+     - High while the region has a closing epoch, that is LIVE with a close
+       queued or under way, or REVOKING
    * - RT_STATE epochs
      - Each epoch field reads 0 when the region has no such epoch
+   * - EV_NTF
+     - Counts a notification at edge a + 3 if it was accepted at edge a
+   * - EV_WB, EV_CLOSED
+     - Count a record transferred on the egress at edge t, EV_WB at edge
+       t + 2 and EV_CLOSED at edge t + 1
+   * - EV_EVICT
+     - Counts a record at edge t + 3 if it left its slice at edge t
+   * - SEQ_NEXT
+     - Counts a record at the edge at which it is stamped. Up to four
+       stamped records can still wait for their transfer on the egress
 
 A bit of IRQ_STATUS that is set by an event and cleared by a write in the
 same cycle stays set. ahb_irq is CTRL[0] AND the OR of
 (IRQ_STATUS AND IRQ_ENABLE). It is computed on the clk side and passes a
 two-flop synchronizer to hclk and an output register, so it follows a
-change within four hclk edges, and it is low while either reset is asserted.
+change within four hclk edges. It is low while ahb_hresetn is asserted, and
+from the fourth hclk edge after rst_n is asserted.
 
-A DRAIN write is taken when STATUS.drain_wait is high and the value equals
-STATUS.close_region. Any other DRAIN write is logged with ERR_DRAIN and
-ignored, and the close under way goes on waiting.
+A DRAIN write is taken when STATUS.drain_wait is high and its bits [4:0]
+equal STATUS.close_region. Bits [31:5] are ignored. Any other DRAIN write is
+logged with ERR_DRAIN and ignored, and the close under way goes on waiting.
 
 Errors
 ======
@@ -816,6 +844,13 @@ before ERR_DRAIN. ERR_COUNT counts every error reported and stops at
 0xFFFFFFFF. An error in the same cycle as a write to ERR_CLEAR is kept as
 the first error of the new log, with a count of one.
 
+A notification's error is found when it leaves the port register, in the
+cycle after its acceptance unless the pipeline holds it, and a completion's
+error in the cycle after its acceptance. A delegation message's error is
+found in the cycle after its acceptance. An error found in the cycle that
+ends at edge k is counted in ERR_COUNT, held in ERR_FIRST if it is the
+first, and sets IRQ_STATUS.error, all at edge k + 3.
+
 A slice can find two errors in one cycle, one in its notification checks
 and one at its completion port. It then reports the notification's error
 with err_second high, and the top counts both. ERR_FIRST can take only the
@@ -830,10 +865,12 @@ Reset of the agent clock domain
 rst_n resets every clk-side flop. The ready and valid outputs fall at a clk
 edge, no later than the third edge after rst_n falls. Every record,
 count, region and register on the clk side is lost, including the
-registers read over AHB. The hclk side stays out of reset and answers every
-AHB access that starts while the clk side is in reset or initializing with
-a two-cycle ERROR response. An access already waiting when rst_n falls ends
-with OKAY if the clk side had served it, otherwise with ERROR.
+registers read over AHB. The hclk side stays out of reset. It sees the clk
+side in reset within 2 clk cycles plus 3 hclk cycles after rst_n falls, and
+from then until it sees the initialization finished it answers every AHB
+access with a two-cycle ERROR response with no wait state before it. An
+access that started earlier ends with OKAY if the clk side had served it,
+otherwise with ERROR.
 
 After rst_n is released, each bank clears its tag words (256 writes). The
 fabric ports of a slice become ready when its banks are done, and
@@ -866,14 +903,19 @@ The two resets have the minimum lengths below, with both clocks running.
    * - rst_n
      - 4 clk cycles, and 2 clk cycles plus 3 hclk cycles (11.7 ns, or 14
        clk cycles, at the nominal clocks)
-     - The synchronizer clears at once, the top's registered copy falls at
-       the first clk edge, the top's flops and the slices' registered
-       copies at the second and the slices' flops at the third. One more
+     - The two synchronizer flops clear at once. The registered copies
+       have no asynchronous clear, so the top's copies fall at the first
+       clk edge, the top's flops and the slices' registered copies at the
+       second and the slices' flops at the third. One more
        cycle covers rst_n falling just after an edge. The clk side's ready
        flag falls at the second edge and reaches the AHB slave through a
        two-flop synchronizer, which with the arrival phase takes 3 hclk
-       cycles, so an access in the crossing has been ended before the
-       release.
+       cycles. An access whose request is in the crossing when rst_n falls
+       is refused by the clk side at the second edge, or at the third if
+       the request has only just risen, and the refusal returns the same
+       way. The slave has therefore given up such an access before the
+       release, and its two-cycle ERROR response ends within three hclk
+       cycles after it.
    * - ahb_hresetn
      - 3 hclk cycles
      - The request falls at the first hclk edge in reset. The clk side sees
@@ -889,11 +931,12 @@ AHB-Lite accesses
 =================
 
 Only 32-bit transfers (ahb_hsize 2) are served. A transfer of any other
-size gets a two-cycle ERROR response and has no effect. A register access
-crosses to clk and back through a four-phase request and acknowledge with
-two-flop synchronizers, and the slave holds ahb_hreadyout low until it
-returns. At the nominal clocks an access takes at most 8 wait states. The
-read data is valid in the cycle that ends the access with OKAY.
+size gets a two-cycle ERROR response with no wait state before it, and has
+no effect. A register access crosses to clk and back through a four-phase
+request and acknowledge with two-flop synchronizers, and the slave holds
+ahb_hreadyout low until it returns. At the nominal clocks an access takes
+at most 8 wait states. The read data is valid in the cycle that ends the
+access with OKAY.
 
 Requests that meet
 ==================
@@ -947,6 +990,10 @@ below. Where the order is free, either outcome listed can happen.
      - Taken and queued, run after the closes accepted before it
    * - DRAIN write for the wrong region, or with no close waiting
      - Logged with ERR_DRAIN and ignored
+   * - DRAIN write and the start of its close
+     - The write is judged when it reaches the clk side during its wait
+       states. It is taken if STATUS.drain_wait is high then, and logged
+       with ERR_DRAIN otherwise
    * - AHB access while rst_n is asserted or the clk side initializes
      - ERROR, no effect
    * - AHB access waiting when rst_n falls
@@ -1114,11 +1161,14 @@ only bc_closing is high. The top sends every update to all eight slices
 with the same latency.
 
 wk_valid starts the walk of (wk_region, wk_parity) in every bank. A
-notification of that region's closing epoch that is accepted after the edge
-at which wk_valid is high fails with ERR_LATE. One accepted at that edge or
-earlier is recorded, and reaches its bank before the walk reads its set. The top starts a walk only after every slice reported cl_zero for
-that region and parity, and starts no second walk before the first one's
-eight markers have arrived.
+notification of wk_region with an epoch of parity wk_parity that is accepted
+after the edge at which wk_valid is high, and before the region's next
+broadcast update, is marked late (section 5.1). It fails with ERR_LATE if
+its epoch is the closing one. One accepted at that edge or earlier is not
+late, and if it is recorded it reaches its bank before the walk reads its
+set. The top starts a walk only after every slice reported cl_zero for that
+region and parity, and starts no second walk before the first one's eight
+markers have arrived.
 
 cl_region and cl_parity are registered at the slice's edge, and cl_zero is
 a register behind them. In each cycle cl_zero is high when the counter
@@ -1134,9 +1184,9 @@ A WRITEBACK has wb_marker low and carries the block address
 (line address bits [39:5]), the dirty lines, the region and the full epoch,
 rebuilt from the way's epoch parity and the slice's shadow of the region.
 A marker has wb_marker high, the region and closing epoch of the walk, and
-zero block and mask. The marker follows the last WRITEBACK of the walk, so
-every record that the walk found has been sent once its marker has been
-sent.
+zero block and mask. The slice sends it once no record of the walk's region
+and epoch is left in the slice, early evictions included, so every such
+record has been sent once the marker has been sent.
 
 Two-bank derivative
 ===================

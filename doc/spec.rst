@@ -175,14 +175,15 @@ Resets
 
 Each clock domain has its own active-low reset. rst_n is asynchronous. The
 rca_reset_sync wrapper asserts it at once and releases it after two clk
-edges. One register in the top takes a copy of its output. That copy resets
-every other clk flop of the top synchronously and drives the rst_n port of
-each slice, where the slice registers it once more for its own flops.
-Because every flop outside the synchronizer has a synchronous reset, all of
-them can be scan flops. Each ready and valid output toward the fabric and
-the host link comes from a flop reset by the same copy as the logic behind
-it, so it changes only at clk edges and falls in the cycle in which that
-logic enters reset.
+edges. Registers in the top take copies of its output. These copies reset
+every other clk flop of the top synchronously and drive the rst_n port of
+each slice, where the slice registers it once more for its own flops. The
+top's copies and each slice's copy are plain flops on clk with no
+asynchronous clear. Only the two synchronizer flops clear asynchronously,
+so every other flop can be a scan flop. Each ready and valid output toward
+the fabric and the host link comes from a flop reset by the same copy as
+the logic behind it, so it changes only at clk edges and falls in the cycle
+in which that logic enters reset.
 
 ahb_hresetn is released synchronously to hclk, as AHB-Lite requires. The
 AHB slave uses it as a synchronous reset, timed like its other inputs.
@@ -328,18 +329,26 @@ Walker
 ------
 
 Each bank has a walker. When wk_valid arrives, the walker first lets every
-entry of the walk's region and parity, from E0 through the merge buffer,
-reach the bank. It then visits every set through the same read and write
-alternation. For each set it invalidates every way of that region and
-parity and sends those ways to the writeback queue. A valid way always
-holds at least one dirty line, since a way is only allocated by a line.
+entry of the walk's region and parity that is not marked late, from E0
+through the merge buffer, reach the bank. It then visits every set through
+the same read and write alternation. For each set it invalidates every way
+of that region and parity and sends those ways to the writeback queue. A
+valid way always holds at least one dirty line, since a way is only
+allocated by a line.
 
 The merge buffer has priority for the bank's update slots. The walker takes
 every idle slot and at least one slot in four, so the random rate holds
-during a walk and every walk ends. A notification of the walk's epoch that is
-accepted after the walk has begun is counted, logged and not recorded. The
-slice marks it late in its first cycle in the port register, so one that
-was accepted earlier and still waits in E0 is drained to the bank.
+during a walk and every walk ends.
+
+The slice marks a notification late in its first cycle in the port
+register or skid entry if the walk of its own epoch (its region, and an
+epoch of its parity) has begun by then. A late notification of the closing
+epoch is counted, logged with ERR_LATE and not recorded. One that was
+accepted before the walk began and still waits in E0 is not late, and is
+drained to the bank. A notification of the open epoch that is accepted
+during the closing epoch's walk is not late either, so if it still waits in
+E0 when its own epoch later closes, it is recorded and the drain step of
+that walk waits for it.
 
 The walker leaves its drain step in the cycle after the last entry of the
 walk's region and parity has been written at E5, and reads its first set in
@@ -361,12 +370,22 @@ Writeback queue
 ---------------
 
 The writeback queue takes early evictions and walk writebacks from the four
-banks and sends one record a cycle from the slice's south edge on wb_*.
-Each WRITEBACK carries the full 8-bit epoch, rebuilt from the way's parity
-and the region shadow. It is the open epoch when the parity equals the open
-epoch's bit 0, and the closing epoch otherwise. When every bank has finished its walk and the
-walk's last record has entered the queue, the queue adds the marker. A bank
-whose update would produce a record waits while the queue is full.
+banks. A bank passes its records on through holding registers, the walk
+holding registers for the ways of a walked set and the eviction register for
+an early eviction. Each bank has a queue of two records, and the slice sends
+one record a cycle from the banks' queues by round robin, from the slice's
+south edge on wb_*. A bank whose update would produce a record waits while
+its own queue is full. Each WRITEBACK carries the full 8-bit epoch, rebuilt
+from the way's parity and the region shadow. It is the open epoch when the
+parity equals the open epoch's bit 0, and the closing epoch otherwise.
+
+A bank's walk is finished only once its eviction register holds no record
+of the walked region and epoch. The slice adds its marker when every bank
+has finished its walk and no record of the walked region and epoch waits
+anywhere in the slice, that is in a bank's walk holding registers, in a
+bank's eviction register (an early eviction of that epoch) or in the banks'
+queues. Every WRITEBACK of an epoch, early evictions included, therefore
+takes a tag at or before the epoch's last tag.
 
 Top-level logic
 ===============
@@ -434,14 +453,24 @@ AHB-Lite slave and crossing
 
 The AHB-Lite slave sits at the west end of the spine on hclk, and the
 registers sit on the clk side beside it. An access crosses to clk through
-a four-phase request and acknowledge with two-flop synchronizers. The
-hclk side holds the address, direction and write data stable while its
-request is high, and the clk side holds the read data while its
-acknowledge is high. The slave adds wait states until the acknowledge
-returns. The clk side's ready flag (out of reset and initialized) crosses to
-hclk through its own synchronizer. While it is low, the slave answers with
-ERROR, and a request already raised is withdrawn. The interrupt is formed
-on the clk side and synchronized to hclk.
+a four-phase request and acknowledge with two-flop synchronizers, and the
+slave adds wait states until the acknowledge returns. The acknowledge
+carries an ok flag, which is low when the access was not made.
+
+The request's address, write flag and write data load at the hclk edge at
+which the request rises, and the clk side samples them only after its
+two-flop synchronizer has passed the request. The read data and the ok flag
+are set at the same clk edge as the acknowledge, and the hclk side samples
+them only after its two-flop synchronizer has passed the acknowledge. A
+maximum delay of one period of the receiving clock bounds each data wire,
+so every data bit has settled before it is sampled.
+
+The clk side's ready flag (out of reset and initialized) crosses to hclk
+through its own synchronizer. While it is low, the slave answers a new
+access with ERROR at once. While the clk side is in reset or initializing,
+it acknowledges a request with the ok flag low, so an access already in the
+crossing ends with ERROR as well. The interrupt is formed on the clk side
+and synchronized to hclk.
 
 Error log and event counters
 ----------------------------
@@ -902,7 +931,11 @@ write (section 5.2). Only the walk's records depend on the bank count.
      - At most 32,768 records, 16,384 cycles
    * - Acknowledgement and CLOSED
      - Until the host has acknowledged the epoch's last tag and every count
-       of the closing epoch is still zero
+       of the closing epoch is still zero. With the counts at zero and the
+       egress accepting, CLOSED is stamped at the fourth edge after the
+       later of the edge at which the eighth marker is taken and the
+       acceptance of the ACK that covers the last tag, one cycle later for
+       each DELEGATE accepted while it waits
      - Same
 
 Throughput goals
