@@ -280,7 +280,10 @@ module rca_four_state_tb;
   logic        resp;
   logic [31:0] data;
 
+  // The RTL's assertions are off until the first reset has reached every
+  // flop, since the start state is all they would see before it.
   initial begin
+    $assertoff;
     errors         = 0;
     clk_check_on   = 1'b0;
     hclk_check_on  = 1'b0;
@@ -313,6 +316,7 @@ module rca_four_state_tb;
       clk_reset();
       ahb_reset_and_read(resp, data);
     join
+    $asserton;
     wait_initialized();
     repeat (100) @(posedge clk);
 
