@@ -699,6 +699,7 @@ module rca_tb;
     ahb_hresetn <= 1;
     @(posedge clk);
     random_offset();
+    $asserton;
     rst_n = 1;
     wait_cycles(4);
     monitors_on = 1;
@@ -2876,6 +2877,11 @@ module rca_tb;
   // ===========================================================================
   initial begin
     realtime hclk_phase;
+
+    // The agent's assertions are off until the first reset has reached every
+    // flop: the reset copies are plain flops, so the first clk edges still
+    // see the start state, which a netlist run draws at random.
+    $assertoff;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
