@@ -74,6 +74,7 @@ set fabric_ready 482.7
 set spine_in     461.5
 set spine_out    461.5
 set scan_budget  326.9
+set strap_in     76.9
 
 # Fabric port, north edge
 set fabric_inputs [get_ports {fab_ntf_valid fab_ntf_addr* fab_ntf_region* fab_ntf_epoch*
@@ -98,11 +99,12 @@ set_input_delay  {*}$clk_edge -min 0          $spine_inputs
 set_output_delay {*}$clk_edge -max $spine_out $spine_outputs
 set_output_delay {*}$clk_edge -min 0          $spine_outputs
 
-# The top ties slice_id to the copy's number, so the pins have no arrival
-# there and take no budget. At 769.2 ps the spine's budget into the check's
-# error registers, which are ungated and clocked ahead of the mean, fails.
-set_input_delay  {*}$clk_edge -max 0 [get_ports slice_id*]
-set_input_delay  {*}$clk_edge -min 0 [get_ports slice_id*]
+# The top ties slice_id to the copy's number, so the pins see only the wire
+# from a tie cell, given a tenth of the period. At 769.2 ps the spine's budget
+# into the check's error registers, which are ungated and clocked ahead of
+# the mean, fails.
+set_input_delay  {*}$clk_edge -max $strap_in [get_ports slice_id*]
+set_input_delay  {*}$clk_edge -min 0         [get_ports slice_id*]
 
 # Scan data pins. They are still in this mode and are timed only to keep
 # every port constrained.

@@ -49,11 +49,11 @@ modes     = ["func"]
 input_ns  = [0.0, 0.4615]
 output_ns = [0.0, 0.4615]
 
-# slice number, tied to a constant at the top
+# slice number, tied to a constant at the top: a tenth of the period
 [[timing.port]]
 name      = ["slice_id"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.0769]
 
 # scan data, quiet in functional mode
 [[timing.port]]
