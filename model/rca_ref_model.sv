@@ -905,7 +905,7 @@ package rca_ref_model_pkg;
         end
         REG_IRQ_STATUS: begin
           for (int i = 0; i < 3; i++) begin
-            if (data[i]) irq_set[i] = 0;
+            if (data[i] && !(i == IRQ_DRAIN && drain_waiting())) irq_set[i] = 0;
           end
         end
         REG_IRQ_ENABLE: begin
@@ -938,6 +938,12 @@ package rca_ref_model_pkg;
         end
       endcase
       return 0;
+    endfunction
+
+    // drain_request cannot be cleared while the close under way waits for
+    // its DRAIN write.
+    function bit drain_waiting();
+      return close_queue.size() > 0 && regions[close_queue[0]].phase == PH_DRAIN;
     endfunction
 
     // A write cut by ahb_hresetn can take effect or not.

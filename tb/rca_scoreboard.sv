@@ -42,6 +42,7 @@ package rca_scoreboard_pkg;
     logic [EPOCH_W-1:0]  watch_epoch;
     bit                  watch_seen;
     longint              watch_seen_at;
+    logic [TAG_W-1:0]    watch_tag;
 
     function new(rca_ref_model model);
       this.model = model;
@@ -146,6 +147,7 @@ package rca_scoreboard_pkg;
             rec.block == watch_line[LINE_W-1:5] && rec.mask[watch_line[4:0]]) begin
           watch_seen    = 1;
           watch_seen_at = model.now;
+          watch_tag     = rec.tag;
         end
         return model.writeback(rec.block, rec.mask, rec.region, rec.epoch, rec.tag);
       end

@@ -294,13 +294,16 @@ module rca_tb;
   localparam int EG_READY   = 0;
   localparam int EG_STALL   = 1;
   localparam int EG_TRICKLE = 2;
+  localparam int EG_PULSE   = 3;
 
   msg_t                msg_queue [$];
   msg_t                msg_current;
   int                  messages_taken;
   int                  egress_mode;
   int                  trickle_period;
+  int                  pulse_parity;
   bit                  ack_enable;
+  bit                  ack_below_watch;
   int                  ack_interval;
   logic [TAG_W-1:0]    ack_last;
   bit                  ack_any;
@@ -519,21 +522,31 @@ module rca_tb;
     if (hl_wb_ready && !egress_ready_before) egress_ready_at = cycle;
     egress_ready_before = hl_wb_ready;
 
+    // A pulse raises hl_wb_ready for one edge of the given parity, then
+    // holds the egress again.
     case (egress_mode)
       EG_READY:   hl_wb_ready <= 1;
       EG_STALL:   hl_wb_ready <= 0;
+      EG_PULSE: begin
+        hl_wb_ready <= (cycle % 2) == pulse_parity;
+        if ((cycle % 2) == pulse_parity) egress_mode = EG_STALL;
+      end
       default:    hl_wb_ready <= (cycle % trickle_period) == 0;
     endcase
   endfunction
 
+  // With ack_below_watch set, the host stops one tag short of the watched
+  // line's WRITEBACK.
   function automatic void edge_acks();
-    msg_t ack;
+    msg_t             ack;
+    logic [TAG_W-1:0] upto;
     if (!ack_enable || ack_queued || !sb.any_tag || (cycle % ack_interval) != 0) return;
-    if (ack_any && ack_last == sb.last_tag) return;
+    upto = (ack_below_watch && sb.watch_seen) ? sb.watch_tag - 1 : sb.last_tag;
+    if (ack_any && ack_last == upto) return;
     ack        = '0;
     ack.kind   = MSG_ACK;
-    ack.tag    = sb.last_tag;
-    ack_last   = sb.last_tag;
+    ack.tag    = upto;
+    ack_last   = upto;
     ack_any    = 1;
     ack_queued = 1;
     msg_queue.push_back(ack);
@@ -1319,6 +1332,7 @@ module rca_tb;
     held_before_drain();
     ack_at_step4();
     complete_before_drain();
+    drain_clear();
 
     final_checks();
   endtask
@@ -1600,6 +1614,47 @@ module rca_tb;
              line, closing);
   endtask
 
+  // Two closes are queued. The control writes DRAIN for the first and clears
+  // drain_request only after the second close has raised it again. The
+  // clear must leave the request set, and ahb_irq high, until the DRAIN
+  // write of the second close.
+  task automatic drain_clear();
+    logic [31:0] value;
+    int          target;
+    delegate(1, BASE_16MB_A, 24, 8'h05);
+    delegate(2, BASE_8MB_B, 23, 8'h09);
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    reg_write(REG_CTRL, 1);
+    target = sb.closed_seen + 1;
+    start_close(1, 0);
+    start_close(2, 0);
+    wait_drain_request(1);
+    reg_write(REG_RT_INDEX, 1);
+    reg_read(REG_RT_STATE, value);
+    fabric_epoch[1] = value[15:8];
+    reg_write(REG_DRAIN, 1);
+    wait_closed(target, 6000);
+
+    // a late clear of the request
+    wait_drain_request(2);
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    expect_read(REG_IRQ_STATUS, 32'h3);
+    repeat (4) @(posedge hclk);
+    if (ahb_irq !== 1'b1) fail("ahb_irq is low while the close of region 2 waits for its DRAIN write");
+
+    reg_write(REG_RT_INDEX, 2);
+    reg_read(REG_RT_STATE, value);
+    fabric_epoch[2] = value[15:8];
+    reg_write(REG_DRAIN, 2);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    wait_closed(target + 1, 6000);
+    reg_write(REG_CTRL, 0);
+    reg_write(REG_IRQ_ENABLE, 0);
+    quiesce();
+    $display("drain_clear: drain_request of region 2 kept through a clear at its drain step, CLOSED at cycle %0d",
+             cycle);
+  endtask
+
   // ---------------------------------------------------------------------------
   // egress_half: writebacks from slices 0 to 3 only
   // ---------------------------------------------------------------------------
@@ -1711,6 +1766,10 @@ module rca_tb;
     stopped_bank_open_walk(16, BASE_16MB_B, 8'h81, 2, 2, 220);
     stopped_bank_open_walk(18, BASE_SWEEP, 8'h90, 5, 3, 230);
     walk_after_drain();
+    delegate(5, BASE_16MB_A, 24, 8'h62);
+    marker_evict(0, 120);
+    marker_evict(1, 122);
+    late_mark_open();
 
     final_checks();
   endtask
@@ -1835,6 +1894,8 @@ module rca_tb;
              epoch: 8'h44};
   endfunction
 
+  int stop_taken;
+
   // With the egress held, the bank stops at the eviction that finds its
   // writeback queue full. The port then takes nine more notifications: four
   // for the merge buffer, the bank's entry register and skid entry, E1, and
@@ -1860,6 +1921,7 @@ module rca_tb;
     egress_mode = EG_READY;
     quiesce();
     if (taken < 14 || taken > 60) fail($sformatf("port %0d stalled after %0d notifications", port, taken));
+    stop_taken = taken;
   endtask
 
   // The same from an idle agent on a fresh set, with the last nine given:
@@ -2033,6 +2095,207 @@ module rca_tb;
                      gap, WALK_DRAIN_MIN));
     end
     quiesce();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Early evictions of the walked epoch
+  // ---------------------------------------------------------------------------
+  // Block X of region 5 is the oldest way of a full set in bank 0 of slice 0.
+  // With the egress held, blocks of regions 25 and 10 fill the way out of
+  // slice 0 up to the queue of the filling bank, and a new block in X's set
+  // evicts X. Its record waits in bank 0's queue when bank 1 filled the way
+  // out, and in bank 0's eviction register when bank 0 did. The walk then
+  // reads every set and finds nothing of the epoch. Once the egress moves,
+  // X's WRITEBACK must come before the slice's marker, so CLOSED waits for
+  // the ACK of X's tag. The host acknowledges every tag before it and stops.
+  task automatic marker_evict(bit in_register, int set);
+    logic [31:0]        value;
+    logic [LINE_W-1:0]  line;
+    logic [EPOCH_W-1:0] epoch;
+    string              name;
+    ntf_t               evicting;
+    int                 bank;
+    int                 taken;
+    int                 target;
+    int                 waited;
+    name  = in_register ? "marker_evict_register" : "marker_evict_queue";
+    bank  = in_register ? 0 : 1;
+    epoch = fabric_epoch[5];
+    line  = line_at(BASE_16MB_A, 0, set, 0, 0, 17);
+    if (stop_taken == 0) stop_count(0, 1, 250, taken);
+
+    // Evictions that wait in two banks of a slice leave in either order, so
+    // the model predicts none of them.
+    model.spaced = 0;
+
+    // X first, then three blocks of other regions in its set
+    ntf_list[0].push_back('{line: line, region: 5, epoch: epoch});
+    for (int i = 0; i < 3; i++) ntf_list[0].push_back(set_filler(0, 0, set, i));
+    gen_mode[0] = GEN_LIST;
+    quiesce();
+
+    target = sb.closed_seen + 1;
+    start_close(5, 0);
+    wait_drain_request(5);
+    reg_write(REG_RT_INDEX, 5);
+    reg_read(REG_RT_STATE, value);
+    fabric_epoch[5] = value[15:8];
+
+    // four fills and as many evictions as the way out holds
+    egress_mode = EG_STALL;
+    for (int i = 0; i < stop_taken - 10; i++) ntf_list[0].push_back(set_filler(0, bank, set + 1, 100 + i));
+    gen_mode[0] = GEN_LIST;
+    waited = 0;
+    while (ntf_list[0].size() > 0 || fab_ntf_valid[0]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail($sformatf("%s: port 0 did not take the blocks that fill the way out", name));
+    end
+    wait_cycles(100);
+    if (!fab_ntf_ready[0]) fail($sformatf("%s: port 0 stalled before X was evicted", name));
+
+    // the fifth block of X's set
+    evicting = set_filler(0, 0, set, 3);
+    send_one(0, evicting.line, evicting.region, evicting.epoch);
+    wait_cycles(100);
+
+    // the walk ends behind the held egress
+    sb.watch(line, 5, epoch);
+    ack_below_watch = 1;
+    reg_write(REG_DRAIN, 5);
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    wait_cycles(WALK_START_MAX + 2 * SETS + 100);
+    egress_mode = EG_READY;
+    waited = 0;
+    while (!sb.watch_seen) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail($sformatf("%s: X was not written back", name));
+    end
+    wait_cycles(300);
+    if (sb.closed_seen >= target) begin
+      fail($sformatf("%s: CLOSED of region 5 epoch %h went out before the ACK of X's tag %0d", name, epoch,
+                     sb.watch_tag));
+    end
+    ack_below_watch = 0;
+    wait_closed(target, 400);
+    quiesce();
+    model.spaced = 1;
+    $display("%s: X written back with tag %0d, CLOSED of region 5 epoch %h with tag %0d after its ACK",
+             name, sb.watch_tag, epoch, sb.last_closed_tag);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A notification of the open epoch taken during the walk of the closing one
+  // ---------------------------------------------------------------------------
+  // The walk of region 5's closing epoch ends with its last tag unacknowledged.
+  // Ports 1 and 5 then stall behind the held egress, one in each half. A
+  // pulse of hl_wb_ready lets exactly one cycle's pair be stamped, both from
+  // the half that the sequence stage takes first in that cycle, which
+  // alternates, so a pulse moves one of the two ports by two notifications.
+  // A pulse of the parity that serves port 1 lets it take the open epoch's
+  // notification into its skid entry, and pulses of the other parity then
+  // carry CLOSED to the host. The notification still waits on port 1 when
+  // its own epoch closes. It was accepted while its epoch was open, so it
+  // must be recorded and written back before that epoch's CLOSED.
+  localparam int LATE_PORT  = 1;
+  localparam int OTHER_PORT = 5;
+
+  task automatic egress_pulse(int parity);
+    pulse_parity = parity;
+    egress_mode  = EG_PULSE;
+    while (egress_mode == EG_PULSE) @(posedge clk);
+  endtask
+
+  task automatic late_mark_open();
+    int                 pair [2];
+    longint             earlier [2];
+    bit                 moved [2];
+    logic [LINE_W-1:0]  line;
+    logic [LINE_W-1:0]  late_line;
+    logic [EPOCH_W-1:0] open;
+    logic [TAG_W-1:0]   walk_tag;
+    longint             taken_from;
+    int                 late_parity;
+    int                 target;
+    int                 waited;
+    pair = '{LATE_PORT, OTHER_PORT};
+
+    // the walk's only record leaves unacknowledged
+    ack_enable = 0;
+    line = line_at(BASE_16MB_A, 0, SETS - 1, 0, 3, 7);
+    send_one(3, line, 5, fabric_epoch[5]);
+    quiesce();
+    sb.watch(line, 5, fabric_epoch[5]);
+    target = sb.closed_seen + 1;
+    start_close(5, 0);
+    drain_close(5);
+    open   = fabric_epoch[5];
+    waited = 0;
+    while (!sb.watch_seen) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail("late_mark_open: the walk of region 5 did not end");
+    end
+    walk_tag = sb.watch_tag;
+    wait_cycles(64);
+
+    // both ports stall behind the held egress
+    egress_mode = EG_STALL;
+    foreach (pair[k]) begin
+      for (int i = 0; i < 64; i++) ntf_list[pair[k]].push_back(set_filler(pair[k], 1, 160, i));
+      gen_mode[pair[k]] = GEN_LIST;
+    end
+    waited = 0;
+    while (stall_run[LATE_PORT] < 32 || stall_run[OTHER_PORT] < 32) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail("late_mark_open: ports 1 and 5 did not stall behind the held egress");
+    end
+
+    // the pulse parity that serves port 1
+    foreach (pair[k]) earlier[k] = ntf_accepted[pair[k]];
+    egress_pulse(0);
+    wait_cycles(40);
+    foreach (pair[k]) moved[k] = ntf_accepted[pair[k]] != earlier[k];
+    if (moved[0] == moved[1]) fail("late_mark_open: a pulse of the egress did not move exactly one of ports 1 and 5");
+    late_parity = moved[0] ? 0 : 1;
+
+    // port 1 takes the open epoch's notification into its skid entry
+    late_line = line_at(BASE_16MB_A, 0, 161, 1, LATE_PORT, 9);
+    ntf_list[LATE_PORT].delete();
+    ntf_list[LATE_PORT].push_back('{line: late_line, region: 5, epoch: open});
+    taken_from = ntf_accepted[LATE_PORT];
+    egress_pulse(late_parity);
+    wait_cycles(40);
+    if (ntf_accepted[LATE_PORT] != taken_from + 2 || fab_ntf_valid[LATE_PORT] || fab_ntf_ready[LATE_PORT]) begin
+      fail("late_mark_open: one pulse did not leave the open epoch's notification in port 1's skid entry");
+    end
+
+    // CLOSED passes on the other half's pulses
+    send_message(MSG_ACK, 0, 0, 0, 0, walk_tag);
+    wait_cycles(20);
+    for (int i = 0; sb.closed_seen < target; i++) begin
+      if (i == 8) fail("late_mark_open: CLOSED of region 5 did not pass in eight pulses");
+      egress_pulse(1 - late_parity);
+      wait_cycles(8);
+    end
+    if (fab_ntf_ready[LATE_PORT]) fail("late_mark_open: port 1 moved while CLOSED passed");
+
+    // its own epoch closes while it waits
+    sb.watch(late_line, 5, open);
+    target = sb.closed_seen + 1;
+    start_close(5, 0);
+    wait_drain_request(5);
+    ack_enable  = 1;
+    egress_mode = EG_READY;
+    drain_close(5);
+    wait_closed(target, 6000);
+    ntf_list[OTHER_PORT].delete();
+    quiesce();
+    expect_read(REG_ERR_COUNT, 0);
+    $display("late_mark_open: line %h of region 5 epoch %h, taken during the walk of epoch %h, written back at cycle %0d",
+             late_line, open, open - 8'd1, sb.watch_seen_at);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2550,6 +2813,70 @@ module rca_tb;
     close_region(21, 1);
   endtask
 
+  // rst_n alone falls at a fraction of the clk period after an edge, with
+  // every port idle and, if asked, a WRITEBACK presented behind the held
+  // egress. The top's copy of the synchronized reset falls at the next edge,
+  // so no ready or valid output may change at that edge. The agent then
+  // starts again from its reset state.
+  task automatic reset_phase(real fraction, bit held_record);
+    logic [SLICES-1:0] ntf_ready;
+    logic [SLICES-1:0] cpl_ready;
+    logic              dlg_ready;
+    logic [1:0]        wb_valid;
+    bit                busy;
+    int                waited;
+    int                percent;
+    string             changes;
+    percent = int'(100.0 * fraction);
+    if (held_record) begin
+      delegate(24, BASE_1GB, 30, 8'h24);
+      egress_mode = EG_STALL;
+      for (int i = 0; i < 5; i++) begin
+        ntf_list[0].push_back('{line: line_at(BASE_1GB, i, 7, 1, 0, i), region: 24, epoch: 8'h24});
+      end
+      gen_mode[0] = GEN_LIST;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        busy = hl_wb_valid == 0 || fab_ntf_valid != 0 || fab_cpl_valid != 0 || ntf_list[0].size() > 0 ||
+               cpl_queue[0].size() > 0;
+        waited++;
+        if (waited > 1000) fail("reset_phase: no WRITEBACK is presented behind the held egress");
+      end while (busy);
+      wait_cycles(QUIET_CYCLES);
+    end
+
+    @(posedge clk);
+    #(fraction * clk_period_ns);
+    ntf_ready = fab_ntf_ready;
+    cpl_ready = fab_cpl_ready;
+    dlg_ready = hl_dlg_ready;
+    wb_valid  = hl_wb_valid;
+    rst_n     = 0;
+    @(posedge clk);
+    #(CLK_SKEW_NS);
+    if (fab_ntf_ready != ntf_ready || fab_cpl_ready != cpl_ready || hl_dlg_ready != dlg_ready ||
+        hl_wb_valid != wb_valid) begin
+      changes = $sformatf("fab_ntf_ready %h to %h, fab_cpl_ready %h to %h, hl_dlg_ready %b to %b, hl_wb_valid %b to %b",
+                          ntf_ready, fab_ntf_ready, cpl_ready, fab_cpl_ready, dlg_ready, hl_dlg_ready, wb_valid,
+                          hl_wb_valid);
+      fail($sformatf("rst_n fell %0d%% into a clk cycle and a ready or valid output changed at the next edge: %s",
+                     percent, changes));
+    end
+
+    #(rst_min_ns());
+    egress_mode = EG_READY;
+    random_offset();
+    rst_n = 1;
+    wait_initialized();
+    wait_ahb_ready();
+    expect_read(REG_STATUS, 32'h1);
+    expect_read(REG_SEQ_NEXT, 0);
+    expect_read(REG_ERR_COUNT, 0);
+    $display("reset_phase: rst_n %0d%% into a clk cycle, %0d WRITEBACK held, no ready or valid output changed at the next edge",
+             percent, held_record);
+  endtask
+
   task automatic test_reset_clk();
     max_cycles = 40000;
     start_agent();
@@ -2558,6 +2885,8 @@ module rca_tb;
       clk_reset_in_traffic(round);
     end
     $display("reset_clk: %0d AHB reads ended with ERROR around the resets", ahb_loop_errors);
+    reset_phase(0.3, 0);
+    reset_phase(0.7, 1);
 
     delegate(19, BASE_16MB_A, 24, 8'h77);
     traffic_count = 0;
@@ -2916,7 +3245,9 @@ module rca_tb;
     hl_wb_ready        = 1;
     egress_mode        = EG_READY;
     trickle_period     = 4;
+    pulse_parity       = 0;
     ack_enable         = 1;
+    ack_below_watch    = 0;
     ack_interval       = 16;
     monitors_on        = 0;
     last_activity      = 0;
@@ -2925,6 +3256,7 @@ module rca_tb;
     cpl_zero_allowed   = 0;
     ahb_loop_on        = 0;
     ahb_loop_errors    = 0;
+    stop_taken         = 0;
     rst_low_hclk_edges = 0;
     foreach (gen_mode[p]) begin
       gen_mode[p]        = GEN_OFF;
