@@ -45,6 +45,7 @@ foreach {clock ports} $scan_chains {
 close $chain_report
 if {$level eq "rca_slice_1300"} {
   set_max_transition 60 [get_ports scan_out*]
+  set_max_transition 290 [current_design]
 }
 
 # ----------------------------------------------------------------------------

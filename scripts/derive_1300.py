@@ -118,12 +118,16 @@ SPECIAL = [
     # top with 360 ps of slew and 37 fF on the pin, which made the top's
     # paths to its scan outputs 76 ps short at 769.2 ps. Repair holds the
     # outputs to 60 ps of slew in the slice (times are in ps here), so that
-    # a buffer drives each from near the pin.
+    # a buffer drives each from near the pin. It also holds every pin of the
+    # slice to 290 ps, nine tenths of the cells' 320 ps limit: one clock
+    # gate's SE pin on the scan_en tree reached 337 ps at SS in the
+    # sign-off's extraction of a layout repaired to the limit itself.
     ("flow/place_1300.tcl",
      "close $chain_report\n",
      "close $chain_report\n"
      "if {$level eq \"rca_slice_1300\"} {\n"
      "  set_max_transition 60 [get_ports scan_out*]\n"
+     "  set_max_transition 290 [current_design]\n"
      "}\n", 1),
     # The top's timing model is a library of its own name
     ("flow/top_model_1300.tcl", "rca_top_$corner", "rca_top_1300_$corner", 2),
