@@ -9,8 +9,10 @@
 # from the speed grade's slice.
 source [file dirname [info script]]/rca_top.tcl
 
-# Global routing keeps back 10% of M3, as this top was laid out with
-set routing_adjustments {M2 0.05 M3 0.1 M4 0.0 M5 0.1 M6 0.0 M7 0.1}
+# Global routing keeps back 10% of M3, as this top was laid out with, and
+# no M2: with 5% of M2 held back, one M2 edge under the slices' south edges
+# (x = 266 um, y = 72 um) took 15 wires of 15 after repair and overflowed.
+set routing_adjustments {M2 0.0 M3 0.1 M4 0.0 M5 0.1 M6 0.0 M7 0.1}
 
 # Each SRAM's power for the flow's drop estimate: 4 mW at 1.2 GHz, scaled
 # with the clock
