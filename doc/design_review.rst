@@ -76,8 +76,10 @@ covers them.
      - Every ready and valid output comes from a flop reset synchronously
        by the registered copy of the reset that also resets the logic
        behind it.
-     - +test=reset_clk (edge monitor, rst_n at random offsets), the timing
-       check that no output is reached from a synchronizer's clear
+     - +test=reset_clk (edge monitor, rst_n at random offsets, and its
+       reset_phase step: no ready or valid output changes at the first clk
+       edge after rst_n falls), the timing check that no output is reached
+       from a synchronizer's clear
    * - R6
      - The top's clock was balanced at the slice pins. The slice adds 250
        to 300 ps inside, so the top's registers and the slices' differed
