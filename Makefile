@@ -887,6 +887,6 @@ check-layouts-case: $(LAYOUT_DATABASES)
 
 # Writes the list again from the layouts in the build folder
 released-layouts: $(LAYOUT_DATABASES)
-	@{ echo "# Final DEFs of release 1.3 (base, pin revision and two-bank derivative),"; \
+	@{ echo "# Final DEFs of the base, pin revision and two-bank derivative as repaired,"; \
 	   echo "# written by make released-layouts"; \
 	   cd $(BUILD) && sha256sum $(LAYOUT_FILES); } > $(RELEASED_LAYOUTS)
