@@ -328,3 +328,46 @@ shadows the load condition there, which is why no run of the locked bench
 can tell the two apart; it was reasoned from the RTL, not proved. The bench
 is locked in this release, so no test was added for this survivor or the
 walker's.
+
+Repairs of release 1.2's RTL
+============================
+
+The whole runs of the repaired layouts drew the mutants again. The base
+slice and the two-bank slice were judged with the bench before its repair
+steps, and so was the base top; the two-bank top's run had them.
+
+.. list-table:: Mutant checks of the repaired layouts' whole runs
+   :header-rows: 1
+
+   * - Level
+     - All (of 30)
+     - Control (of 20)
+     - Survivors
+   * - rca_slice
+     - 29
+     - 20
+     - 30 (rca_slice_walker.sv:92)
+   * - rca_slice_b2
+     - 29
+     - 20
+     - 17 (rca_slice_walker.sv:92)
+   * - rca_top
+     - 29
+     - 18
+     - 29 (rca_slice_check.sv:79), 100 (rca_slice_bank.sv:292), 102
+       (rca_slice_shadow.sv:117)
+   * - rca_top_b2
+     - 29
+     - 18
+     - 29 (rca_slice_check.sv:79), 99 (rca_slice_shadow.sv:117), 107
+       (rca_slice_wbq.sv:113)
+
+Survivors 30, 17, 29, 100 and 107 are those of release 1.3 above.
+Survivor 102 of the base top, which is survivor 99 of the two-bank top, is
+new: it inverts walk_start in one region entry's begin_walk term in slice
+2's shadow (walk_start & (wk_q_region == r), region entry 11), so that
+the entry takes a walk's begin, and its parity, in every cycle without
+walk_start while the registered walk-region input names that entry. The two-bank top's run had the
+bench's repair steps, late_mark_open among them, and it survived there too.
+No test was added for it in this work; it is listed as a survivor without a
+test.

@@ -49,3 +49,21 @@ whole-1300-slice,2026-12-26,901a3ce,rca_slice_1300,signoff,6.6,0.0,13.0,0,0,2655
 whole-1300-top,2026-12-26,901a3ce,rca_top_1300,signoff,18.2,0.0,11.5,0,0,295783,,whole run with --record: SIGNOFF PASS (29 checks); levels on the slice's PASS; mutants 29/30 18/20; 2034 s
 release-1.2,2026-12-26,7195eba,rca_slice_1300 rca_top_1300,release,18.2,0.0,11.5,0,0,295783,,make signoff-1300-release from a fresh clone beside the lock folder: SIGNOFF PASS rca_slice_1300 (29) rca_top_1300 (30) with lock and record passing; every project check passes; then check-base-inputs (192 files) and check-layouts (five released DEFs; second call) pass; 5711 s
 landing-1.2,2026-12-26,7195eba,all,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the release run: 25 passed 0 failed; 3503 s
+repair-layout-slice,2026-12-27,9ed4df6,rca_slice,route,32.0,,12.9,0,0,,,repaired RTL; flow final report (setup SS, hold FF); registers' arrival spread 35.7 ps at SS
+repair-layout-top,2026-12-27,9ed4df6,rca_top,route,31.1,,12.0,0,0,,,repaired RTL; flow final report; spread 29.0 ps
+repair-layout-eco,2026-12-27,9ed4df6,rca_top_eco,eco,30.8,,12.0,0,0,,,ECO stage on the repaired base; check-eco 384 of 33307 disturbed (999 allowed)
+repair-layout-slice-b2,2026-12-27,9ed4df6,rca_slice_b2,route,56.0,,10.2,0,0,,,repaired RTL; flow final report; spread 32.3 ps
+repair-layout1-top-b2,2026-12-27,9ed4df6,rca_top_b2,route,5.3,,11.5,0,0,,,leaf buffers on 18 leaves put 20-36 ps ahead by the trial route; routed spread 70.7 ps; whole run failed port skew at SS (51.2 ps of 41.7)
+repair-layout2-top-b2,2026-12-27,0401928,rca_top_b2,route,1.2,,,0,0,,,no leaf buffers (lead 40 ps); spread still 73.3 ps; ntf_accepted[0..2] at 484-487 ps at SS in signoff's clocks run (stopped)
+repair-layout3-top-b2,2026-12-27,ba94975,rca_top_b2,route,12.9,,12.0,0,0,,,tree bounded to 20 ps of skew; spread 28.6 ps
+repair-layout1-slice-1300,2026-12-27,9ed4df6,rca_slice_1300,route,10.7,,,0,0,,,slice_id at zero budget; the sdc check refuses a zero input delay
+repair-layout2-slice-1300,2026-12-27,0401928,rca_slice_1300,route,5.1,,,0,0,,,slice_id at 76.9 ps; whole run failed electrical: one clock gate's SE pin at 337 ps of 320
+repair-layout3-slice-1300,2026-12-27,3ddbd74,rca_slice_1300,route,4.3,,10.1,0,0,,,placement repair to 290 ps of slew
+repair-layout1-top-1300,2026-12-27,3ddbd74,rca_top_1300,global route,,,,2,,,,route stage stopped: one M2 edge over after repair with 5% of M2 held back
+repair-layout2-top-1300,2026-12-27,993939f,rca_top_1300,route,-7.9,,12.3,0,0,,,all of M2; flow setup misses on the 32-bit event counter; signoff --only slack,electrical: -8.8 ps at SS (closed_q to ev_closed_q[29]), 29 pins over 320 ps of slew; not closed
+whole-repair-slice,2026-12-27,85c40dd,rca_slice,signoff,27.3,0.0,12.6,0,0,26555,,whole run with --record: SIGNOFF PASS (28 checks); bench before the repair steps; mutants 29/30 20/20; IR 0.53%; 62.76 mW
+whole-repair-slice-b2,2026-12-27,85c40dd,rca_slice_b2,signoff,57.6,0.0,5.8,0,0,15054,,whole run with --record: SIGNOFF PASS (28 checks); bench before the repair steps; mutants 29/30 20/20; IR 0.41%; 32.17 mW; record rows written from its report after the worktree's record file was reset
+whole-repair-top,2026-12-27,0401928,rca_top,signoff,42.3,0.0,11.9,0,0,295783,,whole run with --record: SIGNOFF PASS (29 checks); levels on the slice's PASS; bench before the repair steps; mutants 29/30 18/20 (new survivor 102 at rca_slice_shadow.sv:117); IR 1.27%; 511.41 mW; DRC 9160 s
+whole-repair-slice-1300,2026-12-27,3ddbd74,rca_slice_1300,signoff,11.4,0.0,9.0,,,26555,,whole run stopped after 20 checks passed (electrical slack clocks sdc coverage among them) to leave the machine to the tops' DRC
+partial-repair-top-1300,2026-12-27,993939f,rca_top_1300,signoff,-8.8,,,,,,,--only slack,clocks,electrical: setup -8.8 ps at SS (u_regs.closed_q to ev_closed_q[29], 2 of 15041 ends); 29 pins over 320 ps of slew (346 ps worst); stopped before clocks reported
+whole-repair-top-b2,2026-12-27,ba94975,rca_top_b2,signoff,8.0,0.0,12.0,0,0,191509,,whole run with --record: SIGNOFF PASS (29 checks); levels on the slice's PASS; bench with the repair steps; port skew 27.0 ps; mutants 29/30 18/20 (survivor 99 at rca_slice_shadow.sv:117); IR 1.18%; 266.24 mW

@@ -161,17 +161,18 @@ and "functions 1300" the function groups of both levels at commit 808eb62
 
 ## Status
 
-Release 1.3 (power and area recovery) is in progress and has no release
-run yet. Its RTL, flow and layouts of every level are in the repository.
-The whole runs of release 1.3's layouts give SIGNOFF PASS at the base
-slice and at both levels of the two-bank derivative; those of the base top
-and the pin revision were still running when this status was written
-(runs/power-recovery.rst gives each result). The 1.3 GHz slice misses
-setup by 1.7 ps and the port skew by 4.5 ps in its whole run, both listed
-in signoff/pending, and the 1.3 GHz top has had no whole run on this
-layout. `make check-layouts` now passes on its first call in a fresh clone.
-The figures and verdicts below, and the sections of the earlier releases,
-are those of release 1.2's layouts, which release 1.3 replaces.
+The layouts in the repository are those of the repairs of release 1.2's
+RTL (section "Repairs of release 1.2's RTL" below), made on release 1.3's
+power and area recovery, which has no release run yet. The whole runs of
+the repaired layouts give SIGNOFF PASS at the base slice and top and at
+both levels of the two-bank derivative. The pin revision has no whole run
+of its repaired layout, though its own checks pass. The 1.3 GHz top is not
+closed on the repaired RTL (setup −8.8 ps at SS and 29 pins over the slew
+limit), and its slice's whole run was stopped after 20 checks had passed.
+`signoff/pending` is empty. The target tables above give the figures of
+the runs that they name, which were made on earlier layouts; the figures of
+the repaired layouts are in that section's table. The sections of the
+earlier releases give the verdicts of those releases' layouts.
 
 Before release 1.3, both levels and the pin revision are signed off, the base in release 1.0
 and the pin revision of release 1.0.1 in its whole revision run and the
@@ -223,7 +224,65 @@ RTL freeze is declared at commit 079ca41. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, given in its commit
 message.
 
+## Repairs of release 1.2's RTL
+
+Five defects that every level shares were repaired on the RTL and flow of
+release 1.3, and every level was laid out and judged again
+(runs/repairs.rst).
+
+* A slice's end marker now waits for every record of the walked region and
+  epoch, early evictions in a bank's writeback queue or eviction register
+  included, so every WRITEBACK of an epoch comes before its CLOSED and at
+  or before its last tag (Seward-RCA Specification, section 4.7).
+* A notification is marked late only when the walk of its own epoch has
+  begun, so a notification of the open epoch that waits through the
+  closing epoch's walk is recorded (Seward-RCA Interface, section 5.1).
+* A clear of IRQ_STATUS.drain_request has no effect while a close waits
+  for its DRAIN write, so the drain procedure no longer loses the request
+  of the next queued close (Seward-RCA Interface, section 6.2).
+* The top's reset copies and each slice's copy are plain flops on clk, so
+  the ready and valid outputs change only at clk edges (Seward-RCA
+  Specification, section 3.2).
+* The register crossing's reasons in the sign-off configurations and the
+  SDC state the true order of its data and qualifiers.
+
+The bench has a step for each of the first four defects, each seen to fail
+on the RTL before its repair: in test=evict (the marker with the record in
+a bank's queue and in its eviction register, and the late mark), in
+test=r1_cpl_overtake (drain_request) and in test=reset_clk (rst_n falling
+at 30% and 70% of a clk cycle). The bench and the reference model are no
+longer the specification's locked files; the model changed only for the
+drain_request rule. Both benches turn the RTL's assertions on once the
+first reset has reached every flop, since the plain reset copies let the
+first clk edges see the start state.
+
+Layout changes followed at three levels. The 1.3 GHz slice gives
+slice_id, which the top ties to each copy's number, a tenth of the period
+as its budget, and holds every pin to 290 ps of slew in placement. The
+two-bank top bounds its tree to 20 ps of skew and buffers a leaf only when
+it is 40 ps ahead of the mean. The 1.3 GHz top keeps all of M2 in global
+routing. The clock delay on the 1.3 GHz slice's error registers
+(`clock_delay_patterns` in `flow/cts.tcl`) is no longer set by any level;
+it was last used by the layouts of commit dbff60a.
+
+The whole runs of the repaired layouts are listed below ("bench before the
+new steps" marks a run made before the bench's steps for the repairs were
+added; the landing checks run the function groups of every level with them).
+
+| Level | Whole run with `--record` | Setup at SS, hold at FF | Power | Notes |
+|---|---|---|---|---|
+| `rca_slice` | SIGNOFF PASS, 28 checks | +27.3 ps, +12.6 ps | 62.76 mW | IR 0.53%, mutants 29 of 30 and 20 of 20; bench before the new steps |
+| `rca_top` | SIGNOFF PASS, 29 checks | +42.3 ps, +11.9 ps | 511.41 mW (555.0 mW in release 1.2) | IR 1.27%, mutants 29 of 30 and 18 of 20 (survivor 102 new, runs/mutants.rst); bench before the new steps |
+| `rca_top_eco` | not made | flat +29.6 ps at 442 ps, hold +3.8 ps | | its run was ended by the machine's memory and not made again in the time left; `make eco-checks` passes |
+| `rca_slice_b2` | SIGNOFF PASS, 28 checks | +57.6 ps, +5.8 ps | 32.17 mW | IR 0.41%, mutants 29 of 30 and 20 of 20; bench before the new steps |
+| `rca_top_b2` | SIGNOFF PASS, 29 checks | +8.0 ps, +12.0 ps | 266.24 mW | IR 1.18%, port skew 27.0 ps, mutants 29 of 30 and 18 of 20 (survivor 99 is the base top's 102); with the new steps |
+| `rca_slice_1300` | stopped after 20 checks had passed, to leave the machine to the tops' DRC | +11.4 ps, +9.0 ps | | electrical, slack, clocks, sdc and coverage passed; bench, gate-level runs, mutants, power, IR and DRC not judged |
+| `rca_top_1300` | not made | −8.8 ps at SS | | `--only slack,clocks,electrical` on its layout: setup misses at SS on u_regs.closed_q to ev_closed_q[29] (2 of 15,041 ends), and 29 pins are over the 320 ps slew limit (up to 346 ps, on the inputs of the flow's slew buffers); not closed |
+
 ## Release 1.3 (in progress)
+
+The figures of this section were measured on release 1.3's layouts before
+the repairs above, whose layouts replace them.
 
 Release 1.3 recovers power and area at every level from the shared RTL and
 flow, with function, ports, register map, clocks, modes, budgets, layer
@@ -478,7 +537,7 @@ The repository builds from its own checkout with the installed tools.
 | `make signoff-1300` | The 1.3 GHz speed grade: its slice to GDS and views, the sign-off command on `rca_slice_1300` beside the top's layout, then on `rca_top_1300` beside the speed grade's own checks, hand-off with its checks and bad cases, and the checks of the released inputs and the derived copies. `make signoff-1300-release` is the same at the release bars. |
 | `make own-checks-1300` | The speed grade's four-state reset check, scan shift through all 71 chains, flat timing at SS and FF in both modes at the sign-off budgets (`flat-timing-1300`) and at the layout budgets (`flat-timing-1300-layout`), equivalence of both final netlists, floorplan check and the base's pins (`check-pins-1300`); `make check-cases-1300` runs their bad cases. |
 | `make handoff-1300` | The speed grade's hand-off views in build/handoff_1300/, under its own cell and library names; `make view-checks-1300` checks the top's abstract and models, `make worst-paths-1300` prints each level's worst paths. |
-| `make check-base-inputs` | The build inputs of the base, the derivative and the speed grade against the last release's checksums (runs/base-inputs.sha256, written from that release's commit by `make base-inputs RELEASE_COMMIT=... RELEASE_NAME=...`). |
+| `make check-base-inputs` | The build inputs of the base, the derivative and the speed grade against the checksums in runs/base-inputs.sha256, written from the commit that its header names by `make base-inputs RELEASE_COMMIT=... RELEASE_NAME=...` (now the commit of the repaired layouts). |
 | `make check-derived` | The derivative's copies of the base's files against what `scripts/derive_b2.py` writes (`make derived-b2` writes them again); `make check-derived-1300` the speed grade's against `scripts/derive_1300.py`. |
 | `make power-breakdown` | Each level's own logic power at TT on the workload activity of its sign-off run, by class, unit and added cell, held within 2% of the sign-off figure that it divides, and its cells by the stage and kind that added them; tables in build/power_breakdown/. `make power-breakdown-case` runs its bad cases. |
 | `make check-clock-gates` | Every clock gate of each level's final netlist on scan_en's tree and its level's clock tree; `make ungated-registers` writes the table of the flops that no gate feeds, by class, from `flow/ungated_registers.txt`. Their bad cases are `check-clock-gates-case` and `ungated-registers-case`. |
@@ -508,8 +567,8 @@ used as installed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file: `rtl/slice/` for the partition, `rtl/top/` for the shared logic, wrappers at the root, the derivative's package and level files (`*_b2.sv`) and the speed grade's level files (`*_1300.sv`) |
-| `tb/` | The self-checking testbench, one file for every level (each design list names its level by the define `RCA_DUT`), and the project's SRAM simulation model; since release 1.2 they are the specification's locked files |
-| `model/` | The transaction-level reference model (a locked file since release 1.2) and the two Murphi models |
+| `tb/` | The self-checking testbench, one file for every level (each design list names its level by the define `RCA_DUT`), and the SRAM simulation model, which with `tb/pending` is a locked file of the specification |
+| `model/` | The transaction-level reference model and the two Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts, one a stage, and their settings by level |
 | `eco/` | The pin revision's script, run on the base's routed top |
