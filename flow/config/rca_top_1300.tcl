@@ -21,3 +21,10 @@ set sram_power 0.00434
 # The base's signal pins, placed pin by pin (scripts/base_pins.py writes the
 # list from the base's released final DEF)
 set base_pins flow/pins/rca_top_base.pins
+
+# The register of a sent CLOSED (u_regs.closed_q) stays at the AHB end,
+# beside the clock gate and the 32-bit count that it enables, as in the
+# base. Left to the placer, it sat by the egress, 400 um east of both, and
+# the wire from it into the count's carry chain made the top's worst setup
+# path at SS (-7.9 ps in the flow, -8.8 ps in sign-off).
+lappend ahb_patterns {u_regs.closed_q*}
