@@ -129,6 +129,23 @@ SPECIAL = [
      "  set_max_transition 60 [get_ports scan_out*]\n"
      "  set_max_transition 290 [current_design]\n"
      "}\n", 1),
+    # The top holds every pin to 290 ps of slew in every stage's repair,
+    # nine tenths of the cells' 320 ps limit (times are in ps here): after
+    # the tree, repair had sized one buffer of the scan_en tree down from
+    # BUFx5 to BUFx2 with 28 buffer inputs on its output, which the flow
+    # saw within the limit and the sign-off's extraction at SS saw at 334
+    # to 346 ps on 29 pins. The placement-only limit of the slice above
+    # would not hold after the tree, where the sizing was made.
+    ("tools/hooks/load_1300.tcl",
+     "if {$::level eq \"rca_top_1300\"} {\n"
+     "  set_opt_config -keep_logic 1\n"
+     "}\n",
+     "if {$::level eq \"rca_top_1300\"} {\n"
+     "  set_opt_config -keep_logic 1\n"
+     "  # Every stage's repair holds slew to 290 ps, nine tenths of the\n"
+     "  # cells' limit (see scripts/derive_1300.py)\n"
+     "  set_max_transition 290 [current_design]\n"
+     "}\n", 1),
     # The top's timing model is a library of its own name
     ("flow/top_model_1300.tcl", "rca_top_$corner", "rca_top_1300_$corner", 2),
     ("flow/top_model_1300.tcl", "rca_top_model_$corner", "rca_top_1300_model_$corner", 1),
