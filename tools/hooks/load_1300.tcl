@@ -19,6 +19,9 @@ set_signoff_parts -noise_cures 0
 # row can take them, and legalization moves them by hundreds of microns.
 if {$::level eq "rca_top_1300"} {
   set_opt_config -keep_logic 1
+  # Every stage's repair holds slew to 290 ps, nine tenths of the
+  # cells' limit (see scripts/derive_1300.py)
+  set_max_transition 290 [current_design]
 }
 
 # The tree builder spends skew on timing unless a limit bounds it
