@@ -67,3 +67,6 @@ whole-repair-top,2026-12-27,0401928,rca_top,signoff,42.3,0.0,11.9,0,0,295783,,wh
 whole-repair-slice-1300,2026-12-27,3ddbd74,rca_slice_1300,signoff,11.4,0.0,9.0,,,26555,,whole run stopped after 20 checks passed (electrical slack clocks sdc coverage among them) to leave the machine to the tops' DRC
 partial-repair-top-1300,2026-12-27,993939f,rca_top_1300,signoff,-8.8,,,,,,,--only slack,clocks,electrical: setup -8.8 ps at SS (u_regs.closed_q to ev_closed_q[29], 2 of 15041 ends); 29 pins over 320 ps of slew (346 ps worst); stopped before clocks reported
 whole-repair-top-b2,2026-12-27,ba94975,rca_top_b2,signoff,8.0,0.0,12.0,0,0,191509,,whole run with --record: SIGNOFF PASS (29 checks); levels on the slice's PASS; bench with the repair steps; port skew 27.0 ps; mutants 29/30 18/20 (survivor 99 at rca_slice_shadow.sv:117); IR 1.18%; 266.24 mW
+repair-layout3-top-1300,2026-12-28,9149466,rca_top_1300,route,0.6,,12.6,0,0,,,u_regs.closed_q kept at the AHB end and 290 ps slew in every stage's repair; worst setup at SS on fabric port registers into slice inputs; the slice rebuilt to the same final DEF and views
+partial2-repair-top-1300,2026-12-28,9149466,rca_top_1300,signoff,19.7,,12.4,,,,,--only slack,electrical: setup +19.7 ps at SS and hold +12.4 ps at FF; electrical passes (13 of 13)
+whole2-repair-slice-1300,2026-12-28,9149466,rca_slice_1300,signoff,11.4,0.0,9.0,0,0,26555,,whole run with --record on the layout of 3ddbd74 (rebuilt to the same final DEF): SIGNOFF PASS (28 checks); bench with the repair steps; mutants 29/30 20/20; IR 0.50%; 68.15 mW; DRC 3260 s

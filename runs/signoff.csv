@@ -21,18 +21,18 @@ rca_slice_1300,bench_egress_half_records_per_cycle,2
 rca_slice_1300,bench_random_ntf_per_cycle,8
 rca_slice_1300,bench_revoke_walk_ntf_per_cycle,7.9901
 rca_slice_1300,bench_stream_ntf_per_cycle,8
-rca_slice_1300,cell_area_um2,5354.77
+rca_slice_1300,cell_area_um2,5336.09
 rca_slice_1300,core_area_um2,25585.6
 rca_slice_1300,die_area_um2,26555.4
 rca_slice_1300,excepted_endpoints,0
 rca_slice_1300,exceptions,4
-rca_slice_1300,hold_slack_ns,0.012997
+rca_slice_1300,hold_slack_ns,0.009049
 rca_slice_1300,period_ns,0.7692
-rca_slice_1300,power_mw,72.7445
-rca_slice_1300,setup_slack_ns,0.006599
-rca_slice_1300,synth_cells,27110
-rca_slice_1300,timed_endpoints,29114
-rca_slice_1300,wire_length_um,296054
+rca_slice_1300,power_mw,68.1521
+rca_slice_1300,setup_slack_ns,0.011354
+rca_slice_1300,synth_cells,27876
+rca_slice_1300,timed_endpoints,29360
+rca_slice_1300,wire_length_um,335011
 rca_slice_b2,bench_close_walk_ntf_per_cycle,5.7453
 rca_slice_b2,bench_egress_half_records_per_cycle,2
 rca_slice_b2,bench_random_ntf_per_cycle,7.3735
