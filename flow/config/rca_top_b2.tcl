@@ -20,7 +20,6 @@ set routing_adjustments {M2 0.05 M3 0.1 M4 0.0 M5 0.1 M6 0.0 M7 0.1}
 set clock_leaf_lead 40
 
 # The derivative's tree is bounded to half the base's skew: with 40 ps its
-# routed registers spread over 73 ps at SS, and the fabric-event registers
-# on the north edge above slices 0 to 2 came 45 to 47 ps after the port
-# registers' mean (at most 41.7).
+# routed registers spread over 73 ps at SS. With 20 ps they spread over
+# 28.6 ps, and sign-off's port skew is 27.0 ps (at most 41.7).
 set clock_max_skew 20
