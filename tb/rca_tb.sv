@@ -1709,7 +1709,7 @@ module rca_tb;
     int          set;
     int          bank;
     logic [31:0] value;
-    max_cycles = 30000;
+    max_cycles = 40000;
     start_agent();
     delegate(6, BASE_1GB, 30, 8'hC4);
     set_latency(3, 30);
@@ -1770,6 +1770,7 @@ module rca_tb;
     marker_evict(0, 120);
     marker_evict(1, 122);
     late_mark_open();
+    late_mark_ended();
 
     final_checks();
   endtask
@@ -2296,6 +2297,96 @@ module rca_tb;
     expect_read(REG_ERR_COUNT, 0);
     $display("late_mark_open: line %h of region 5 epoch %h, taken during the walk of epoch %h, written back at cycle %0d",
              late_line, open, open - 8'd1, sb.watch_seen_at);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A notification held from before its own close, after an ended walk
+  // ---------------------------------------------------------------------------
+  // Region 11 is revoked, which walks its epoch, and delegated again with an
+  // epoch of the same parity before any other region is walked. With the
+  // egress held, every port then takes new blocks of one set, one at a
+  // time, until its skid entry stays full. Its last two notifications wait in
+  // the port register and the skid entry while the close of their epoch
+  // starts. The revoke's walk ended with its CLOSED, so they are not late and
+  // must be recorded and written back before the CLOSED of their epoch.
+  // The model predicts no evictions here, so that a line lost at the check
+  // shows as a line unreported at CLOSED and not as a changed victim order.
+  localparam logic [LINE_W-1:0] BASE_1GB_B = 40'h00_C700_0000;
+  localparam int                HELD_SET   = 180;
+
+  task automatic late_mark_ended();
+    logic [LINE_W-1:0]  line [SLICES];
+    logic [LINE_W-1:0]  last [SLICES];
+    longint             taken_from [SLICES];
+    bit                 held [SLICES];
+    bit                 stalled [SLICES];
+    logic [EPOCH_W-1:0] walked;
+    logic [EPOCH_W-1:0] epoch;
+    int                 moving;
+    int                 rounds;
+    int                 target;
+    walked = 8'hB6;
+    epoch  = walked + 8'd2;
+
+    // the revoke's walk is the last one before the hold
+    delegate(11, BASE_1GB_B, 30, walked);
+    close_region(11, 1);
+    delegate(11, BASE_1GB_B, 30, epoch);
+
+    // one new block a round on every port that still moves
+    model.spaced = 0;
+    egress_mode  = EG_STALL;
+    foreach (held[p]) held[p] = 0;
+    moving = SLICES;
+    rounds = 0;
+    while (moving > 0) begin
+      rounds++;
+      if (rounds > 120) fail("late_mark_ended: a port did not stall behind the held egress");
+      for (int p = 0; p < SLICES; p++) begin
+        if (held[p]) continue;
+        line[p]       = line_at(BASE_1GB_B, rounds, HELD_SET, 1, p, rounds % 32);
+        taken_from[p] = ntf_accepted[p];
+        ntf_list[p].push_back('{line: line[p], region: 11, epoch: epoch});
+        gen_mode[p] = GEN_LIST;
+      end
+
+      // A block that is not taken leaves the port stalled on the two before.
+      for (int i = 0; i < 64; i++) begin
+        @(posedge clk);
+        foreach (stalled[p]) stalled[p] = !held[p] && ntf_accepted[p] == taken_from[p];
+        if (stalled.or() == 0) break;
+      end
+      wait_cycles(16);
+      foreach (stalled[p]) stalled[p] = !held[p] && !fab_ntf_ready[p];
+      if (stalled.or() != 0) begin
+        for (int i = 0; i < 48; i++) begin
+          @(posedge clk);
+          foreach (stalled[p]) if (fab_ntf_ready[p]) stalled[p] = 0;
+        end
+      end
+      for (int p = 0; p < SLICES; p++) begin
+        if (held[p]) continue;
+        if (ntf_accepted[p] != taken_from[p]) last[p] = line[p];
+        if (stalled[p]) begin
+          held[p] = 1;
+          moving--;
+        end
+      end
+    end
+
+    // the close of their epoch starts while they wait
+    sb.watch(last[2], 11, epoch);
+    target = sb.closed_seen + 1;
+    start_close(11, 0);
+    wait_drain_request(11);
+    egress_mode = EG_READY;
+    drain_close(11);
+    wait_closed(target, 6000);
+    quiesce();
+    model.spaced = 1;
+    expect_read(REG_ERR_COUNT, 0);
+    $display("late_mark_ended: %0d rounds, line %h of region 11 epoch %h held in slice 2 after the walk of epoch %h, written back at cycle %0d",
+             rounds, last[2], epoch, walked, sb.watch_seen_at);
   endtask
 
   // ---------------------------------------------------------------------------
