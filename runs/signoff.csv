@@ -109,17 +109,18 @@ rca_top_eco,bench_egress_half_records_per_cycle,2
 rca_top_eco,bench_random_ntf_per_cycle,8
 rca_top_eco,bench_revoke_walk_ntf_per_cycle,7.9897
 rca_top_eco,bench_stream_ntf_per_cycle,8
-rca_top_eco,cell_area_um2,6450.83
+rca_top_eco,cell_area_um2,5319.95
 rca_top_eco,core_area_um2,293412
 rca_top_eco,die_area_um2,295783
-rca_top_eco,disturbed_cells,229
+rca_top_eco,disturbed_cells,135
+rca_top_eco,disturbed_share,0.00405418
 rca_top_eco,excepted_endpoints,228
 rca_top_eco,exceptions,16
-rca_top_eco,hold_slack_ns,0.010351
+rca_top_eco,hold_slack_ns,0.011863
 rca_top_eco,max_delays_ns,14.1663
 rca_top_eco,period_ns,0.8333
-rca_top_eco,power_mw,554.982
-rca_top_eco,setup_slack_ns,0.005379
-rca_top_eco,synth_cells,26310
-rca_top_eco,timed_endpoints,30578
-rca_top_eco,wire_length_um,551786
+rca_top_eco,power_mw,511.394
+rca_top_eco,setup_slack_ns,0.027769
+rca_top_eco,synth_cells,26314
+rca_top_eco,timed_endpoints,30766
+rca_top_eco,wire_length_um,569997
