@@ -73,19 +73,19 @@ rca_top_1300,bench_egress_half_records_per_cycle,2
 rca_top_1300,bench_random_ntf_per_cycle,8
 rca_top_1300,bench_revoke_walk_ntf_per_cycle,7.9901
 rca_top_1300,bench_stream_ntf_per_cycle,8
-rca_top_1300,cell_area_um2,6407.59
+rca_top_1300,cell_area_um2,5479.28
 rca_top_1300,core_area_um2,293412
 rca_top_1300,die_area_um2,295783
 rca_top_1300,excepted_endpoints,228
 rca_top_1300,exceptions,16
-rca_top_1300,hold_slack_ns,0.0115
+rca_top_1300,hold_slack_ns,0.012406
 rca_top_1300,max_delays_ns,14.1022
 rca_top_1300,period_ns,0.7692
-rca_top_1300,power_mw,600.869
-rca_top_1300,setup_slack_ns,0.018186
-rca_top_1300,synth_cells,26219
-rca_top_1300,timed_endpoints,30578
-rca_top_1300,wire_length_um,542504
+rca_top_1300,power_mw,555.412
+rca_top_1300,setup_slack_ns,0.019726
+rca_top_1300,synth_cells,26393
+rca_top_1300,timed_endpoints,30766
+rca_top_1300,wire_length_um,565428
 rca_top_b2,bench_close_walk_ntf_per_cycle,5.7453
 rca_top_b2,bench_egress_half_records_per_cycle,2
 rca_top_b2,bench_random_ntf_per_cycle,7.3735
