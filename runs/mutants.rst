@@ -332,42 +332,77 @@ walker's.
 Repairs of release 1.2's RTL
 ============================
 
-The whole runs of the repaired layouts drew the mutants again. The base
-slice and the two-bank slice were judged with the bench before its repair
-steps, and so was the base top; the two-bank top's run had them.
+The whole runs of the repaired layouts drew the mutants again. The table
+gives the last whole run of each level (runs/repairs.rst, section 5) and
+the bench that it had: the steps for the four repaired defects, and the
+step late_mark_ended as well.
 
 .. list-table:: Mutant checks of the repaired layouts' whole runs
    :header-rows: 1
 
    * - Level
+     - Bench
      - All (of 30)
      - Control (of 20)
      - Survivors
    * - rca_slice
+     - repair steps
      - 29
      - 20
      - 30 (rca_slice_walker.sv:92)
    * - rca_slice_b2
+     - with late_mark_ended
      - 29
      - 20
      - 17 (rca_slice_walker.sv:92)
    * - rca_top
+     - with late_mark_ended
+     - 29
+     - 19
+     - 29 (rca_slice_check.sv:79), 100 (rca_slice_bank.sv:292)
+   * - rca_top_eco
+     - repair steps
      - 29
      - 18
      - 29 (rca_slice_check.sv:79), 100 (rca_slice_bank.sv:292), 102
        (rca_slice_shadow.sv:117)
    * - rca_top_b2
+     - repair steps
      - 29
      - 18
      - 29 (rca_slice_check.sv:79), 99 (rca_slice_shadow.sv:117), 107
        (rca_slice_wbq.sv:113)
+   * - rca_slice_1300
+     - repair steps
+     - 29
+     - 20
+     - 30 (rca_slice_walker.sv:92)
+   * - rca_top_1300
+     - repair steps
+     - 29
+     - 17
+     - 29 (rca_slice_check.sv:79), 100 (rca_slice_bank.sv:292), 102
+       (rca_slice_shadow.sv:117), 107 (rca_slice_front.sv:72)
 
-Survivors 30, 17, 29, 100 and 107 are those of release 1.3 above.
-Survivor 102 of the base top, which is survivor 99 of the two-bank top, is
-new: it inverts walk_start in one region entry's begin_walk term in slice
-2's shadow (walk_start & (wk_q_region == r), region entry 11), so that
-the entry takes a walk's begin, and its parity, in every cycle without
-walk_start while the registered walk-region input names that entry. The two-bank top's run had the
-bench's repair steps, late_mark_open among them, and it survived there too.
-No test was added for it in this work; it is listed as a survivor without a
-test.
+Survivors 30, 17, 29, 100 and the two-bank top's 107 are those of release
+1.3 above. The 1.3 GHz top's survivor 107 holds head_valid at 1 in the
+front's head_load term (!head_valid), the port register's load without its
+empty term, which is the speed grade's survivor of release 1.2 at
+rca_slice_front.sv:68 under the line numbers of the repaired front; no run
+reaches it at 769.2 ps.
+
+Survivor 102 of the base top, survivor 99 of the two-bank top, inverts
+walk_start in one region entry's begin_walk term in slice 2's shadow
+(walk_start & (wk_q_region == r), region entry 11). That entry then takes a
+walk's begin, and its parity, in every cycle without walk_start while the
+registered walk-region input names it, and keeps its walk begun after the
+walk's close has completed. The repair steps, late_mark_open among them,
+did not reach it. The bench's step late_mark_ended (test=evict) holds a
+notification of region 11 in every slice into its own close after the
+region's walk has ended, and fails on this mutant applied by hand at the
+top, the two-bank top and the slice level (runs/repairs.rst, section 2).
+In the base top's whole run with that step (commit eb471d0), the
+sign-off's mutant check drew the same mutant, number 102, and test=evict
+caught it: control 19 of 20. The pin revision, the two-bank top and the
+1.3 GHz top were not judged again with the step, so their records keep it
+as a survivor.

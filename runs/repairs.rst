@@ -124,6 +124,27 @@ not in the order that the model predicts, so the model's exact eviction
 order is not checked in those two steps; the line accounting, the
 acknowledgement check and the watched line are.
 
+One more step answers a mutant that survived the whole runs of both tops
+(section 5): test=evict, late_mark_ended. Region 11 is revoked, which walks
+its epoch (B6), and delegated again at B8, an epoch of the same parity,
+before any other region is walked. With the egress held, each of the eight
+ports takes blocks of region 11 until two notifications of B8 wait in its
+port register and skid entry, and then B8 is closed. Those notifications
+are not late, so each line must be in a WRITEBACK of B8 before its CLOSED,
+and ERR_COUNT must read 0. The model predicts no eviction order during the
+step, so that a lost line shows as a line unreported at CLOSED. With the
+mutant applied by hand to a copy of the RTL (begin_walk of entry 11 with
+walk_start inverted, in slice 2 at the top and in the slice at the slice
+level), the step fails at rca_top ("CLOSED region 11 epoch 184 tag 1466
+before a WRITEBACK of line 00c75ed157"), at rca_top_b2 and at the slice
+level ("CLOSED region 11 epoch 184 with 2 lines unreported"). It adds 2,751
+cycles to test=evict. It exercises region entry 11 alone, so the same
+mutant in another entry would still survive. The step follows a revoke,
+not a close: a notification held in a slice through a whole close could
+not be reached by ports alone, because the walk's marker leaves only behind
+the slice's own queued records, and those pop the bank that holds the
+notification.
+
 Changes that followed
 =====================
 
@@ -143,13 +164,29 @@ slice_id to each copy's number, so the pins take a budget of their own, a
 tenth of the period (76.9 ps), and the clock buffer is gone. The sign-off's
 sdc check refuses a zero input delay, which the first attempt used.
 
-The two-bank top's first layouts failed the port skew at SS: the
-fabric-event registers on the north edge above slices 0 to 2 came 45 to 51
-ps after the port registers' mean (at most 41.7 ps). Buffers on leaves that
-the trial route put 20 to 36 ps ahead of the mean had made it worse, and
-without them the routed registers still spread over 73 ps. That top now
-buffers a leaf only when it is 40 ps ahead and bounds its tree to 20 ps of
-skew, which gave a spread of 28.6 ps.
+The two-bank top's first layout failed the sign-off's port skew at SS:
+fabric-event registers on the north edge came 51.2 ps after the port
+registers' mean (at most 41.7 ps). Buffers on leaves that the trial route
+put 20 to 36 ps ahead of the mean had made it worse, and without them the
+routed registers of the second layout still spread over 73 ps in the
+flow's report (that layout's clocks check was stopped before it reported).
+That top now buffers a leaf only when it is 40 ps ahead and bounds its tree
+to 20 ps of skew, which gave a spread of 28.6 ps and a port skew of
+27.0 ps in its whole run.
+
+The 1.3 GHz top's layout on the final slice missed setup at SS by 8.8 ps
+in the sign-off's timing, from u_regs.closed_q into the 32-bit count
+ev_closed_q. The placer had put closed_q by the egress, 400 um east of the
+clock gate and the count that it feeds, and repair strung six large
+inverters along the wire into the count's carry chain. The base places it
+beside them. That top's settings now add closed_q to the region at the AHB
+end. The same layout had 29 pins over the 320 ps slew limit at SS (334 to
+346 ps), the inputs of buffers behind one buffer of the scan_en tree that
+repair after the tree had sized down from BUFx5 to BUFx2, within the limit
+in the flow's own estimate. The speed grade's load hook now holds that top
+to 290 ps of slew in every stage's repair, as the slice is held in
+placement. The slice's inputs changed with the hook, and it was rebuilt to
+the same final DEF and views.
 
 Layouts
 =======
@@ -193,13 +230,17 @@ routing no violation at any level.
      - +10.1 ps
      - 42.2 ps
    * - rca_top_1300
-     - −7.9 ps
-     - +12.3 ps
-     - 21.7 ps
+     - +0.6 ps
+     - +12.6 ps
+     - 27.5 ps
 
-The 1.3 GHz top's first layout on the final slice stopped in its route
-stage on a global-routing overflow after repair (one M2 edge of 15 tracks
-under the slices' south edges); that top now keeps all of M2. ``make
+The 1.3 GHz top took three layouts on the final slice. The first stopped in
+its route stage on a global-routing overflow after repair (one M2 edge of
+15 tracks under the slices' south edges), and that top now keeps all of
+M2. The second missed setup at SS (−7.9 ps in the flow) and the slew limit
+(section 3). The third, on commit 9149466, is the one above; its worst
+setup paths at SS are the fabric port registers into the slices' inputs
+and a slice's fab_cpl_ready, the speed grade's known paths. ``make
 check-eco`` on the pin revision: clock tree and registers unchanged, 384 of
 33,307 logic instances disturbed (999 allowed), all of them moved, 249 of
 them fill runs.
@@ -208,60 +249,84 @@ Whole runs
 ==========
 
 Each level was judged by a whole sign-off run with ``--record`` on the
-layouts above, the slice before its top, at four or five cores each with
-up to four runs side by side on one machine of 15 cores and 47 GB. Three
-runs were lost on the way and started again: two slice runs and the pin
-revision's run were ended by the machine's memory when four runs shared
-it, and the 1.3 GHz slice's first run failed on its two stale pending
-rows and then on the sdc check's zero budget. The base slice, the
-two-bank slice and the base top were judged with the bench as it was before
-the steps of section 2; the two-bank top and the 1.3 GHz slice had them.
+layouts above, the slice before its top, at three or four cores each with
+up to four runs side by side on one machine of 15 cores and 47 GB. The
+first runs of the base slice, the two-bank slice and the base top (commits
+85c40dd and 0401928) passed with the bench as it was before the steps of
+section 2; those three levels were then judged again with them. Runs
+lost on the way: two slice runs and the pin revision's first run were ended
+by the machine's memory when four runs shared it, the 1.3 GHz slice's first
+run failed on its two stale pending rows and then on the sdc check's zero
+budget, and its second was stopped after 20 checks to leave the machine to
+the tops' DRC. The table gives the last run of each level. The bench column
+says which steps of section 2 the run had: the five repair steps, and
+late_mark_ended as well.
 
 .. list-table:: Whole runs of the repaired layouts
    :header-rows: 1
 
    * - Level
      - Commit
+     - Bench
      - Verdict
      - Setup at SS, hold at FF
      - Power, IR drop
      - Mutants (all, control)
    * - rca_slice
-     - 85c40dd
+     - 9149466
+     - repair steps
      - SIGNOFF PASS, 28 checks
      - +27.3 ps, +12.6 ps
      - 62.76 mW, 0.53%
      - 29 of 30, 20 of 20
+   * - rca_top
+     - eb471d0
+     - with late_mark_ended
+     - SIGNOFF PASS, 29 checks
+     - +42.3 ps, +11.9 ps
+     - 511.41 mW, 1.27%
+     - 29 of 30, 19 of 20
+   * - rca_top_eco
+     - ddb2b60
+     - repair steps
+     - SIGNOFF PASS, 30 checks
+     - +27.8 ps, +11.9 ps
+     - 511.39 mW, 1.27%
+     - 29 of 30, 18 of 20
    * - rca_slice_b2
-     - 85c40dd
+     - eb471d0
+     - with late_mark_ended
      - SIGNOFF PASS, 28 checks
      - +57.6 ps, +5.8 ps
      - 32.17 mW, 0.41%
      - 29 of 30, 20 of 20
-   * - rca_top
-     - 0401928
-     - SIGNOFF PASS, 29 checks
-     - +42.3 ps, +11.9 ps
-     - 511.41 mW, 1.27%
-     - 29 of 30, 18 of 20
    * - rca_top_b2
      - ba94975
+     - repair steps
      - SIGNOFF PASS, 29 checks
      - +8.0 ps, +12.0 ps
      - 266.24 mW, 1.18%
      - 29 of 30, 18 of 20
    * - rca_slice_1300
-     - 3ddbd74
-     - stopped after 20 checks had passed (section 7)
+     - 9149466
+     - repair steps
+     - SIGNOFF PASS, 28 checks
      - +11.4 ps, +9.0 ps
-     - not judged
-     - not judged
-   * - rca_top_eco, rca_top_1300
-     - 
-     - not made (section 7)
-     - 
-     - 
-     - 
+     - 68.15 mW, 0.50%
+     - 29 of 30, 20 of 20
+   * - rca_top_1300
+     - 9149466
+     - repair steps
+     - SIGNOFF PASS, 29 checks
+     - +19.7 ps, +12.4 ps
+     - 555.41 mW, 1.38%
+     - 29 of 30, 17 of 20
+
+The pin revision's frozen check found no change to its tree or registers,
+with 135 cells disturbed (0.41%). Its DRC took 10,258 s. The 1.3 GHz
+slice was rebuilt from 9149466 to the same final DEF as the layout of
+3ddbd74. The 1.3 GHz top's whole run took 10,839 s for DRC and draws
+555.41 mW, against 600.9 mW in release 1.2.
 
 Project checks
 ==============
@@ -282,30 +347,40 @@ hold at FF. The four-state check passed at every bank count and grade, and
 the clock-gate and ungated-register checks passed on the final netlists of
 the base, its revision and the two-bank levels.
 
+On the 1.3 GHz grade's final layouts (the top's third), ``make
+own-checks-1300 view-checks-1300`` passed: the four-state check from the
+unknown and both random starts, scan shift through the slice's 8 and the
+top's 71 chains, flat timing at SS and FF in both modes (setup +13.5 ps at
+SS, hold +10.1 ps at FF, 622.3 ps of insertion and 61.2 ps of skew at SS;
+fabric inputs +80.9 ps, fabric ready +45.7 ps and egress +119.4 ps at the
+interface budgets; fabric inputs +19.4 ps at 407.7 ps and egress +42.5 ps
+at 400.0 ps at the layout budgets), equivalence of both
+final netlists with the RTL, the floorplan checks, both levels' pins
+against the base's lists, the top's abstract and its three timing models
+(every arc within 3 ps). ``make check-cases-1300`` failed every bad input,
+as it must. The fabric ready outputs, held to 346.2 ps in both budget sets,
+would be 15.8 ps short at 407.7 ps (2.7 ps in release 1.2), a figure that
+flat timing reports and does not judge; a revision of this grade that
+raised them would have that to recover.
+
 Not done
 ========
 
-The 1.3 GHz top is not closed. Its layout on the final slice misses setup
-at SS in the flow (-7.9 ps) and in the sign-off's timing (-8.8 ps, run with
-``--only slack,clocks,electrical`` and stopped before clocks reported), on
-u_regs.closed_q into the 32-bit counter ev_closed_q (2 of 15,041 ends), and
-29 pins are over the 320 ps slew limit, the worst 346 ps on the inputs of
-the flow's slew buffers. The slice's 290 ps placement limit is the first
-candidate for the top as well. No whole run of the 1.3 GHz top was made,
-and its own checks (``make own-checks-1300 view-checks-1300``) were not run
-on the final layouts.
+Only the base top's and the two-bank slice's whole runs had the bench's
+last step, late_mark_ended. The pin revision, the two-bank top and the
+1.3 GHz levels were judged with the five repair steps alone. With the new
+step, ``signoff run --only design,bench`` passed at rca_top, rca_slice,
+rca_top_b2, rca_slice_b2 (16 or 15 runs each), rca_slice_1300 and
+rca_top_1300; it was not run at rca_top_eco, whose RTL and bench are the
+base top's. Their mutant checks were not made again with it, so survivor 99
+of the two-bank top stands in its record.
 
-The 1.3 GHz slice's whole run on its final layout was stopped after 20
-checks had passed, lock, placement, grid, size, structure, design, equiv,
-lvs, rtl, electrical, parasitics, corners, slack (+11.4 ps at SS, hold
-+9.0 ps at FF), crossings, macros, exceptions, constrained, clocks, sdc and
-coverage, so that the two tops' DRC could finish in the session. Its
-bench, routing, gate-level runs, mutants, power, IR and DRC were not judged
-on this layout.
+The step exercises region entry 11 alone. The model's message for a
+changed eviction order prints its text as a number (two format strings
+joined in one argument), which makes that failure hard to read wherever it
+fires; the step turns the model's eviction order off rather than change
+the model. All twelve runs of the top's bench took 39.9 s of processor
+time on the loaded machine, against the sign-off's advice of 40 s.
 
-The pin revision's whole run was ended by the machine's memory when four
-runs shared it and was not made again in the time left; its own checks
-pass. The function groups of the base slice, the two-bank slice and the
-base top were not run again with the bench's repair steps; the landing
-checks run lock, design, bench, coverage and mutants at every level with
-them.
+Release 1.3's own goals (its power and area targets and its release runs)
+are outside this record; runs/power-recovery.rst gives their state.

@@ -74,3 +74,4 @@ whole-repair-eco,2026-12-28,ddb2b60,rca_top_eco,signoff,27.8,0.0,11.9,0,0,295783
 whole2-repair-slice,2026-12-28,9149466,rca_slice,signoff,27.3,0.0,12.6,0,0,26555,,whole run with --record on the layout of 9ed4df6 again: SIGNOFF PASS (28 checks); bench with the repair steps before late_mark_ended; mutants 29/30 20/20; IR 0.53%; 62.76 mW; DRC 4735 s
 whole2-repair-slice-b2,2026-12-28,eb471d0,rca_slice_b2,signoff,57.6,0.0,5.8,0,0,15054,,whole run with --record on the layout of 9ed4df6 again: SIGNOFF PASS (28 checks); bench with the repair steps and late_mark_ended; mutants 29/30 20/20; IR 0.41%; 32.17 mW; DRC 3258 s
 whole-repair-top-1300,2026-12-28,9149466,rca_top_1300,signoff,19.7,0.0,12.4,0,0,295783,,whole run with --record on the third layout: SIGNOFF PASS (29 checks); levels on the slice's PASS; bench with the repair steps before late_mark_ended; mutants 29/30 17/20 (survivors 29 100 102 107); IR 1.38%; 555.41 mW (600.9 in release 1.2); DRC 10839 s
+whole2-repair-top,2026-12-28,eb471d0,rca_top,signoff,42.3,0.0,11.9,0,0,295783,,whole run with --record on the layout of 9ed4df6 again: SIGNOFF PASS (29 checks); levels on the slice's PASS; bench with the repair steps and late_mark_ended; mutants 29/30 19/20 (102 caught by test=evict; survivors 29 100); IR 1.27%; 511.41 mW; DRC 10534 s

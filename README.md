@@ -163,12 +163,15 @@ and "functions 1300" the function groups of both levels at commit 808eb62
 
 The layouts in the repository are those of the repairs of release 1.2's
 RTL (section "Repairs of release 1.2's RTL" below), made on release 1.3's
-power and area recovery, which has no release run yet. The whole runs of
-the repaired layouts give SIGNOFF PASS at the base slice and top and at
-both levels of the two-bank derivative. The pin revision has no whole run
-of its repaired layout, though its own checks pass. The 1.3 GHz top is not
-closed on the repaired RTL (setup −8.8 ps at SS and 29 pins over the slew
-limit), and its slice's whole run was stopped after 20 checks had passed.
+power and area recovery, which has no release run yet. The last whole
+runs of the repaired layouts give SIGNOFF PASS at all seven levels: the
+base slice and top, the pin revision, both levels of the two-bank
+derivative and both levels of the 1.3 GHz grade, whose top was closed on a
+third layout. The own checks of every level pass on these layouts. Only
+the base top's and the two-bank slice's whole runs had the bench's last
+step (late_mark_ended). It passed in runs of the bench alone at the base
+slice, the two-bank top and both 1.3 GHz levels, and was not run at the pin
+revision, whose RTL and bench are the base top's.
 `signoff/pending` is empty. The target tables above give the figures of
 the runs that they name, which were made on earlier layouts; the figures of
 the repaired layouts are in that section's table. The sections of the
@@ -256,28 +259,36 @@ drain_request rule. Both benches turn the RTL's assertions on once the
 first reset has reached every flop, since the plain reset copies let the
 first clk edges see the start state.
 
-Layout changes followed at three levels. The 1.3 GHz slice gives
+Layout changes followed at four levels. The 1.3 GHz slice gives
 slice_id, which the top ties to each copy's number, a tenth of the period
 as its budget, and holds every pin to 290 ps of slew in placement. The
 two-bank top bounds its tree to 20 ps of skew and buffers a leaf only when
 it is 40 ps ahead of the mean. The 1.3 GHz top keeps all of M2 in global
-routing. The clock delay on the 1.3 GHz slice's error registers
-(`clock_delay_patterns` in `flow/cts.tcl`) is no longer set by any level;
-it was last used by the layouts of commit dbff60a.
+routing, keeps the register of a sent CLOSED (u_regs.closed_q) beside the
+count that it feeds at the AHB end, and holds every pin to 290 ps of slew
+in every stage's repair. The clock delay on the 1.3 GHz slice's error
+registers (`clock_delay_patterns` in `flow/cts.tcl`) is no longer set by
+any level; it was last used by the layouts of commit dbff60a.
 
-The whole runs of the repaired layouts are listed below ("bench before the
-new steps" marks a run made before the bench's steps for the repairs were
-added; the landing checks run the function groups of every level with them).
+A later bench step, late_mark_ended in test=evict, answers mutant survivor
+102 of the base top (99 of the two-bank top): a notification held into its
+own close after its region's walk has ended must not be refused as late.
+It fails on that mutant applied by hand at the top, the two-bank top and
+the slice level (runs/repairs.rst, section 2).
+
+The last whole run of each level on the repaired layouts is listed below
+(runs/repairs.rst, section 5). "Repair steps" marks a run whose bench had
+the steps for the four defects but not late_mark_ended.
 
 | Level | Whole run with `--record` | Setup at SS, hold at FF | Power | Notes |
 |---|---|---|---|---|
-| `rca_slice` | SIGNOFF PASS, 28 checks | +27.3 ps, +12.6 ps | 62.76 mW | IR 0.53%, mutants 29 of 30 and 20 of 20; bench before the new steps |
-| `rca_top` | SIGNOFF PASS, 29 checks | +42.3 ps, +11.9 ps | 511.41 mW (555.0 mW in release 1.2) | IR 1.27%, mutants 29 of 30 and 18 of 20 (survivor 102 new, runs/mutants.rst); bench before the new steps |
-| `rca_top_eco` | not made | flat +29.6 ps at 442 ps, hold +3.8 ps | | its run was ended by the machine's memory and not made again in the time left; `make eco-checks` passes |
-| `rca_slice_b2` | SIGNOFF PASS, 28 checks | +57.6 ps, +5.8 ps | 32.17 mW | IR 0.41%, mutants 29 of 30 and 20 of 20; bench before the new steps |
-| `rca_top_b2` | SIGNOFF PASS, 29 checks | +8.0 ps, +12.0 ps | 266.24 mW | IR 1.18%, port skew 27.0 ps, mutants 29 of 30 and 18 of 20 (survivor 99 is the base top's 102); with the new steps |
-| `rca_slice_1300` | stopped after 20 checks had passed, to leave the machine to the tops' DRC | +11.4 ps, +9.0 ps | | electrical, slack, clocks, sdc and coverage passed; bench, gate-level runs, mutants, power, IR and DRC not judged |
-| `rca_top_1300` | not made | −8.8 ps at SS | | `--only slack,clocks,electrical` on its layout: setup misses at SS on u_regs.closed_q to ev_closed_q[29] (2 of 15,041 ends), and 29 pins are over the 320 ps slew limit (up to 346 ps, on the inputs of the flow's slew buffers); not closed |
+| `rca_slice` | SIGNOFF PASS, 28 checks (9149466) | +27.3 ps, +12.6 ps | 62.76 mW | IR 0.53%, mutants 29 of 30 and 20 of 20; repair steps |
+| `rca_top` | SIGNOFF PASS, 29 checks (eb471d0) | +42.3 ps, +11.9 ps | 511.41 mW (555.0 mW in release 1.2) | IR 1.27%, mutants 29 of 30 and 19 of 20 (survivor 102 caught by late_mark_ended); with late_mark_ended |
+| `rca_top_eco` | SIGNOFF PASS, 30 checks (ddb2b60) | +27.8 ps, +11.9 ps | 511.39 mW | IR 1.27%, frozen tree and registers with 135 cells disturbed (0.41%), mutants 29 of 30 and 18 of 20; repair steps |
+| `rca_slice_b2` | SIGNOFF PASS, 28 checks (eb471d0) | +57.6 ps, +5.8 ps | 32.17 mW | IR 0.41%, mutants 29 of 30 and 20 of 20; with late_mark_ended |
+| `rca_top_b2` | SIGNOFF PASS, 29 checks (ba94975) | +8.0 ps, +12.0 ps | 266.24 mW | IR 1.18%, port skew 27.0 ps, mutants 29 of 30 and 18 of 20 (survivor 99); repair steps |
+| `rca_slice_1300` | SIGNOFF PASS, 28 checks (9149466) | +11.4 ps, +9.0 ps | 68.15 mW | IR 0.50%, mutants 29 of 30 and 20 of 20; repair steps |
+| `rca_top_1300` | SIGNOFF PASS, 29 checks (9149466) | +19.7 ps, +12.4 ps | 555.41 mW (600.9 mW in release 1.2) | IR 1.38%, mutants 29 of 30 and 17 of 20 (survivors 102 and 107, runs/mutants.rst); third layout on the final slice; repair steps |
 
 ## Release 1.3 (in progress)
 
