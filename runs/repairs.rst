@@ -370,10 +370,11 @@ Only the base top's and the two-bank slice's whole runs had the bench's
 last step, late_mark_ended. The pin revision, the two-bank top and the
 1.3 GHz levels were judged with the five repair steps alone. With the new
 step, ``signoff run --only design,bench`` passed at rca_top, rca_slice,
-rca_top_b2, rca_slice_b2 (16 or 15 runs each), rca_slice_1300 and
-rca_top_1300; it was not run at rca_top_eco, whose RTL and bench are the
-base top's. Their mutant checks were not made again with it, so survivor 99
-of the two-bank top stands in its record.
+rca_top_b2, rca_slice_b2 (16 or 15 runs each), rca_slice_1300,
+rca_top_1300 and rca_top_eco. The mutant checks of the levels whose whole
+run had the repair steps alone were not made again with it, so survivor 102
+(99 at the two-bank top) stands in the records of the pin revision, the
+two-bank top and the 1.3 GHz top.
 
 The step exercises region entry 11 alone. The model's message for a
 changed eviction order prints its text as a number (two format strings

@@ -170,8 +170,7 @@ derivative and both levels of the 1.3 GHz grade, whose top was closed on a
 third layout. The own checks of every level pass on these layouts. Only
 the base top's and the two-bank slice's whole runs had the bench's last
 step (late_mark_ended). It passed in runs of the bench alone at the base
-slice, the two-bank top and both 1.3 GHz levels, and was not run at the pin
-revision, whose RTL and bench are the base top's.
+slice, the pin revision, the two-bank top and both 1.3 GHz levels.
 `signoff/pending` is empty. The target tables above give the figures of
 the runs that they name, which were made on earlier layouts; the figures of
 the repaired layouts are in that section's table. The sections of the
